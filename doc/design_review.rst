@@ -1,0 +1,185 @@
+Dinghy-SAF design review
+========================
+
+The plan was reviewed before any design work began. Each finding came with
+a failing case worked through the plan, and the plan was then fixed. Rows
+R1 to R10 are the findings of the design review, and rows L1 to L6 are
+later cases raised against the fixed plan. The last column names the
+testbench run or sign-off check that covers each row. Every row is fixed in
+*Dinghy-SAF plan* and *Dinghy-SAF interface*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``rst_n`` is asserted while ``lane_valid`` is low. ``valid_q`` stays
+       0, so no gated edge reaches the slot counters, bank pointers or swap
+       state, and ``sum_frame`` is unknown after reset. The kit's scan
+       flops have no asynchronous reset.
+     - High
+     - ``valid_q`` takes ``lane_valid`` ORed with the synchronized reset,
+       so every gate is open during reset. Reset lengths are stated in
+       cycles of both clocks.
+     - Four-state simulation after a reset with ``lane_valid`` held low.
+       Testbench run with a reset on an idle link, then traffic.
+   * - R2
+     - After reset, software writes the events and pulses ``trig``. A load
+       that only an egress flip starts never runs, so either every trigger
+       is refused or an unloaded bank is swapped in and every event runs
+       one transmit late.
+     - High
+     - A write of ``S`` to ``START`` starts a load and clears ``READY``. A
+       trigger is accepted only while ``READY`` is set, and trigger ``k``
+       uses event ``(S + k - 1) mod EVENT_COUNT``. ``sum_valid`` stays low until a
+       loaded bank's first frame reaches the output.
+     - Testbench run of the first transmit after reset against the model,
+       with a trigger before the first load (``OVERRUN`` set, no swap).
+   * - R3
+     - ``lane_valid`` is low for one cycle at load write 100 (row 6, tile
+       4). A gate enabled by ``advance`` AND ``cfg_write`` stays shut, so
+       slot 6 of tile 4 keeps old settings and no status shows it. A
+       one-cycle ``trig`` during a stall is lost.
+     - High
+     - The shadow-row gates take ``cfg_write`` alone, and the trigger
+       capture is not stalled. Only the bank-pointer flips wait for
+       advancing cycles.
+     - Testbench run with stalls during a load and a trigger inside a
+       stall, against the model.
+   * - R4
+     - A write of word 13 alone in row 53 commits SRAM 6 with a lower half
+       staged from another row. A write of word 12 read back at once
+       returns the old value. ``pstrb`` of 0001 has no defined effect. The
+       platform's SRAM model ORs writes and drives its output unknown while
+       ``ce_in`` is low.
+     - Medium
+     - Read-modify-write of the 64-bit word in the ``clk`` domain, merged
+       under ``pstrb``. The project's SRAM model overwrites. SRAM read data
+       is registered, and the row is held through its 16 tile writes.
+     - Testbench run with single-word and single-byte writes and read-back,
+       and an APB write during a load.
+   * - R5
+     - ``presetn`` is released through two flops while the master starts a
+       setup phase in the next cycle. With ``pready`` reset high the
+       transfer completes but is dropped. A port that waits for the setup
+       phase hangs.
+     - Medium
+     - ``pready`` is driven low from the synchronized reset, a transfer is
+       decoded on ``psel`` and ``penable``, and the minimum ``presetn``
+       length is stated.
+     - Testbench run with an access in the first cycle after each reset
+       ends, and each reset alone in mid-transfer.
+   * - R6
+     - A pointer that flips when the first new frame reaches the stage
+       flips the ingress read at edge 2, while frame N-1 is still read
+       until edge 33. The last frame of each event is routed with mixed
+       settings, and the egress stage has the same fault.
+     - Medium
+     - Flip edges are fixed relative to frame N: ingress read at edge 18,
+       select code in the cycle before edge 20, egress read and member bits
+       at edge 37. The load starts after the egress flip.
+     - Testbench run with back-to-back frames across a swap, checking the
+       last frame of the old event and the first of the new against the
+       model.
+   * - R7
+     - A plain accumulator loads slot 4 at edge 43, so the top's captures
+       of tiles ``4k+1`` to ``4k+3`` at edges 44 to 46 take partial sums.
+       Three sums in four are wrong.
+     - Medium
+     - A partial register for slots 0 to 2, and a sum register loaded at
+       edge 42 with the partial sum plus slot 3 and held for four cycles.
+       Latency stays 43 cycles.
+     - Workload run, which checks all 64 sums of every frame on all four
+       lanes and prints the latency.
+   * - R8
+     - At 92 x 61 um (5,612 um2), 56% allows 3,143 um2 of cells. 4,800
+       SDFHx1 flops take 1,750 um2 and the clock gates 79 um2, which leaves
+       0.063 um2 for each other cell, below any usable cell. A realistic
+       average gives 66%. The top also lacked the west channel that the
+       pins of column 0 need.
+     - High
+     - The tile is sized from the cell area after the scan swap (about
+       100 x 67 um). Vertical channels of 12 um lie on both sides of every
+       column, and the top is about 540 x 360 um.
+     - Floorplan check script in CI on the placed tile and top
+       (utilization with scan flops, outline ratio, channel widths, pin
+       sides).
+   * - R9
+     - A split of 300 + 260 ps reads 588 ps with the 5% late derate, 7 ps
+       under 595 ps. The timing-view writer adds the clock driving cell
+       (25 ps), and an abstract taken before routing was 40 ps off. Both
+       exceed the 20 ps top-to-tile skew budget.
+     - Medium
+     - Nominal target 540 ps (290 + 250), judged on derated SS latency.
+       Views are written from the routed tile, one corner per session,
+       without ``set_driving_cell``. Skew is split 40 + 30 + 20 ps with
+       10 ps of margin.
+     - Flat-timing script across the hierarchy, which reports derated
+       insertion and skew at SS and FF against 595 ps and 100 ps.
+   * - R10
+     - 45 mW of SRAM power in about 10,500 um2 is 4.3 W/mm2. Scaled from a
+       drop measured on this kit at 1.6 W/mm2, the strip reads 3.5 to 7%.
+       The top grid had no M5 and M6 straps to reach the SRAMs' M4 rails.
+     - Medium
+     - SRAM columns spread over the full height, bumps at 35 um or less
+       over them, an M5 and M6 macro grid over the SRAMs, and the IR split
+       changed to 0.3% in the tile and 2.7% in the top.
+     - Sign-off ``ir`` at the top with the stated bump sources, and at the
+       tile.
+   * - L1
+     - During a stall the sum output stage repeats its last output cycle
+       with ``sum_valid`` high, and the serializer takes the same sum
+       twice.
+     - High
+     - ``sum_valid`` and ``sum_frame`` are low in every output cycle that
+       a stall makes.
+     - Testbench run with random stalls, checking every output cycle
+       against the model.
+   * - L2
+     - ``READY`` cleared only when the next load started, after the egress
+       flip. A second trigger in between was accepted and armed a swap of a
+       bank that was not loaded.
+     - High
+     - ``READY`` clears when a trigger is accepted.
+     - Testbench run with two triggers closer than the minimum interval
+       (second refused, ``OVERRUN`` set).
+   * - L3
+     - A ``START`` write while a swap was armed started a load at once,
+       into the bank that the swap was about to make active, and overwrote
+       settings in use.
+     - High
+     - The request is held pending and loaded after the egress flip.
+     - Testbench run with ``START`` writes during a load and during an
+       armed swap.
+   * - L4
+     - The top's IR-drop analysis had no load from the tiles, so the grid
+       over the array was judged on the top's own cells and SRAMs alone.
+     - Medium
+     - Each tile instance is loaded with the routed tile's own workload
+       power at the top, which is how the sign-off tool treats a hardened
+       block by default. The grid over the array is sized from it.
+     - Sign-off ``ir`` at the top.
+   * - L5
+     - An asynchronous assertion of ``rst_n`` reached synchronous-reset
+       logic at any point in the cycle. The SRAM enable and write could
+       change just before an edge and write a corrupt word into the event
+       memory, which a reset must keep.
+     - High
+     - Both edges of each reset are synchronized by flops without
+       asynchronous clear.
+     - Testbench run with ``rst_n`` in mid-traffic and during an APB
+       write, followed by a read-back of the event memory.
+   * - L6
+     - An APB access waiting behind a load outlived a ``presetn`` pulse of
+       minimum length. After the release it completed and its answer ended
+       a later access.
+     - Medium
+     - The synchronized ``presetn`` cancels a queued access, and the port
+       raises no request until the ``clk`` side is idle.
+     - Testbench run with ``presetn`` at its minimum length while an
+       access waits behind a load, then an access in the first cycle after.

@@ -1,0 +1,640 @@
+Dinghy-SAF plan
+===============
+
+Dinghy-SAF is the element-to-subaperture routing fabric of a 1,024-element
+matrix-array probe. Every ``clk`` cycle it takes one 10-bit sample from each
+of 64 lanes, routes the samples through a time-space-time Clos network and
+sums them into 64 subapertures per 16-cycle frame. The sums leave on four
+14-bit lanes. The block is an ASAP7 hard macro that closes at 1.0 GHz at SS
+(0.63 V, 100 C), with hold met at FF.
+
+This plan specifies the block's structure, floorplan and clocking. What is
+seen at the ports and registers, and the outcome wherever requests meet, is
+specified in *Dinghy-SAF interface*, which you should read first. Where the
+two differ, the interface specification wins.
+
+Design
+------
+
+The design is built at two levels. The tile is hardened once and placed
+sixteen times by the top.
+
+.. list-table:: Levels
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Contents
+   * - tile
+     - ``saf_tile``
+     - Four lanes of the network, their settings banks and their sum
+   * - top
+     - ``saf_top``
+     - 16 tiles, link input stage, broadcast trunks, sum output stage,
+       event sequencer, 15 SRAMs and the APB4 port
+
+Tile ``t`` serves lanes ``4t`` to ``4t+3`` and produces subapertures ``4t``
+to ``4t+3``. The network has three stages.
+
+#. Ingress. Each lane has a ping-pong interchanger of 2 x 16 words of
+   10 bits. One bank is written in slot order while the other is read at
+   the slot addresses of the settings.
+#. Middle. The top broadcasts all 64 ingress outputs (640 bits, lane ``l``
+   bit ``b`` at ``bcast_in[10l+b]``) to every tile. Each tile has
+   ``SELECTS`` 64:1 selects, whose code changes every slot.
+#. Egress. Each select feeds a ping-pong interchanger of its own, read at
+   the slot addresses of the settings. A member bit per select and slot
+   forces the member to zero. A four-input adder tree and a four-slot
+   accumulator give one 14-bit sum every four cycles.
+
+``SELECTS`` is set in the RTL package. It is 4, and 3 is accepted if the
+first synthesis count asks for it. With 3 selects a subaperture has up to
+12 members, and sum throughput is unchanged. The settings word of one tile
+for one slot is 60 bits (4 x 4 ingress addresses, 4 x 6 select codes,
+4 x 4 egress addresses and 4 member bits).
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table:: Clocks
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.0 ns in ``func``, 10 ns in ``capture`` and ``shift``
+     - Link, tiles, SRAMs and sequencer
+   * - ``pclk``
+     - 10 ns in every mode
+     - APB4 port and its registers, asynchronous to ``clk``
+
+.. list-table:: Modes
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``test_mode``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Mission mode
+   * - ``capture``
+     - 0
+     - 1
+     - Scan capture at 100 MHz, reset synchronizers bypassed
+   * - ``shift``
+     - 1
+     - 1
+     - Scan shift at 100 MHz
+
+Resets
+~~~~~~
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Both edges of each reset pass through a two-flop synchronizer of its own
+clock (``saf_sync``), whose flops have no asynchronous clear. Every other
+register has a synchronous reset or none, and data-path registers
+(interchanger words, settings, pipeline data) have none. Because the kit's
+scan flops have no asynchronous reset, a reset that is asserted without a
+running clock takes effect at the first edges after the clock starts.
+
+While the synchronized ``rst_n`` is asserted, ``valid_q`` is forced high
+(its input is ``lane_valid`` ORed with the reset), so every clock gate is
+open and every gated control register sees the reset even on an idle link.
+
+Each reset must be held long enough for every clock, pipeline and handshake
+that it clears. The lengths are stated in *Dinghy-SAF interface*, Resets,
+and are derived here.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+
+   * - Reset
+     - Cycles
+     - Reason
+   * - ``rst_n``
+     - 64 ``clk``
+     - Two cycles for the synchronizer and the registered copies that take
+       the reset to the tiles, then a flush of the 46-edge pipeline with
+       every gate open, so that no register without a reset still carries
+       a frame from before the reset. 64 is the next power of two above 48
+       and equals the latency limit.
+   * - ``rst_n``
+     - 4 ``pclk``
+     - The APB port learns of the ``clk`` reset through a two-flop
+       synchronizer in ``pclk``, and needs one more cycle to end a waiting
+       transfer with ``pslverr``. One cycle is margin.
+   * - ``presetn``
+     - 4 ``pclk``
+     - Two cycles for the synchronizer, one to drive ``pready`` low and
+       clear the port's state, and one of margin.
+   * - ``presetn``
+     - 16 ``clk``
+     - The ``clk`` side cancels a queued access when it sees ``presetn``
+       through its own synchronizer. Sixteen cycles cover the synchronizer,
+       the cancel and the acknowledge that the ``pclk`` side waits for. In
+       ``func`` the 4 ``pclk`` cycles (40 ns) already give 40 ``clk``
+       cycles, so this length binds only in the scan modes, where both
+       clocks run at 100 MHz.
+
+Pipeline and latency
+--------------------
+
+The table counts clock edges in advancing cycles, with edge 0 where slot 0
+of frame N is at the lane pins. Every tile output is a register, and a
+stall adds its own cycles to the count.
+
+.. list-table:: Pipeline of frame N
+   :header-rows: 1
+
+   * - Edge
+     - Register
+     - Place
+   * - 1
+     - ``lane_q``, ``valid_q``, ``frame_q``
+     - Top, south margin
+   * - 2 to 17
+     - Ingress word write, slots 0 to 15
+     - Tile
+   * - 18 to 33
+     - Ingress output register, slots 0 to 15
+     - Tile
+   * - 19
+     - Broadcast trunk register, slot 0
+     - Top, trunk in the south or north margin
+   * - 20
+     - Middle register (select code used in the cycle from edge 19 to 20)
+     - Tile
+   * - 21 to 36
+     - Egress word write
+     - Tile
+   * - 37
+     - Egress output register, slot 0
+     - Tile
+   * - 38
+     - Adder tree register, slot 0
+     - Tile
+   * - 39 to 41
+     - Partial sum of slots 0 to 2
+     - Tile
+   * - 42
+     - Sum register, partial sum plus slot 3, held for four cycles
+     - Tile
+   * - 43 to 46
+     - Sum output register, tiles ``4k`` to ``4k+3`` in turn on lane ``k``
+     - Top, north margin
+
+The two limits of the statement of work are met as follows.
+
+.. list-table:: Latency against the limits
+   :header-rows: 1
+
+   * - Path
+     - Cycles
+     - Limit
+   * - Frame start at the lane pins to ``sum_frame``
+     - 43
+     - 64
+   * - Ingress output (edge 18) to middle register (edge 20)
+     - 2
+     - 5
+
+Because every tile holds its sum register for four cycles, the top needs
+only a 4:1 select per sum lane. Sum lane ``k`` carries tiles ``4k`` to
+``4k+3`` in turn.
+
+Advance and clock gating
+------------------------
+
+``lane_valid`` is registered once at the top as ``valid_q``. Copies of that
+register, clocked on the same edge, may be added to cut its fanout. In the
+next cycle ``valid_q`` advances or holds every counter, interchanger,
+pipeline register, accumulator and bank pointer, in every tile and in the
+top's trunk and sum stages. It reaches each tile on the port ``advance``.
+``lane_q`` and ``valid_q`` themselves capture every cycle.
+
+There is one level of clock gating (``saf_clock_gate``). Each data-plane
+register group has one gate, whose enable is ``advance`` ANDed with the
+group's local enable (the write select of an interchanger word, for
+example). No gate drives another gate. Two groups are not stalled, the
+shadow settings rows and the trigger capture. The gates of the shadow rows
+take the decoded ``cfg_write`` alone, because the sequencer does not stall
+and a dropped write would go unnoticed.
+
+Only the bank-pointer flips wait for advancing cycles. The output cycle
+that a stall makes has ``sum_valid`` and ``sum_frame`` low, so the
+serializer takes each sum once.
+
+Settings, swap and sequencer
+----------------------------
+
+Each tile holds two banks of 16 x 60-bit settings, the active bank and the
+shadow bank. The register-level rules for loads, triggers, swaps and
+pending ``START`` writes are in *Dinghy-SAF interface*, Events and
+triggers, and are not repeated here.
+
+Each stage keeps its own bank pointer and flips it where frame N first uses
+its settings:
+
+- the ingress read at edge 18
+- the select code in the cycle before edge 20
+- the egress read and member bits at edge 37
+
+Every frame is therefore routed by exactly one event. Once the egress
+pointer has flipped, the sequencer loads the next event into the new shadow
+bank. The load uses a 60-bit bus shared by all tiles (``cfg_data``,
+``cfg_slot``) and one write strobe per tile (``cfg_write``). It reads one
+SRAM row, holds it in a register and writes it to the 16 tiles in turn, so
+a row takes 17 cycles and an event 16 x 17 = 272 cycles.
+
+The minimum trigger interval follows from that chain. A trigger is taken
+two cycles after it is high, the swapped frame starts within 16 valid
+cycles, the old event leaves the egress stage 40 valid cycles later, and
+the load takes 272 cycles. That is 2 + 16 + 40 + 272 = 330 cycles without
+stalls, plus one for each stalled cycle before the load starts.
+
+Event memory and APB
+--------------------
+
+The event memory is 15 SRAMs of 256 x 64 bits (``fakeram_256x64`` of the
+ASAP7 platform) behind the wrapper ``saf_sram``. Row ``r = 16e + y`` holds
+the 960 settings bits of event ``e`` for slot ``y``, tile ``t`` at bits
+``60t+59`` to ``60t``, and SRAM ``k`` holds bits ``64k+63`` to ``64k``.
+The SRAM read data is registered before it is used. The platform's model
+ORs each write into the old word and drives its output unknown while
+``ce_in`` is low, so the project's simulation model of the macro overwrites
+instead. The platform's Liberty for this macro is typical only, so timing
+through it is derated by 10% and every figure that rests on it is an
+estimate.
+
+The APB4 port runs on ``pclk``. A memory access crosses to ``clk`` by a
+request and acknowledge handshake, and ``pready`` stays low until the
+``clk`` side answers. A write is a read-modify-write of the 64-bit SRAM
+word in the ``clk`` domain, merged under ``pstrb``. The sequencer has
+priority at the SRAMs, so an access waits while a load runs. The address
+map and registers are in *Dinghy-SAF interface*, Registers.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile outline is derived from the cell area after the scan swap, at 56%
+utilization and a 1.5:1 landscape outline:
+
+.. math::
+
+   A = \frac{A_{cells}}{0.56}, \qquad W = \sqrt{1.5\,A}, \qquad H = \frac{W}{1.5}
+
+The first figure came from the estimate of 26,000 cells. Scan flops are
+counted even though they are swapped in after the floorplan, because an
+outline sized without them leaves too little room for the rest of the
+logic (finding R8 in *Dinghy-SAF design review*).
+
+.. list-table:: Tile outline
+   :header-rows: 1
+
+   * - Item
+     - Plan figure
+     - Source
+   * - Flops
+     - 4,800 SDFHx1 at 0.3645 um2, 1,750 um2
+     - Interchangers 2,560, settings 1,920, pipeline the rest
+   * - Clock gates
+     - About 300 ICGx1 at 0.2624 um2, 79 um2
+     - One gate a register group
+   * - Other cells
+     - About 20,900 at 0.092 um2 on average, 1,920 um2
+     - Between NAND2xp5 (0.058 um2) and AO22x1 (0.131 um2)
+   * - Cell area after the scan swap
+     - 3,750 um2
+     - Measured at the first synthesis, see runs/
+   * - Core area at 56%
+     - 6,700 um2
+     - 3,750 / 0.56
+   * - Outline
+     - 100.0 x 67.0 um
+     - sqrt(1.5 x 6,700) = 100.2, and 100.2 / 1.5 = 66.8
+
+The outline is rounded to whole rows (0.27 um) and sites (0.054 um). When
+the first synthesis count replaces the plan figure, the outline is
+recomputed by the same formula.
+
+The tile is organized as ten bit slices along its long axis. Each slice
+holds the select trees, middle registers and egress words of one bit.
+Ingress interchangers sit at the west end, and the adder and accumulator at
+the east end.
+
+.. list-table:: Tile pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - South long edge (side A)
+     - ``bcast_in[319:0]`` (lanes 0 to 31), half of the ``cfg_`` pins
+   * - North long edge (side B)
+     - ``bcast_in[639:320]`` (lanes 32 to 63), the other half of the
+       ``cfg_`` pins
+   * - West short edge
+     - ``lane_data``, ``lane_frame``, ``bcast_out``, ``advance``, ``swap``,
+       ``clk``, ``rst_n``
+   * - East short edge
+     - ``sum_data``, ``sum_frame``, ``sum_valid``, ``scan_en``, ``scan_in``,
+       ``scan_out``
+
+The broadcast pins are ordered bit-major, so the 64 inputs of each select
+bit come from one tenth of the edge, which is the bit slice above them.
+Each long edge carries 320 broadcast pins in 100 um, one every 0.31 um,
+which is more than six M5 tracks (0.048 um pitch) per pin.
+
+Top
+~~~
+
+The top places the tiles in 4 columns and 4 rows. Column ``c`` holds tiles
+``4c`` to ``4c+3``, row 0 at the south, and rows 1 and 3 are mirrored about
+the x axis. With rows mirrored, the two tile edges that face each
+horizontal channel take the same half of the bus, so half A is dropped in
+the south margin, channel 2 and the north margin, and half B in channels 1
+and 3.
+
+.. list-table:: Top outline
+   :header-rows: 1
+
+   * - Dimension
+     - Arithmetic
+     - Result
+   * - Width
+     - 12 + 4 x (100 + 12) + 80 (west channel, four columns each with a
+       channel on its east side, east strip)
+     - 540 um
+   * - Height
+     - 40 + 4 x 67 + 3 x 8 + 30 (south margin, rows, horizontal channels,
+       north margin)
+     - 362 um
+   * - Ratio
+     - 540 / 362
+     - 1.49
+
+.. list-table:: Top regions
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - Tile array
+     - 4 x 4 tiles, vertical channels of 12 um on both sides of every
+       column, horizontal channels of 8 um
+   * - South margin, 40 um
+     - Lane pins, ``lane_q``, ``valid_q``, ``frame_q``, and the half-A
+       trunk (lanes 0 to 31)
+   * - North margin, 30 um
+     - Sum output registers and the half-B trunk (lanes 32 to 63)
+   * - East strip, 80 um
+     - Sequencer and ``cfg`` bus driver, 15 SRAMs in three columns of five
+       spread over the full height with their pins facing west, APB logic at
+       the east edge
+
+.. list-table:: Top pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - South
+     - ``lane_data[639:0]`` in lane order, ``lane_frame``, ``lane_valid``,
+       ``clk``, ``rst_n``
+   * - North
+     - ``sum_data[55:0]``, ``sum_frame``, ``sum_valid``
+   * - East
+     - ``trig``, the APB4 port, ``pclk``, ``presetn``
+   * - West
+     - ``scan_en``, ``test_mode``, ``scan_in[67:0]``, ``scan_out[67:0]``
+
+The tiles own M1 to M6, so the top carries each broadcast bit up its column
+on M7, over the tiles, at the x position of its pin. Horizontal broadcast
+wiring is needed only in the two trunks. Repeaters go in the margins and
+the horizontal channels, because the top places no cells over a tile.
+Lanes for column ``c`` (lanes ``16c`` to ``16c+15``) enter the south edge
+under that column and rise through the channel on its west side.
+
+.. list-table:: Routing resources
+   :header-rows: 1
+
+   * - Resource
+     - Tracks
+     - Demand
+   * - M7 over a tile column (100 um at 0.064 um)
+     - 1,562
+     - 640 broadcast bits, plus the M7 power straps
+   * - 12 um vertical channel, M3 (0.036 um), M5 (0.048 um) and M7
+       (0.064 um)
+     - 333 + 250 + 187 = 770
+     - About 430: 160 lane bits and 160 ``bcast_out`` bits of the column
+       on its east side, about 100 sum, scan and control pins of the column
+       on its west side
+
+Enable path
+~~~~~~~~~~~
+
+The enable path runs from ``valid_q`` in the south margin to the farthest
+clock-gate enable, in a corner tile of row 3. The route is about 550 um
+Manhattan, and 650 um of top wire is allowed for detours through the
+channels. Inside the tile the ``advance`` pin on the west edge fans out
+over about 100 um to about 270 gates. The figures below are SS delays of
+LVT cells from the kit's Liberty tables and the platform's layer RC, before
+placement.
+
+.. list-table:: Enable path at SS
+   :header-rows: 1
+
+   * - Step
+     - ps
+   * - ``valid_q`` clock to output (SDFHx1, 40 ps slew, 5 fF)
+     - 90
+   * - 650 um of M7 with a BUFx12f every 200 um (40 ps a buffer, 28 ps of
+       wire a segment)
+     - 230
+   * - Fanout to about 270 gates in the tile, three levels of BUFx4f
+     - 160
+   * - AND with the local enable (AND2x2)
+     - 40
+   * - 5% late derate on the 520 ps of data path
+     - 26
+   * - Enable setup of ICGx1
+     - 56
+   * - Clock: launch at the leaf (540 ps, 567 derated), capture at the gate
+       (about 350 ps, 333 derated)
+     - 234
+   * - Setup uncertainty
+     - 30
+   * - Total against the 1,000 ps period
+     - 866
+
+That leaves about 130 ps of slack. Most of the cost is the clock, because
+the gate sits above the leaves that launch ``valid_q``. Keep the tile's
+gates close to its clock root, and do not add a second gating level.
+
+Broadcast hop
+~~~~~~~~~~~~~
+
+The broadcast hop runs from a trunk register in the margin to the middle
+register in the farthest tile, in one cycle (edge 19 to edge 20). The data
+path is the trunk register's clock to output (90 ps), the wire, a pin
+buffer in the tile (40 ps), the 64:1 select (five AND-OR levels of about
+50 ps, 250 ps) and the middle register's setup (30 ps). Both registers are
+leaves, so the derated clock costs 54 ps, and uncertainty 30 ps.
+
+.. list-table:: Broadcast hop at SS
+   :header-rows: 1
+
+   * - Trunk register place
+     - Wire
+     - Slack
+   * - Middle of its trunk
+     - About 545 um (230 across, 315 up), 185 ps
+     - About 290 ps
+   * - End of its trunk
+     - About 775 um (460 across, 315 up), 264 ps
+     - About 210 ps
+
+The trunk register also ends the hop from the ingress output registers of
+its half (edge 18 to 19), which come down the vertical channels from all
+four rows. Place it where the two hops have similar slack, near the middle
+of its trunk.
+
+Clock
+-----
+
+The insertion and skew limits of the statement of work (595 ps and 100 ps)
+are judged on derated SS latency, measured flat across the hierarchy by the
+project's own script. The budget is split between the levels.
+
+.. list-table:: Clock budget
+   :header-rows: 1
+
+   * - Item
+     - Budget
+   * - Top tree, ``clk`` pin to each tile's clock pin
+     - 290 ps
+   * - Tile tree, clock pin to leaf, with its one gating level
+     - 250 ps
+   * - Nominal insertion
+     - 540 ps
+   * - Insertion with the 5% late derate
+     - 567 ps, 28 ps under the limit of 595 ps
+   * - Skew inside a tile
+     - 40 ps
+   * - Skew between tiles
+     - 30 ps
+   * - Skew between the top's registers and the tiles
+     - 20 ps
+   * - Margin
+     - 10 ps, for 100 ps in all
+
+The top's own registers are balanced against the tiles' latency from their
+timing views. The views are written from the routed tile, one corner per
+session, from constraints without ``set_driving_cell``, because the view
+writer otherwise adds the driving cell's delay (about 25 ps) to every arc.
+The SRAMs' clock pins hang on the register tree, not on a separate macro
+tree.
+
+Power
+-----
+
+The IR-drop limit of 3% per rail is shared between the levels, because
+their drops add. At the typical corner (0.7 V) that is 21 mV.
+
+.. list-table:: IR-drop split
+   :header-rows: 1
+
+   * - Level
+     - Share
+     - At 0.7 V
+   * - Tile
+     - 0.3%
+     - 2.1 mV
+   * - Top
+     - 2.7%
+     - 18.9 mV
+
+The tile grid has M1 and M2 rails with M5 and M6 straps, and its supply
+pins are on M6. The top grid has M1 and M2 rails with M5 and M6 straps
+outside the tiles, a macro grid on M5 and M6 over the SRAMs' M4 rails, M7
+straps that join M8 to the tiles' M6 pins, and M8 and M9 straps. It is fed
+at stated bump positions on M9.
+
+Each tile instance is loaded at the top with the routed tile's own workload
+power, and the grid over the array is sized from that. Each SRAM is taken
+as 3 mW (the specification's figure), so the 15 SRAMs put 45 mW into the
+east strip. Over a macro (16.72 x 42 um, 702 um2) that is 4.3 W/mm2, and
+over the strip (80 x 362 um) about 1.6 W/mm2. At 1.6 W/mm2 this kit has
+shown a drop of 2.7% with each rail's bumps 50 um apart, which is the whole
+top share. The SRAM columns are therefore spread over the full height, at
+a pitch of about 72 um, and the bumps over them are placed at 35 um or
+less.
+
+Scan
+----
+
+Scan uses SDFH flops, swapped in after the floorplan and stitched by
+location after the first global placement. Chains never cross clock
+domains. Each tile has four chains of about 1,200 flops, and the top has
+three ``clk`` chains and one ``pclk`` chain. The top brings all 68 chains
+out on the west edge. Clock gates take ``scan_en`` on their test pin, and
+``test_mode`` bypasses the reset synchronizers.
+
+Sizing
+------
+
+.. list-table:: Size
+   :header-rows: 1
+
+   * - Item
+     - Plan figure
+     - Measured
+   * - Tile
+     - 26,000 cells
+     - Measured at the first synthesis, see runs/
+   * - Top, own cells
+     - 13,000 cells (link stage 642 flops, trunks 640 flops, repeaters)
+     - Measured at the first synthesis, see runs/
+   * - Total placed cells
+     - 16 x 26,000 + 13,000 = 429,000
+     - Measured at the first placement, see runs/
+   * - SLVT cells
+     - At most 25% of cells
+     - Measured at the first placement, see runs/
+
+After the first synthesis ``SELECTS`` is set within 3 to 4 to come nearest
+the estimate. If the count is still off, the planned size is corrected, and
+the design is neither padded nor cut.
+
+Kit figures
+-----------
+
+.. list-table:: ASAP7 figures used above
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Kit file under ``$FLOW_HOME/platforms/asap7``
+   * - Row height, site width
+     - 0.27 um, 0.054 um
+     - ``lef/asap7sc7p5t_28_R_1x_220121a.lef``
+   * - Routing pitch M3, M5, M7
+     - 0.036, 0.048, 0.064 um
+     - ``lef/asap7_tech_1x_201209.lef``
+   * - SDFHx1, ICGx1, NAND2xp5, AO22x1 area
+     - 0.3645, 0.2624, 0.0583, 0.1312 um2
+     - ``lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib`` and the
+       ``SIMPLE`` and ``AO`` libraries
+   * - SS delays of SDFHx1, ICGx1, BUFx12f, BUFx4f, AND2x2 (LVT)
+     - As in the enable path table
+     - ``lib/NLDM/*_LVT_SS_nldm_*.lib``
+   * - M7 resistance and capacitance
+     - 12.5 ohm/um, 0.147 fF/um
+     - ``setRC.tcl``
+   * - ``fakeram_256x64`` outline
+     - 16.72 x 42.0 um, pins on M4 at the west edge
+     - ``lef/fakeram_256x64.lef``
