@@ -96,9 +96,8 @@ Resets
 Both edges of each reset pass through a two-flop synchronizer of its own
 clock (``saf_sync``), whose flops have no asynchronous clear. Every other
 register has a synchronous reset or none, and data-path registers
-(interchanger words, settings, pipeline data) have none. Because the kit's
-scan flops have no asynchronous reset, a reset that is asserted without a
-running clock takes effect at the first edges after the clock starts.
+(interchanger words, settings, pipeline data) have none. Because the
+assertion is synchronized too, the clocks must run while a reset is held.
 
 While the synchronized ``rst_n`` is asserted, ``valid_q`` is forced high
 (its input is ``lane_valid`` ORed with the reset), so every clock gate is
@@ -136,8 +135,8 @@ and are derived here.
        through its own synchronizer. Sixteen cycles cover the synchronizer,
        the cancel and the acknowledge that the ``pclk`` side waits for. In
        ``func`` the 4 ``pclk`` cycles (40 ns) already give 40 ``clk``
-       cycles, so this length binds only in the scan modes, where both
-       clocks run at 100 MHz.
+       cycles, so this length binds only where ``clk`` runs below 400 MHz,
+       as in the scan modes.
 
 Pipeline and latency
 --------------------
@@ -299,25 +298,27 @@ logic (finding R8 in *Dinghy-SAF design review*).
 
    * - Item
      - Plan figure
-     - Source
-   * - Flops
-     - 4,800 SDFHx1 at 0.3645 um2, 1,750 um2
-     - Interchangers 2,560, settings 1,920, pipeline the rest
-   * - Clock gates
-     - About 300 ICGx1 at 0.2624 um2, 79 um2
-     - One gate a register group
-   * - Other cells
-     - About 20,900 at 0.092 um2 on average, 1,920 um2
-     - Between NAND2xp5 (0.058 um2) and AO22x1 (0.131 um2)
+     - Measured
+   * - Flops, SDFHx1 at 0.3645 um2 (interchangers 2,560, settings 1,920,
+       pipeline and control the rest)
+     - 4,800, 1,750 um2
+     -
+   * - Clock gates, ICGx1 at 0.2624 um2
+     - About 300, 79 um2
+     -
+   * - Other cells, at an assumed 0.092 um2 on average (NAND2xp5 is
+       0.058 um2 and AO22x1 0.131 um2)
+     - About 20,900, 1,920 um2
+     -
    * - Cell area after the scan swap
      - 3,750 um2
      - Measured at the first synthesis, see runs/
-   * - Core area at 56%
+   * - Core area, cell area / 0.56
      - 6,700 um2
-     - 3,750 / 0.56
-   * - Outline
-     - 100.0 x 67.0 um
-     - sqrt(1.5 x 6,700) = 100.2, and 100.2 / 1.5 = 66.8
+     -
+   * - Outline, sqrt(1.5 A) by sqrt(A / 1.5)
+     - 100.2 x 66.8 um, used as 100 x 67 um
+     -
 
 The outline is rounded to whole rows (0.27 um) and sites (0.054 um). When
 the first synthesis count replaces the plan figure, the outline is
@@ -430,9 +431,9 @@ under that column and rise through the channel on its west side.
    * - 12 um vertical channel, M3 (0.036 um), M5 (0.048 um) and M7
        (0.064 um)
      - 333 + 250 + 187 = 770
-     - About 430: 160 lane bits and 160 ``bcast_out`` bits of the column
-       on its east side, about 100 sum, scan and control pins of the column
-       on its west side
+     - About 440: 160 lane bits, 160 ``bcast_out`` bits and about 20
+       control pins of the column east of the channel, and about 100 sum and
+       scan pins of the column west of it
 
 Enable path
 ~~~~~~~~~~~
@@ -464,7 +465,7 @@ placement.
    * - Enable setup of ICGx1
      - 56
    * - Clock: launch at the leaf (540 ps, 567 derated), capture at the gate
-       (about 350 ps, 333 derated)
+       (290 + 60 ps, 333 derated)
      - 234
    * - Setup uncertainty
      - 30
@@ -482,8 +483,9 @@ The broadcast hop runs from a trunk register in the margin to the middle
 register in the farthest tile, in one cycle (edge 19 to edge 20). The data
 path is the trunk register's clock to output (90 ps), the wire, a pin
 buffer in the tile (40 ps), the 64:1 select (five AND-OR levels of about
-50 ps, 250 ps) and the middle register's setup (30 ps). Both registers are
-leaves, so the derated clock costs 54 ps, and uncertainty 30 ps.
+50 ps, 250 ps) and the middle register's setup (30 ps). The data path is
+derated by 5%. Both registers are leaves, so the derated clock costs 54 ps,
+and uncertainty another 30 ps.
 
 .. list-table:: Broadcast hop at SS
    :header-rows: 1
@@ -568,9 +570,9 @@ Each tile instance is loaded at the top with the routed tile's own workload
 power, and the grid over the array is sized from that. Each SRAM is taken
 as 3 mW (the specification's figure), so the 15 SRAMs put 45 mW into the
 east strip. Over a macro (16.72 x 42 um, 702 um2) that is 4.3 W/mm2, and
-over the strip (80 x 362 um) about 1.6 W/mm2. At 1.6 W/mm2 this kit has
-shown a drop of 2.7% with each rail's bumps 50 um apart, which is the whole
-top share. The SRAM columns are therefore spread over the full height, at
+over the strip (80 x 362 um) about 1.6 W/mm2. The sign-off tool's notes
+for this kit report a drop of 2.7% at 1.6 W/mm2 with each rail's bumps
+50 um apart, which is the whole top share. The SRAM columns are therefore spread over the full height, at
 a pitch of about 72 um, and the bumps over them are placed at 35 um or
 less.
 
