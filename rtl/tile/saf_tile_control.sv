@@ -30,6 +30,8 @@ module saf_tile_control
   logic                 middle_swap_pending;
   logic                 egress_write_swap_pending;
   logic                 egress_swap_pending;
+  logic                 swap_in_flight;
+  logic                 egress_arm;
   logic                 ingress_flip;
   logic                 middle_flip;
   logic                 egress_flip;
@@ -84,20 +86,15 @@ module saf_tile_control
   // Flip each settings pointer one cycle before its row 0 is read
   assign ingress_flip = ingress_swap_pending && (ingress_read_row == 4'd15);
   assign middle_flip = middle_swap_pending && (middle_read_row == 4'd15);
+  assign egress_arm = egress_write_swap_pending && (egress_write_slot == '0);
   assign egress_flip = egress_swap_pending && (egress_read_row == 4'd15);
+  assign swap_in_flight = ingress_swap_pending || middle_swap_pending || egress_write_swap_pending || egress_swap_pending;
 
-  // Carry the swap marker from stage to stage
-  // The egress row counter passes row 15 once before the frame's first egress
-  // write, so the marker waits for egress write slot 0 before it arms the flip.
+  // Ingress stage of the swap marker
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ingress_swap_pending <= 1'b0;
-      middle_swap_pending <= 1'b0;
-      egress_write_swap_pending <= 1'b0;
-      egress_swap_pending <= 1'b0;
       ingress_settings_bank <= 1'b0;
-      middle_settings_bank <= 1'b0;
-      egress_settings_bank <= 1'b0;
     end else if (advance) begin
       if (lane_frame && swap) begin
         ingress_swap_pending <= 1'b1;
@@ -105,18 +102,43 @@ module saf_tile_control
         ingress_swap_pending <= 1'b0;
       end
       if (ingress_flip) begin
-        middle_swap_pending <= 1'b1;
         ingress_settings_bank <= !ingress_settings_bank;
+      end
+    end
+  end
+
+  // Middle stage of the swap marker
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      middle_swap_pending <= 1'b0;
+      middle_settings_bank <= 1'b0;
+    end else if (advance) begin
+      if (ingress_flip) begin
+        middle_swap_pending <= 1'b1;
       end else if (middle_flip) begin
         middle_swap_pending <= 1'b0;
       end
       if (middle_flip) begin
-        egress_write_swap_pending <= 1'b1;
         middle_settings_bank <= !middle_settings_bank;
-      end else if (egress_write_swap_pending && (egress_write_slot == '0)) begin
+      end
+    end
+  end
+
+  // Egress stage of the swap marker
+  // The egress row count passes row 15 once before the frame's first egress
+  // write, so the marker waits for egress write slot 0 before it arms the flip.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      egress_write_swap_pending <= 1'b0;
+      egress_swap_pending <= 1'b0;
+      egress_settings_bank <= 1'b0;
+    end else if (advance) begin
+      if (middle_flip) begin
+        egress_write_swap_pending <= 1'b1;
+      end else if (egress_arm) begin
         egress_write_swap_pending <= 1'b0;
       end
-      if (egress_write_swap_pending && (egress_write_slot == '0)) begin
+      if (egress_arm) begin
         egress_swap_pending <= 1'b1;
       end else if (egress_flip) begin
         egress_swap_pending <= 1'b0;
@@ -133,8 +155,7 @@ module saf_tile_control
   // Pointers agree outside a swap
   property pointers_agree;
     @(posedge clk) disable iff (!rst_n)
-      !(ingress_swap_pending || middle_swap_pending || egress_write_swap_pending || egress_swap_pending)
-      |-> (ingress_settings_bank == middle_settings_bank) && (middle_settings_bank == egress_settings_bank);
+      !swap_in_flight |-> (ingress_settings_bank == middle_settings_bank) && (middle_settings_bank == egress_settings_bank);
   endproperty
   assert property (pointers_agree);
 
@@ -144,5 +165,12 @@ module saf_tile_control
       cfg_write |-> (shadow_bank != ingress_settings_bank) && (shadow_bank != middle_settings_bank);
   endproperty
   assert property (write_into_idle_bank);
+
+  // One swap at a time
+  property single_swap;
+    @(posedge clk) disable iff (!rst_n)
+      (advance && lane_frame && swap) |-> !swap_in_flight;
+  endproperty
+  assert property (single_swap);
 
 endmodule
