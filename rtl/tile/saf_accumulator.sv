@@ -36,6 +36,7 @@ module saf_accumulator
     end
   end
 
+  // Register the select total
   saf_clock_gate u_adder_gate (
     .clk         (clk),
     .enable      (advance),

@@ -24,7 +24,7 @@ module saf_egress
   logic [SELECTS-1:0]   member;
   logic                 read_bank;
 
-  // Words, one gate per bank and slot covering every select
+  // Gate each word by bank and slot, across every select
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar w = 0; w < SLOTS; w++) begin : g_word
       logic                 word_write;
@@ -48,6 +48,7 @@ module saf_egress
     end
   end
 
+  // Gate the pipeline registers with advance
   saf_clock_gate u_address_gate (
     .clk         (clk),
     .enable      (advance),

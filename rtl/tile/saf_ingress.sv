@@ -20,7 +20,7 @@ module saf_ingress
   logic [SLOT_BITS-1:0]      read_address [TILE_LANES];
   logic                      read_bank;
 
-  // Words, one gate per bank and slot covering all four lanes
+  // Gate each word by bank and slot, across the four lanes
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar w = 0; w < SLOTS; w++) begin : g_word
       logic                      word_write;
@@ -44,6 +44,7 @@ module saf_ingress
     end
   end
 
+  // Gate the pipeline registers with advance
   saf_clock_gate u_address_gate (
     .clk         (clk),
     .enable      (advance),

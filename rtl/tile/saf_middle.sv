@@ -16,10 +16,12 @@ module saf_middle
   logic [CODE_BITS-1:0]   select_code [SELECTS];
   logic [SAMPLE_BITS-1:0] bcast_lane [LANES];
 
+  // Split the broadcast into lanes
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     assign bcast_lane[l] = bcast_in[l*SAMPLE_BITS +: SAMPLE_BITS];
   end
 
+  // Gate the pipeline registers with advance
   saf_clock_gate u_code_gate (
     .clk         (clk),
     .enable      (advance),

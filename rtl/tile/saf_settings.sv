@@ -36,7 +36,7 @@ module saf_settings
   logic [SELECTS-1:0]            member_field [2][SLOTS];
   logic [1:0]                    bank_loaded;
 
-  // Shadow rows, one gate per bank and row
+  // Gate each shadow row by its own write
   for (genvar b = 0; b < 2; b++) begin : g_bank
     for (genvar r = 0; r < SLOTS; r++) begin : g_row
       logic                          row_write;

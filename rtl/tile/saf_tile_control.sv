@@ -47,7 +47,7 @@ module saf_tile_control
     end
   end
 
-  // Downstream stage counters as delayed copies
+  // Follow the ingress count in every later stage
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ingress_read_row <= '0;
