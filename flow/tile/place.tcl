@@ -1,0 +1,55 @@
+# Tile placement
+
+source $::env(FLOW_DIR)/tile/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $build_dir/3_pins.odb
+source $::env(FLOW_DIR)/common/platform.tcl
+read_sdc $::env(TILE_SDC)
+if {[info exists ::env(PLACE_HOOK)]} {
+  source $::env(PLACE_HOOK)
+}
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set cells_before [llength [get_cells -filter {ref_name !~ TAPCELL*}]]
+
+# Place for timing
+global_placement -timing_driven -density $place_density
+estimate_parasitics -placement
+puts "place: global placement done"
+report_worst_slack -max
+
+# Stitch the scan chains by location
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+set scan_inputs {}
+set scan_outputs {}
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+  lappend scan_inputs "scan_in\[$chain\]"
+  lappend scan_outputs "scan_out\[$chain\]"
+}
+set flops {}
+foreach cell [get_cells -filter {ref_name =~ SDF*}] {
+  lappend flops [sta::sta_to_db_inst $cell]
+}
+stitch_scan_chains $flops $scan_inputs $scan_outputs
+
+# Repair slew, capacitance and fanout
+estimate_parasitics -placement
+repair_design
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Summarize
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_design_area
+set cells_after [llength [get_cells -filter {ref_name !~ TAPCELL*}]]
+puts "place: $cells_before cells before placement, $cells_after after, taps not counted"
+
+write_db $build_dir/4_place.odb
+write_def $build_dir/4_place.def
+puts "place: wrote $build_dir/4_place.odb and 4_place.def"

@@ -1,0 +1,65 @@
+# Tile layout
+
+TILE_BUILD := build/tile
+TILE_NETLIST ?= build/synth/saf_tile/synth.v
+TILE_THREADS := 4
+TILE_PICTURE := doc/images/saf_tile_placed.png
+PLACE_HOOK ?= tools/pnr_place_hook.tcl
+VIEW_HOOK ?= tools/pnr_view_hook.tcl
+OPENROAD ?= openroad
+STAGE ?= tclsh flow/stage.tcl
+
+TILE_ENV = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(TILE_BUILD) THREADS=$(TILE_THREADS) \
+  CONSTRAINTS_DIR=$(CURDIR)/constraints TILE_NETLIST=$(CURDIR)/$(TILE_NETLIST) \
+  TILE_SDC=$(CURDIR)/constraints/saf_tile_flow.sdc TILE_VIEW_SDC=$(CURDIR)/constraints/saf_tile_view.sdc \
+  PLACE_HOOK=$(CURDIR)/$(PLACE_HOOK) VIEW_HOOK=$(CURDIR)/$(VIEW_HOOK)
+TILE_COMMON := flow/tile/settings.tcl flow/common/platform.tcl
+TILE_LOGS := $(TILE_BUILD)/logs
+TILE_REPORT_INPUTS = $(TILE_BUILD)/4_place.odb $(TILE_COMMON) flow/tile/report.tcl constraints $(PLACE_HOOK)
+TILE_VIEW_INPUTS = $(TILE_BUILD)/4_place.odb $(TILE_COMMON) flow/tile/views.tcl constraints $(VIEW_HOOK)
+
+# Run one stage through the stage runner, log it and show its progress lines
+# $(1) stage name, $(2) inputs, $(3) outputs, $(4) command
+define tile_stage
+	@mkdir -p $(TILE_LOGS)
+	@$(STAGE) $(TILE_BUILD)/$(1).hash "$(2)" "$(3)" $(4) > $(TILE_LOGS)/$(1).log 2>&1 \
+	  || { tail -40 $(TILE_LOGS)/$(1).log; echo "tile: $(1) failed, see $(TILE_LOGS)/$(1).log"; exit 1; }
+	@grep -E '^(stage|floorplan|scan|pdn|pins|place|report|views|picture|worst|tns|Design area)' $(TILE_LOGS)/$(1).log || true
+endef
+
+.PHONY: tile-floorplan tile-pdn tile-pins tile-place tile-report tile-views tile-picture tile-check tile-check-test tile-layout
+
+tile-floorplan:
+	$(call tile_stage,1_floorplan,$(TILE_NETLIST) $(TILE_COMMON) flow/common/platform_lef.tcl flow/common/scan_swap.tcl flow/tile/floorplan.tcl,$(TILE_BUILD)/1_floorplan.odb,$(TILE_ENV) $(PNR) flow/tile/floorplan.tcl)
+
+tile-pdn: tile-floorplan
+	$(call tile_stage,2_pdn,$(TILE_BUILD)/1_floorplan.odb $(TILE_COMMON) flow/tile/pdn.tcl,$(TILE_BUILD)/2_pdn.odb,$(TILE_ENV) $(PNR) flow/tile/pdn.tcl)
+
+tile-pins: tile-pdn
+	$(call tile_stage,3_pins,$(TILE_BUILD)/2_pdn.odb $(TILE_COMMON) flow/tile/pins.tcl,$(TILE_BUILD)/3_pins.odb,$(TILE_ENV) $(PNR) flow/tile/pins.tcl)
+
+tile-place: tile-pins
+	$(call tile_stage,4_place,$(TILE_BUILD)/3_pins.odb $(TILE_COMMON) flow/common/scan_stitch.tcl flow/tile/place.tcl constraints $(PLACE_HOOK),$(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def,$(TILE_ENV) $(PNR) flow/tile/place.tcl)
+
+tile-report: tile-place
+	$(call tile_stage,report_func,$(TILE_REPORT_INPUTS),$(TILE_LOGS)/report_func.log,$(TILE_ENV) MODE=func REPORT_SOURCE=4_place $(PNR) flow/tile/report.tcl)
+	$(call tile_stage,report_capture,$(TILE_REPORT_INPUTS),$(TILE_LOGS)/report_capture.log,$(TILE_ENV) MODE=capture REPORT_SOURCE=4_place $(PNR) flow/tile/report.tcl)
+	$(call tile_stage,report_shift,$(TILE_REPORT_INPUTS),$(TILE_LOGS)/report_shift.log,$(TILE_ENV) MODE=shift REPORT_SOURCE=4_place $(PNR) flow/tile/report.tcl)
+
+# Write each corner's view in a session of its own
+tile-views: tile-place
+	$(call tile_stage,views_ss,$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views/saf_tile_ss.lib $(TILE_BUILD)/views/saf_tile.lef,$(TILE_ENV) CORNER=SS VIEW_SOURCE=4_place $(PNR) flow/tile/views.tcl)
+	$(call tile_stage,views_tt,$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views/saf_tile_tt.lib,$(TILE_ENV) CORNER=TT VIEW_SOURCE=4_place $(PNR) flow/tile/views.tcl)
+	$(call tile_stage,views_ff,$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views/saf_tile_ff.lib,$(TILE_ENV) CORNER=FF VIEW_SOURCE=4_place $(PNR) flow/tile/views.tcl)
+
+tile-picture: tile-place
+	@mkdir -p $(dir $(TILE_PICTURE))
+	$(call tile_stage,picture,$(TILE_BUILD)/4_place.def flow/common/picture.tcl,$(TILE_PICTURE),env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(TILE_BUILD)/4_place.def PICTURE_FILE=$(CURDIR)/$(TILE_PICTURE) PICTURE_WIDTH=640 $(OPENROAD) -no_init -exit flow/common/picture.tcl)
+
+tile-check: tile-place
+	python3 checks/floorplan_check.py --level saf_tile --def $(TILE_BUILD)/4_place.def --settings flow/tile/settings.tcl
+
+tile-check-test: tile-place
+	python3 tests/floorplan_check_test.py $(TILE_BUILD)/4_place.def
+
+tile-layout: tile-report tile-views tile-picture tile-check
