@@ -1,0 +1,310 @@
+#!/usr/bin/env python3
+# Bench runs of saf_top
+
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from saf_model import (
+    EVENT_ADDRESS, EVENT_COUNT_ADDRESS, FRAME_ERROR, OVERRUN, START_ADDRESS,
+    STATUS_ADDRESS, random_event)
+from saf_program import Program, event_writes, memory_address, read, write, write_case
+
+FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+
+
+def status_read(**options):
+    return read(STATUS_ADDRESS, **options)
+
+
+def workload():
+    program = Program("workload", 1)
+    events = [random_event(program.rng) for _ in range(3)]
+    program.stall(8)
+
+    # Fill three events and start from event 0
+    accesses = [write(EVENT_COUNT_ADDRESS, 3)] + event_writes(0, events[0])
+    accesses += [write(START_ADDRESS, 0)] + event_writes(1, events[1]) + event_writes(2, events[2])
+    program.apb(accesses)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+
+    # Run six transmits back to back with no stall
+    triggers = [(18, 5), (41, 3), (64, 9), (87, 1), (110, 12), (133, 7)]
+    program.mark(1)
+    program.frames(160, triggers, extreme_frames=(60, 61, 100))
+    program.mark(0)
+    program.stall(4)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+    return program
+
+
+def reset_idle():
+    program = Program("reset_idle", 2)
+    event = random_event(program.rng)
+
+    # Read the reset values on an idle link
+    program.stall(200)
+    program.apb([status_read(), read(EVENT_COUNT_ADDRESS), read(START_ADDRESS), read(EVENT_ADDRESS)])
+
+    # Trigger before any load, in a stalled cycle
+    program.stall(1, trig=1)
+    program.stall(20)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+
+    # Fill event 5, start it and run the first transmit
+    program.apb(event_writes(5, event) + [write(START_ADDRESS, 5)])
+    program.frames(20, [(19, 2)])
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+    program.frames(8)
+    program.apb([write(STATUS_ADDRESS, OVERRUN), status_read()])
+
+    # Reset again on an idle link; the memory is kept
+    program.stall(10)
+    program.link_reset(64, traffic=False)
+    program.stall(100)
+    program.apb([status_read(delay=10), read(EVENT_ADDRESS)])
+    program.frames(4)
+    program.apb([write(START_ADDRESS, 5)])
+    program.frames(20, [(18, 0)])
+    program.frames(6)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+    return program
+
+
+def stalls():
+    program = Program("stalls", 3)
+    events = {2: random_event(program.rng), 3: random_event(program.rng)}
+    program.stall(8)
+    program.apb([write(EVENT_COUNT_ADDRESS, 8)] + event_writes(2, events[2]) + event_writes(3, events[3]))
+
+    # Start event 2 while stalled traffic runs, so the load meets stalls
+    program.frames(2, stall_chance=0.3)
+    group = program.go([write(START_ADDRESS, 2)])
+    program.frames(4, stall_chance=0.5)
+    program.wait(group)
+    program.frames(20, stall_chance=0.2)
+
+    # Trigger inside a long stall
+    program.stall(7)
+    program.stall(1, trig=1)
+    program.stall(5)
+    program.frames(24, stall_chance=0.15)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+
+    # Trigger in a valid cycle amid random stalls, then stalls after each sum
+    program.frames(30, [(3, 11)], stall_chance=0.25)
+    for _ in range(6):
+        for slot in range(16):
+            program.cycle(1, int(slot == 0), 0)
+            program.stall(1)
+    program.frames(6, stall_chance=0.1)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+    return program
+
+
+def apb_access():
+    program = Program("registers", 4)
+    rng = program.rng
+    event = random_event(rng)
+    program.stall(8)
+
+    # Single words, then single bytes, each read back with its neighbours
+    accesses = []
+    for row, word in [(53, 12), (53, 13), (200, 0), (255, 29), (17, 7)]:
+        accesses.append(write(memory_address(row, word), rng.getrandbits(32)))
+    for row, word in [(53, 12), (53, 13), (200, 0), (200, 1), (255, 29), (255, 28), (17, 7), (17, 6)]:
+        accesses.append(read(memory_address(row, word)))
+    for strobe in (0x1, 0x2, 0x4, 0x8, 0x5, 0xA, 0x0):
+        accesses.append(write(memory_address(53, 12), rng.getrandbits(32), strobe))
+        accesses.append(read(memory_address(53, 12)))
+    accesses.append(read(memory_address(53, 13), strobe=0x0))
+    program.apb(accesses)
+
+    # Errors and register rules
+    accesses = [
+        read(memory_address(3, 30)), write(memory_address(3, 30), 0x12345678),
+        read(memory_address(3, 31)), write(memory_address(3, 31), 0x12345678),
+        read(0x8010), write(0x8010, 1), read(0x8014), read(0x9000), write(0xFFFC, 5), read(0xFFFF),
+        write(EVENT_COUNT_ADDRESS, 0), write(EVENT_COUNT_ADDRESS, 17), write(EVENT_COUNT_ADDRESS, 31),
+        read(EVENT_COUNT_ADDRESS),
+        write(EVENT_COUNT_ADDRESS, 4), read(EVENT_COUNT_ADDRESS + 2),
+        write(START_ADDRESS, 4), write(START_ADDRESS, 15), read(START_ADDRESS),
+        write(EVENT_COUNT_ADDRESS, 0, strobe=0xE), write(START_ADDRESS, 9, strobe=0x2),
+        read(EVENT_COUNT_ADDRESS), read(START_ADDRESS), status_read(),
+        write(EVENT_ADDRESS, 0xFF), read(EVENT_ADDRESS), read(EVENT_ADDRESS + 1),
+        write(STATUS_ADDRESS, 0xFFFFFFFF), status_read(),
+        write(EVENT_COUNT_ADDRESS, 1), write(START_ADDRESS, 1), read(START_ADDRESS),
+        write(EVENT_COUNT_ADDRESS, 0x21), read(EVENT_COUNT_ADDRESS),
+    ]
+    program.apb(accesses)
+
+    # Fill event 0 and start it; write its rows while the load runs
+    program.apb([write(EVENT_COUNT_ADDRESS, 1)] + event_writes(0, event))
+    changed = [(3, 0), (3, 1), (9, 17), (15, 29)]
+    accesses = [write(START_ADDRESS, 0)]
+    for slot, word in changed:
+        accesses.append(write(memory_address(slot, word), rng.getrandbits(32)))
+    accesses.append(status_read(loose=True))
+    for slot, word in changed:
+        accesses.append(read(memory_address(slot, word)))
+    program.apb(accesses)
+
+    # The first transmit uses the old rows and the next load the new ones
+    program.frames(22, [(19, 7)])
+    program.frames(24, [(22, 4)])
+    program.frames(6)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+    return program
+
+
+def resets():
+    program = Program("resets", 5)
+    event = random_event(program.rng)
+    program.stall(8)
+    program.apb([write(EVENT_COUNT_ADDRESS, 6)] + event_writes(4, event) + event_writes(5, event)
+                + [write(START_ADDRESS, 4)])
+    program.frames(20, [(19, 1)])
+
+    # presetn alone in mid traffic, and an access in the first cycle after it
+    group = program.go([read(START_ADDRESS, reset="p"), read(EVENT_COUNT_ADDRESS)])
+    program.frames(6)
+    program.wait(group)
+
+    # presetn while an access waits behind a load
+    group = program.go([write(START_ADDRESS, 5), read(memory_address(80, 3), reset="p", reset_at=2),
+                        read(memory_address(81, 5)), read(memory_address(82, 29)), read(START_ADDRESS)])
+    program.frames(6)
+    program.wait(group)
+    program.frames(20)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+
+    # rst_n alone in mid traffic
+    program.frames(5)
+    for slot in range(9):
+        program.cycle(1, int(slot == 0))
+    program.link_reset(70, traffic=True)
+    program.stall(4)
+    program.frames(3)
+    program.apb([status_read(delay=12), read(EVENT_COUNT_ADDRESS), read(START_ADDRESS)])
+
+    # rst_n in mid transfer, then an access in the first cycle after it
+    program.apb([write(EVENT_COUNT_ADDRESS, 2, delay=12), read(EVENT_COUNT_ADDRESS, reset="r", reset_at=1),
+                 read(EVENT_COUNT_ADDRESS), read(START_ADDRESS, delay=12)])
+
+    # rst_n alone between transfers, access in the first cycle after
+    program.apb([read(START_ADDRESS, reset="r"), read(EVENT_COUNT_ADDRESS, delay=12)])
+
+    # Traffic again from a fresh start
+    program.stall(6)
+    program.apb([write(EVENT_COUNT_ADDRESS, 6, delay=12), write(START_ADDRESS, 5)])
+    program.frames(20, [(19, 14)])
+    program.frames(6)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+    return program
+
+
+def swaps():
+    program = Program("swaps", 6)
+    events = [random_event(program.rng) for _ in range(2)]
+    program.stall(8)
+    program.apb([write(EVENT_COUNT_ADDRESS, 2)] + event_writes(0, events[0]) + event_writes(1, events[1])
+                + [write(START_ADDRESS, 0)])
+
+    # First swap, then a second trigger next cycle and another before the load ends
+    program.frames(20, [(18, 3), (18, 4), (19, 6)])
+    program.apb([status_read(loose=True)])
+    program.frames(4)
+    program.apb([status_read(), read(EVENT_ADDRESS), write(STATUS_ADDRESS, OVERRUN), status_read()])
+
+    # Back-to-back swap from event 0 to event 1
+    program.frames(20, [(18, 15)])
+
+    program.frames(24)
+
+    # START while a swap is armed: the stall holds the swap, not the sequencer
+    for slot in range(3):
+        program.cycle(1, int(slot == 0), int(slot == 2))
+    program.stall(100)
+    program.apb([write(START_ADDRESS, 0), status_read(loose=True), read(START_ADDRESS)])
+    for slot in range(3, 16):
+        program.cycle(1, 0)
+    program.frames(24)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+
+    # The pending event runs next, then the sequence goes on from it
+    program.frames(22, [(2, 9)])
+    program.frames(24, [(2, 0)])
+    program.frames(6)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+
+    # Frame start at the wrong slot, then a missing one
+    for slot in range(16):
+        program.cycle(1, int(slot in (0, 7)))
+    program.frames(2)
+    program.apb([status_read(), write(STATUS_ADDRESS, FRAME_ERROR), status_read()])
+    for slot in range(16):
+        program.cycle(1, 0)
+    program.frames(5)
+    program.apb([status_read(), write(STATUS_ADDRESS, FRAME_ERROR | OVERRUN), status_read()])
+    return program
+
+
+def reset_lengths():
+    program = Program("reset_lengths", 7)
+    rng = program.rng
+    event = random_event(rng)
+    program.stall(8)
+    program.apb(event_writes(9, event))
+
+    # Each reset alone and both together, starting in each cycle of a transfer
+    phase = 0
+    for kind in ("r", "p", "b"):
+        for cycle in range(6):
+            phase = (phase + 37) % 100
+            scratch = memory_address(250 + cycle % 4, rng.randrange(30))
+            accesses = [write(EVENT_COUNT_ADDRESS, 5, delay=12), write(scratch, rng.getrandbits(32))]
+            if cycle % 2:
+                accesses.append(read(EVENT_COUNT_ADDRESS, reset=kind, reset_at=cycle, reset_phase=phase))
+            else:
+                accesses.append(write(scratch, rng.getrandbits(32), reset=kind, reset_at=cycle, reset_phase=phase))
+            accesses.append(read(EVENT_COUNT_ADDRESS))
+            accesses.append(read(scratch, delay=12))
+            program.apb(accesses)
+            program.stall(3)
+
+    # Each reset alone between transfers
+    for kind in ("r", "p", "b"):
+        program.apb([write(EVENT_COUNT_ADDRESS, 3, delay=12), read(EVENT_COUNT_ADDRESS, reset=kind),
+                     read(START_ADDRESS, delay=12)])
+
+    # rst_n during a load and traffic, then the kept event again
+    program.apb([write(EVENT_COUNT_ADDRESS, 10, delay=12), write(START_ADDRESS, 9)])
+    program.frames(3)
+    program.link_reset(64, traffic=True)
+    program.stall(5)
+    program.apb([write(EVENT_COUNT_ADDRESS, 10, delay=12), write(START_ADDRESS, 9)])
+    program.frames(20, [(18, 8)])
+    program.frames(6)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+    return program
+
+
+RUNS = [workload, reset_idle, stalls, apb_access, resets, swaps, reset_lengths]
+
+
+def main():
+    os.makedirs(FOLDER, exist_ok=True)
+    wanted = sys.argv[1:]
+    for build in RUNS:
+        program = build()
+        if wanted and program.name not in wanted:
+            continue
+        print("case %-14s" % program.name, end=" ", flush=True)
+        records, sums, accesses, early_cycles, late_cycles, masked = write_case(program, FOLDER)
+        print("%5d valid cycles, %5d with sums, %4d accesses (%d read during a load), %5d to %5d cycles"
+              % (records, sums, accesses, masked, early_cycles, late_cycles), flush=True)
+
+
+if __name__ == "__main__":
+    main()
