@@ -1,7 +1,5 @@
 // saf_top testbench
 
-`timescale 1ns / 1ps
-
 module saf_top_tb;
 
   localparam int SCAN_CHAINS = 68;
@@ -597,7 +595,8 @@ module saf_top_tb;
     if (presetn !== 1'b1) begin
       presetn_low_edges++;
       if (presetn_low_edges >= 2 && pready !== 1'b0) begin
-        fail($sformatf("pready is %b while presetn is asserted", pready));
+        fail($sformatf("pready is %b while presetn is asserted, %0d pclk edges into the reset, transfer %0d",
+                       pready, presetn_low_edges, transfers));
       end
     end else begin
       presetn_low_edges = 0;
