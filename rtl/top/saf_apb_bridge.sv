@@ -3,6 +3,7 @@
 module saf_apb_bridge (
   input  logic        pclk,
   input  logic        port_reset_n,
+  input  logic        core_reset_n,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -26,6 +27,7 @@ module saf_apb_bridge (
   logic acknowledge_synced;
   logic busy_synced;
   logic issue;
+  logic refuse;
   logic complete;
 
   // Synchronize the answer
@@ -42,8 +44,13 @@ module saf_apb_bridge (
   );
 
   // Raise a request only while the core side is idle
-  assign issue = psel && penable && !request && !pready && !acknowledge_synced && !busy_synced;
+  assign issue = psel && penable && !request && !pready && !acknowledge_synced && !busy_synced && core_reset_n;
   assign complete = request && acknowledge_synced;
+
+  // Refuse a new transfer while the core is in reset. One already waiting
+  // gets its answer from the core side, which rst_n does not reset, so a
+  // write that has reached the memory is never reported as failed.
+  assign refuse = psel && penable && !request && !pready && !core_reset_n;
 
   always_ff @(posedge pclk) begin
     if (!port_reset_n) begin
@@ -51,9 +58,12 @@ module saf_apb_bridge (
       pready <= 1'b0;
       pslverr <= 1'b0;
     end else begin
-      pready <= complete;
+      pready <= complete || refuse;
       if (issue) begin
         request <= 1'b1;
+      end else if (refuse) begin
+        request <= 1'b0;
+        pslverr <= 1'b1;
       end else if (complete) begin
         request <= 1'b0;
         pslverr <= response_error;

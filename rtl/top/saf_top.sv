@@ -46,6 +46,7 @@ module saf_top
   logic                         core_reset_n;
   logic                         port_reset_n;
   logic                         port_reset_clk_n;
+  logic                         core_reset_pclk_n;
   logic                         reset_stage_n;
   logic [TILES-1:0]             tile_reset_n;
   logic                         south_reset_n;
@@ -127,6 +128,13 @@ module saf_top
     .test_mode   (test_mode),
     .reset_in_n  (presetn),
     .reset_out_n (port_reset_clk_n)
+  );
+
+  saf_reset_sync u_core_reset_pclk (
+    .clk         (pclk),
+    .test_mode   (test_mode),
+    .reset_in_n  (rst_n),
+    .reset_out_n (core_reset_pclk_n)
   );
 
   saf_reset_tree u_reset_tree (
@@ -271,6 +279,7 @@ module saf_top
   saf_apb_bridge u_bridge (
     .pclk               (pclk),
     .port_reset_n       (port_reset_n),
+    .core_reset_n       (core_reset_pclk_n),
     .psel               (psel),
     .penable            (penable),
     .pwrite             (pwrite),
