@@ -34,6 +34,9 @@ foreach cell [get_cells -filter {ref_name =~ SDF*}] {
 }
 stitch_scan_chains $flops $scan_inputs $scan_outputs
 
+# Buffer every port, as sign-off asks of each port that switches
+buffer_ports -inputs -outputs
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

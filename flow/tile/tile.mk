@@ -54,7 +54,7 @@ tile-views: tile-place
 
 tile-picture: tile-place
 	@mkdir -p $(dir $(TILE_PICTURE))
-	$(call tile_stage,picture,$(TILE_BUILD)/4_place.def flow/common/picture.tcl,$(TILE_PICTURE),env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(TILE_BUILD)/4_place.def PICTURE_FILE=$(CURDIR)/$(TILE_PICTURE) PICTURE_WIDTH=640 $(OPENROAD) -no_init -exit flow/common/picture.tcl)
+	$(call tile_stage,picture,$(TILE_BUILD)/4_place.def flow/common/picture.tcl,$(TILE_PICTURE),env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(TILE_BUILD)/4_place.def PICTURE_FILE=$(CURDIR)/$(TILE_PICTURE) PICTURE_WIDTH=480 $(OPENROAD) -no_init -exit flow/common/picture.tcl)
 
 tile-check: tile-place
 	python3 checks/floorplan_check.py --level saf_tile --def $(TILE_BUILD)/4_place.def --settings flow/tile/settings.tcl
