@@ -325,6 +325,6 @@ module saf_top
   );
 
   // Output invariants
-  frame_has_valid: assert property (@(posedge clk) !north_reset_n || !sum_frame || sum_valid);
+  frame_has_valid: assert property (@(posedge clk) disable iff (north_reset_n !== 1'b1) !sum_frame || sum_valid);
 
 endmodule
