@@ -1,0 +1,67 @@
+# Dinghy-SAF build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+STAGE := tclsh flow/stage.tcl
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SIGNOFF_CORES := 3
+
+TILE_DESIGN ?= designs/saf_tile.json
+TOP_DESIGN ?= designs/saf_top.json
+TILE_SOURCES = $(shell tclsh flow/design_files.tcl $(TILE_DESIGN))
+TOP_SOURCES = $(shell tclsh flow/design_files.tcl $(TOP_DESIGN))
+TILE_SYNTH := build/synth/saf_tile
+TOP_SYNTH := build/synth/saf_top
+
+# Targets that CI runs, added to by the layout makefiles
+TEST_TARGETS := validate bench-tile bench-top synth-tile synth-top equiv-tile early-tile early-top
+
+include tools/tools.mk
+-include flow/tile/tile.mk
+-include flow/top/top.mk
+
+.PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile early-tile early-top
+
+test: $(TEST_TARGETS)
+
+validate:
+	signoff validate signoff/saf_tile.toml
+	signoff validate signoff/saf_top.toml
+
+bench-tile:
+	signoff run signoff/saf_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/saf_tile
+
+bench-top:
+	signoff run signoff/saf_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/saf_top
+
+# Synthesize each level, then count its cells
+synth-tile:
+	@mkdir -p $(TILE_SYNTH)
+	@$(STAGE) $(TILE_SYNTH)/synth.hash "$(TILE_DESIGN) $(TILE_SOURCES) constraints tools/synth.tcl" "$(TILE_SYNTH)/synth.v $(TILE_SYNTH)/ref.v" \
+	  $(SYNTH) -top saf_tile -out $(TILE_SYNTH) -sdc constraints/saf_tile_func.sdc -reset rst_n -- $(TILE_SOURCES) \
+	  > $(TILE_SYNTH)/synth.log 2>&1 || { tail -40 $(TILE_SYNTH)/synth.log; echo "synth-tile failed, see $(TILE_SYNTH)/synth.log"; exit 1; }
+	@grep -E '^(stage|synth:|cells|registers|area|worst slack|total negative)' $(TILE_SYNTH)/synth.log
+	tclsh flow/cell_report.tcl $(TILE_SYNTH)/synth.v $(TILE_SYNTH)/counts.rpt
+
+synth-top:
+	@mkdir -p $(TOP_SYNTH)
+	@$(STAGE) $(TOP_SYNTH)/synth.hash "$(TOP_DESIGN) $(TOP_SOURCES) constraints tools/synth.tcl" "$(TOP_SYNTH)/synth.v" \
+	  $(SYNTH) -top saf_top -out $(TOP_SYNTH) -sdc constraints/saf_top_func.sdc -reset rst_n -reset presetn \
+	  -blackbox saf_tile -liberty $(LIB_DIR)/fakeram_256x64.lib -- $(TOP_SOURCES) \
+	  > $(TOP_SYNTH)/synth.log 2>&1 || { tail -40 $(TOP_SYNTH)/synth.log; echo "synth-top failed, see $(TOP_SYNTH)/synth.log"; exit 1; }
+	@grep -E '^(stage|synth:|cells|registers|area|worst slack|total negative)' $(TOP_SYNTH)/synth.log
+	tclsh flow/cell_report.tcl $(TOP_SYNTH)/synth.v $(TOP_SYNTH)/counts.rpt
+
+# Prove the tile's netlist equal to its RTL
+equiv-tile: synth-tile
+	@$(STAGE) $(TILE_SYNTH)/equiv.hash "$(TILE_SYNTH)/synth.v $(TILE_SYNTH)/ref.v $(TILE_SYNTH)/equiv.yaml" "$(TILE_SYNTH)/equiv.json" \
+	  sh -c 'cd $$(realpath $(dir $(TILE_SYNTH))) && $(EQUIV) $(notdir $(TILE_SYNTH))/equiv.yaml' \
+	  > $(TILE_SYNTH)/equiv.out 2>&1 || { tail -20 $(TILE_SYNTH)/equiv.out; echo "equiv-tile failed, see $(TILE_SYNTH)/equiv.out"; exit 1; }
+	@grep -E '^stage|Verdict' $(TILE_SYNTH)/equiv.out
+
+# Hold each level's constraints to its limits on the synthesized netlist
+early-tile: synth-tile
+	signoff run signoff/saf_tile.toml --early $(TILE_SYNTH)/synth.v -j $(SIGNOFF_CORES) --out $(TILE_SYNTH)/early
+
+early-top: synth-top
+	signoff run signoff/saf_top.toml --early $(TOP_SYNTH)/synth.v -j $(SIGNOFF_CORES) --out $(TOP_SYNTH)/early
