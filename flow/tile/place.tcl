@@ -55,4 +55,5 @@ puts "place: $cells_before cells before placement, $cells_after after, taps not 
 
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def
-puts "place: wrote $build_dir/4_place.odb and 4_place.def"
+write_verilog $build_dir/4_place.v
+puts "place: wrote $build_dir/4_place.odb, 4_place.def and 4_place.v"

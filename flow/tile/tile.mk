@@ -39,7 +39,7 @@ tile-pins: tile-pdn
 	$(call tile_stage,3_pins,$(TILE_BUILD)/2_pdn.odb $(TILE_COMMON) flow/tile/pins.tcl,$(TILE_BUILD)/3_pins.odb,$(TILE_ENV) $(PNR) flow/tile/pins.tcl)
 
 tile-place: tile-pins
-	$(call tile_stage,4_place,$(TILE_BUILD)/3_pins.odb $(TILE_COMMON) flow/common/scan_stitch.tcl flow/tile/place.tcl constraints $(PLACE_HOOK),$(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def,$(TILE_ENV) $(PNR) flow/tile/place.tcl)
+	$(call tile_stage,4_place,$(TILE_BUILD)/3_pins.odb $(TILE_COMMON) flow/common/scan_stitch.tcl flow/tile/place.tcl constraints $(PLACE_HOOK),$(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def $(TILE_BUILD)/4_place.v,$(TILE_ENV) $(PNR) flow/tile/place.tcl)
 
 tile-report: tile-place
 	$(call tile_stage,report_func,$(TILE_REPORT_INPUTS),$(TILE_LOGS)/report_func.log,$(TILE_ENV) MODE=func REPORT_SOURCE=4_place $(PNR) flow/tile/report.tcl)
@@ -63,3 +63,5 @@ tile-check-test: tile-place
 	python3 tests/floorplan_check_test.py $(TILE_BUILD)/4_place.def
 
 tile-layout: tile-report tile-views tile-picture tile-check
+
+TEST_TARGETS += tile-check tile-check-test
