@@ -36,9 +36,8 @@ module saf_sequencer
   // Advancing cycles from the swap marker until the egress stage has flipped
   localparam int FLIGHT_CYCLES = 40;
 
-  // Load steps: row reads every 16 steps, tile writes from step 3 to 258
+  // Load steps: a row read every 16 steps from step 0, tile writes from step 3 to 258
   localparam int FIRST_WRITE_STEP = 3;
-  localparam int LAST_LOAD_STEP = FIRST_WRITE_STEP + SLOTS * TILES;
 
   typedef enum logic [2:0] {
     PORT_IDLE,
@@ -53,6 +52,7 @@ module saf_sequencer
   logic [8:0]           load_step;
   logic [7:0]           write_position;
   logic                 writing;
+  logic                 last_write;
   logic [SETTINGS_BITS-1:0] tile_settings;
 
   logic                 trig_q;
@@ -186,7 +186,7 @@ module saf_sequencer
 
   // Choose the next load
   assign load_due = loading && port_state != PORT_LOAD;
-  assign load_end = port_state == PORT_LOAD && load_step == 9'(LAST_LOAD_STEP);
+  assign load_end = last_write;
   assign start_hold = loading || swapping || trigger_accept;
   assign immediate_start = start_write && !start_hold;
   assign queued_valid = start_write || pending;
@@ -359,9 +359,25 @@ module saf_sequencer
     end
   end
 
+  // Step through the 256 tile writes
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      writing <= 1'b0;
+      write_position <= '0;
+      last_write <= 1'b0;
+    end else begin
+      last_write <= writing && write_position == '1;
+      if (port_state == PORT_LOAD && load_step == 9'(FIRST_WRITE_STEP - 1)) begin
+        writing <= 1'b1;
+        write_position <= '0;
+      end else if (writing) begin
+        writing <= write_position != '1;
+        write_position <= write_position + 1'b1;
+      end
+    end
+  end
+
   // Select the tile settings
-  assign write_position = 8'(load_step - 9'(FIRST_WRITE_STEP));
-  assign writing = port_state == PORT_LOAD && load_step >= 9'(FIRST_WRITE_STEP) && load_step < 9'(LAST_LOAD_STEP);
 
   always_comb begin
     tile_settings = '0;
