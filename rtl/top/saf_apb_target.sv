@@ -91,7 +91,8 @@ module saf_apb_target (
     end
   end
 
-  // An access that has reached the core completes after presetn, and its answer is dropped.
+  // Let an access that has reached the core finish through presetn and drop
+  // its answer, because its effect on the memory cannot be withdrawn.
   always_ff @(posedge clk) begin
     if (!port_reset_n && (state != TARGET_SERVE || !core_reset_n)) begin
       state <= TARGET_IDLE;

@@ -37,6 +37,8 @@ module saf_event_memory
   end
 
   // Register the row read
+  // Capture all fifteen words on every read. An APB access enables one
+  // memory, and the stale words beside it are never used.
   saf_clock_gate u_row_gate (
     .clk         (clk),
     .enable      (row_capture),

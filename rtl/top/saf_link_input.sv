@@ -36,6 +36,8 @@ module saf_link_input
   end
 
   // Register valid, forced high during reset
+  // The copies share one input and must stay apart in synthesis, so that
+  // each tile's gates are driven from nearby.
   always_ff @(posedge clk) begin
     tile_advance <= {TILES{lane_valid || !reset_stage_n}};
     valid_q <= lane_valid || !reset_stage_n;

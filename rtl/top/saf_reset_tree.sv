@@ -17,7 +17,9 @@ module saf_reset_tree
     reset_stage_n <= reset_in_n;
   end
 
-  // Copies per tile and per margin
+  // Copy per tile and per margin
+  // Keep these copies apart in synthesis, because each one drives a far
+  // corner of the array.
   always_ff @(posedge clk) begin
     tile_reset_n <= {TILES{reset_stage_n}};
     south_reset_n <= reset_stage_n;

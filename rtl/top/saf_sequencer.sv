@@ -36,7 +36,7 @@ module saf_sequencer
   // Advancing cycles from the swap marker until the egress stage has flipped
   localparam int FLIGHT_CYCLES = 40;
 
-  // Load steps: a row read every 16 steps from step 0, tile writes from step 3 to 258
+  // A row is read every 16 load steps from step 0, and the tile writes run from step 3 to 258
   localparam int FIRST_WRITE_STEP = 3;
 
   typedef enum logic [2:0] {

@@ -22,6 +22,8 @@ module saf_sum_output
   logic                          gated_clk;
 
   // Step the tile phase, one-hot
+  // Restart it after each slot 0, so that phase 0 falls in the first cycle
+  // in which the tiles hold a new sum.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       phase <= SUMS_PER_FRAME'(1);
