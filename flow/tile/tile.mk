@@ -6,7 +6,6 @@ TILE_THREADS := 4
 TILE_PICTURE := doc/images/saf_tile_placed.png
 PLACE_HOOK ?= tools/pnr_place_hook.tcl
 VIEW_HOOK ?= tools/pnr_view_hook.tcl
-OPENROAD ?= openroad
 STAGE ?= tclsh flow/stage.tcl
 
 TILE_ENV = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(TILE_BUILD) THREADS=$(TILE_THREADS) \
@@ -54,7 +53,7 @@ tile-views: tile-place
 
 tile-picture: tile-place
 	@mkdir -p $(dir $(TILE_PICTURE))
-	$(call tile_stage,picture,$(TILE_BUILD)/4_place.def flow/common/picture.tcl,$(TILE_PICTURE),env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(CURDIR)/$(TILE_BUILD)/4_place.def PICTURE_FILE=$(CURDIR)/$(TILE_PICTURE) PICTURE_WIDTH=480 $(OPENROAD) -no_init -exit flow/common/picture.tcl)
+	$(call tile_stage,picture,$(TILE_BUILD)/4_place.def flow/common/picture.py,$(TILE_PICTURE),python3 flow/common/picture.py --def $(TILE_BUILD)/4_place.def $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $(TILE_PICTURE) --width 640)
 
 tile-check: tile-place
 	python3 checks/floorplan_check.py --level saf_tile --def $(TILE_BUILD)/4_place.def --settings flow/tile/settings.tcl
