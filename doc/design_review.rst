@@ -5,7 +5,8 @@ The plan was reviewed before any design work began. Each finding came with
 a failing case worked through the plan, and the plan was then fixed. Rows
 R1 to R10 are the findings of the design review, and rows L1 to L6 are
 later cases raised against the fixed plan. The last column names the
-testbench run or sign-off check that covers each row. Every row is fixed in
+sign-off check or the testbench run that covers each row. A testbench run
+is named by its plus-argument, as the sign-off bench check names it. Every row is fixed in
 *Dinghy-SAF plan* and *Dinghy-SAF interface*.
 
 .. list-table::
@@ -27,7 +28,8 @@ testbench run or sign-off check that covers each row. Every row is fixed in
        so every gate is open during reset. Reset lengths are stated in
        cycles of both clocks.
      - Four-state simulation after a reset with ``lane_valid`` held low.
-       Testbench run with a reset on an idle link, then traffic.
+       Testbench run ``test=reset_idle`` (reset on an idle link, then
+       traffic).
    * - R2
      - After reset, software writes the events and pulses ``trig``. A load
        that only an egress flip starts never runs, so either every trigger
@@ -38,8 +40,9 @@ testbench run or sign-off check that covers each row. Every row is fixed in
        trigger is accepted only while ``READY`` is set, and trigger ``k``
        uses event ``(S + k - 1) mod EVENT_COUNT``. ``sum_valid`` stays low until a
        loaded bank's first frame reaches the output.
-     - Testbench run of the first transmit after reset against the model,
-       with a trigger before the first load (``OVERRUN`` set, no swap).
+     - ``test=reset_idle`` (a trigger before the first load sets
+       ``OVERRUN`` and swaps nothing, then the first transmit is checked
+       against the model).
    * - R3
      - ``lane_valid`` is low for one cycle at load write 100 (row 6, tile
        4). A gate enabled by ``advance`` AND ``cfg_write`` stays shut, so
@@ -49,8 +52,8 @@ testbench run or sign-off check that covers each row. Every row is fixed in
      - The shadow-row gates take ``cfg_write`` alone, and the trigger
        capture is not stalled. Only the bank-pointer flips wait for
        advancing cycles.
-     - Testbench run with stalls during a load and a trigger inside a
-       stall, against the model.
+     - ``test=stalls`` (a load that meets stalls, and a trigger inside a
+       long stall).
    * - R4
      - A write of word 13 alone in row 53 commits SRAM 6 with a lower half
        staged from another row. A write of word 12 read back at once
@@ -61,8 +64,9 @@ testbench run or sign-off check that covers each row. Every row is fixed in
      - Read-modify-write of the 64-bit word in the ``clk`` domain, merged
        under ``pstrb``. The project's SRAM model overwrites. SRAM read data
        is registered, and the row is held through its 16 tile writes.
-     - Testbench run with single-word and single-byte writes and read-back,
-       and an APB write during a load.
+     - ``test=registers`` (single words and single bytes read back with
+       their neighbours, and writes to the rows of an event while it
+       loads).
    * - R5
      - ``presetn`` is released through two flops while the master starts a
        setup phase in the next cycle. With ``pready`` reset high the
@@ -72,8 +76,9 @@ testbench run or sign-off check that covers each row. Every row is fixed in
      - ``pready`` is driven low from the synchronized reset, a transfer is
        decoded on ``psel`` and ``penable``, and the minimum ``presetn``
        length is stated.
-     - Testbench run with an access in the first cycle after each reset
-       ends, and each reset alone in mid-transfer.
+     - ``test=resets`` (each reset alone in mid-traffic and in
+       mid-transfer, and an access in the first cycle after each) and
+       ``test=reset_lengths``.
    * - R6
      - A pointer that flips when the first new frame reaches the stage
        flips the ingress read at edge 2, while frame N-1 is still read
@@ -83,9 +88,8 @@ testbench run or sign-off check that covers each row. Every row is fixed in
      - Flip edges are fixed relative to frame N: ingress read at edge 18,
        select code in the cycle before edge 20, egress read and member bits
        at edge 37. The load starts after the egress flip.
-     - Testbench run with back-to-back frames across a swap, checking the
-       last frame of the old event and the first of the new against the
-       model.
+     - ``test=swaps`` (a back-to-back swap from event 0 to event 1,
+       checked frame by frame against the model).
    * - R7
      - A plain accumulator loads slot 4 at edge 43, so the top's captures
        of tiles ``4k+1`` to ``4k+3`` at edges 44 to 46 take partial sums.
@@ -94,8 +98,8 @@ testbench run or sign-off check that covers each row. Every row is fixed in
      - A partial register for slots 0 to 2, and a sum register loaded at
        edge 42 with the partial sum plus slot 3 and held for four cycles.
        Latency stays 43 cycles.
-     - Workload run, which checks all 64 sums of every frame on all four
-       lanes and prints the latency.
+     - ``test=workload``, which checks all 64 sums of every frame on all
+       four lanes and prints the latency.
    * - R8
      - At 92 x 61 um (5,612 um2), 56% allows 3,143 um2 of cells. 4,800
        SDFHx1 flops take 1,750 um2 and the clock gates 79 um2, which leaves
@@ -106,9 +110,8 @@ testbench run or sign-off check that covers each row. Every row is fixed in
      - The tile is sized from the cell area after the scan swap (about
        100 x 67 um). Vertical channels of 12 um lie on both sides of every
        column, and the top is about 540 x 360 um.
-     - Floorplan check script in CI on the placed tile and top
-       (utilization with scan flops, outline ratio, channel widths, pin
-       sides).
+     - Floorplan check in CI on the placed tile and top (utilization with
+       scan flops, outline ratio, channel widths, pin sides).
    * - R9
      - A split of 300 + 260 ps reads 588 ps with the 5% late derate, 7 ps
        under 595 ps. The timing-view writer adds the clock driving cell
@@ -138,24 +141,24 @@ testbench run or sign-off check that covers each row. Every row is fixed in
      - High
      - ``sum_valid`` and ``sum_frame`` are low in every output cycle that
        a stall makes.
-     - Testbench run with random stalls, checking every output cycle
-       against the model.
+     - ``test=stalls`` (random stalls, and a stall after every sum
+       cycle, with every output cycle checked against the model).
    * - L2
      - ``READY`` cleared only when the next load started, after the egress
        flip. A second trigger in between was accepted and armed a swap of a
        bank that was not loaded.
      - High
      - ``READY`` clears when a trigger is accepted.
-     - Testbench run with two triggers closer than the minimum interval
-       (second refused, ``OVERRUN`` set).
+     - ``test=swaps`` (a second trigger in the cycle after the first, and
+       another before the load ends, both refused).
    * - L3
      - A ``START`` write while a swap was armed started a load at once,
        into the bank that the swap was about to make active, and overwrote
        settings in use.
      - High
      - The request is held pending and loaded after the egress flip.
-     - Testbench run with ``START`` writes during a load and during an
-       armed swap.
+     - ``test=swaps`` (``START`` written while a swap is armed, then the
+       pending event runs next).
    * - L4
      - The top's IR-drop analysis had no load from the tiles, so the grid
        over the array was judged on the top's own cells and SRAMs alone.
@@ -172,8 +175,8 @@ testbench run or sign-off check that covers each row. Every row is fixed in
      - High
      - Both edges of each reset are synchronized by flops without
        asynchronous clear.
-     - Testbench run with ``rst_n`` in mid-traffic and during an APB
-       write, followed by a read-back of the event memory.
+     - ``test=reset_lengths`` (``rst_n`` during a load and traffic, then
+       the kept event runs again) and ``test=reset_idle``.
    * - L6
      - An APB access waiting behind a load outlived a ``presetn`` pulse of
        minimum length. After the release it completed and its answer ended
@@ -181,5 +184,5 @@ testbench run or sign-off check that covers each row. Every row is fixed in
      - Medium
      - The synchronized ``presetn`` cancels a queued access, and the port
        raises no request until the ``clk`` side is idle.
-     - Testbench run with ``presetn`` at its minimum length while an
-       access waits behind a load, then an access in the first cycle after.
+     - ``test=resets`` (``presetn`` while an access waits behind a load,
+       then an access in the first cycle after it).
