@@ -94,7 +94,8 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Both edges of each reset pass through a two-flop synchronizer of its own
-clock (``saf_sync``), whose flops have no asynchronous clear. Every other
+clock (``saf_sync``), whose flops have no asynchronous clear. Each reset is
+also synchronized into the other clock, where the APB handshake needs it. Every other
 register has a synchronous reset or none, and data-path registers
 (interchanger words, settings, pipeline data) have none. Because the
 assertion is synchronized too, the clocks must run while a reset is held.
@@ -115,28 +116,28 @@ and are derived here.
      - Reason
    * - ``rst_n``
      - 64 ``clk``
-     - Two cycles for the synchronizer and the registered copies that take
-       the reset to the tiles, then a flush of the 46-edge pipeline with
-       every gate open, so that no register without a reset still carries
-       a frame from before the reset. 64 is the next power of two above 48
-       and equals the latency limit.
+     - Four cycles carry the reset to every register of the domain (the
+       synchronizer, the stage that forces ``valid_q``, and the copies for
+       the tiles and the margins). An APB access that was already waiting
+       is then answered with an error within about five cycles. The
+       remaining cycles are margin.
    * - ``rst_n``
      - 4 ``pclk``
-     - The APB port learns of the ``clk`` reset through a two-flop
-       synchronizer in ``pclk``, and needs one more cycle to end a waiting
-       transfer with ``pslverr``. One cycle is margin.
+     - The APB port sees the ``clk`` reset through a two-flop synchronizer
+       in ``pclk`` and refuses transfers from the next cycle on. One cycle
+       is margin.
    * - ``presetn``
      - 4 ``pclk``
-     - Two cycles for the synchronizer, one to drive ``pready`` low and
-       clear the port's state, and one of margin.
+     - Two cycles for the synchronizer and one to drive ``pready`` low and
+       drop the request. One cycle is margin.
    * - ``presetn``
      - 16 ``clk``
-     - The ``clk`` side cancels a queued access when it sees ``presetn``
-       through its own synchronizer. Sixteen cycles cover the synchronizer,
-       the cancel and the acknowledge that the ``pclk`` side waits for. In
-       ``func`` the 4 ``pclk`` cycles (40 ns) already give 40 ``clk``
-       cycles, so this length binds only where ``clk`` runs below 400 MHz,
-       as in the scan modes.
+     - The ``clk`` side sees ``presetn`` through a synchronizer of its own
+       (two cycles) and cancels a queued access. The reset must then last
+       until the dropped request has crossed back through the request
+       synchronizer, so that no stale request is taken after the release.
+       In ``func`` the 4 ``pclk`` cycles (40 ns) already give 40 ``clk``
+       cycles, so this length binds only where ``clk`` runs below 400 MHz.
 
 Pipeline and latency
 --------------------
