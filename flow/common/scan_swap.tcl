@@ -32,7 +32,10 @@ foreach inst [$block getInsts] {
     }
   }
   [$scan_inst findITerm SE] connect $scan_enable_net
-  [$scan_inst findITerm SI] connect [[$inst findITerm D] getNet]
+  set data_net [[$inst findITerm D] getNet]
+  if {$data_net ne "NULL"} {
+    [$scan_inst findITerm SI] connect $data_net
+  }
   odb::dbInst_destroy $inst
   incr swapped
 }
