@@ -46,11 +46,12 @@ set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB crossing
 # Paths between clk and pclk are the request and acknowledge of the APB
-# handshake and the command and answer words that they qualify. The words are
-# held from one clock edge before their qualifier starts through its
-# two-flop synchronizer, and are read at least one clk period after it lands.
-# Bound every such path to one clk period, the shorter of the two, and drop
-# their hold checks.
+# handshake and the command and answer words that they qualify. Each word is
+# written at the edge that raises its qualifier and held until the handshake
+# ends, and the other side reads it only after the qualifier has passed a
+# two-flop synchronizer. Bound every such path to one clk period, the shorter
+# of the two, so that a word settles before the earliest read, and drop their
+# hold checks.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

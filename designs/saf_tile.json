@@ -54,7 +54,12 @@
     }
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/saf_tile_func.sdc"
+    ]
+  },
   "goal": null,
   "lineage": {
     "kind": "own",

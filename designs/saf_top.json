@@ -65,7 +65,12 @@
     }
   ],
   "platform": "asap7",
-  "flow": null,
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/saf_top_func.sdc"
+    ]
+  },
   "goal": {
     "figure": "bench_latency_cycles",
     "claimed": 43

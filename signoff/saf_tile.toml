@@ -1,0 +1,68 @@
+# Dinghy-SAF tile sign-off
+include = "signoff/saf_tile.limits.toml"
+design = "designs/saf_tile.json"
+
+[files]
+synth = "build/synth/saf_tile/synth.v"
+def = "build/tile/final.def"
+gds = "build/tile/final.gds"
+
+# Modes, mission first
+[[mode]]
+name = "func"
+sdc = ["constraints/saf_tile_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/saf_tile_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/saf_tile_shift.sdc"]
+
+# Port budgets, from the floorplan's distances to the top's registers
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 5
+
+[[timing.port]]
+name = ["lane_data*", "lane_frame", "swap"]
+input_ns = [0.0, 0.3]
+against = "mean"
+
+[[timing.port]]
+name = ["advance", "rst_n"]
+input_ns = [0.0, 0.55]
+against = "mean"
+
+[[timing.port]]
+name = ["bcast_in*", "cfg_data*", "cfg_slot*", "cfg_write"]
+input_ns = [0.0, 0.5]
+against = "mean"
+
+[[timing.port]]
+name = ["bcast_out*", "sum_data*", "sum_frame", "sum_valid"]
+output_ns = [0.0, 0.5]
+against = "mean"
+
+[[timing.port]]
+name = ["scan_in*", "scan_en"]
+input_pct = [0, 20]
+against = "mean"
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 20]
+against = "mean"
+
+# Event memory, in the bench that tests the tile in place
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in the scan flip-flops and stitches the chains after the first placement"

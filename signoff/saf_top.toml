@@ -1,0 +1,88 @@
+# Dinghy-SAF top sign-off
+include = "signoff/saf_top.limits.toml"
+design = "designs/saf_top.json"
+
+[files]
+synth = "build/synth/saf_top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+# Modes, mission first
+[[mode]]
+name = "func"
+sdc = ["constraints/saf_top_func.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["constraints/saf_top_capture.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/saf_top_shift.sdc"]
+
+# Port drivers and loads, and the scan ports' budgets
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = ["scan_in*", "scan_en", "test_mode"]
+input_pct = [0, 20]
+
+[[timing.port]]
+name = "scan_out*"
+output_pct = [0, 20]
+
+# Event memory
+[[macro]]
+name = "fakeram_256x64"
+model = ["sim/fakeram_256x64.sv"]
+
+# Hardened tile, with the views of its routed layout
+[[macro]]
+name = "saf_tile"
+lef = "build/tile/views/saf_tile.lef"
+gds = "build/tile/final.gds"
+lib = { slow = "build/tile/views/saf_tile_ss.lib", typical = "build/tile/views/saf_tile_tt.lib", fast = "build/tile/views/saf_tile_ff.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the layout swaps in the scan flip-flops and stitches the chains after the first placement"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset reaches the registers of a clock only through that clock's two-flop synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["capture", "shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets still while it pulses the clocks"
+
+# APB handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge.request"]
+reason = "request, a level that the pclk side holds until the answer, into the clk side's two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_target.acknowledge", "u_target.busy"]
+reason = "acknowledge and busy, levels of the clk side's handshake state, into the pclk side's two-flop synchronizers"
+
+# Words that the handshake qualifies
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge.request_write", "u_bridge.request_address", "u_bridge.request_write_data", "u_bridge.request_strobes"]
+reason = "the command is written at the edge at which request rises and held until the answer, and the clk side takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_target.response_error", "u_target.response_read_data"]
+reason = "the answer is written at the edge at which acknowledge rises and held while it is high, and the pclk side takes it only after the synchronized acknowledge"
