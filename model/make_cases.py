@@ -30,7 +30,7 @@ def workload():
     program.apb([status_read(), read(EVENT_ADDRESS)])
 
     # Run six transmits back to back with no stall
-    triggers = [(18, 5), (41, 3), (64, 9), (87, 1), (110, 12), (133, 7)]
+    triggers = [(18, 5), (41, 14), (64, 9), (87, 15), (110, 12), (133, 7)]
     program.mark(1)
     program.frames(160, triggers, extreme_frames=(60, 61, 100))
     program.mark(0)
@@ -74,13 +74,13 @@ def reset_idle():
 
 def stalls():
     program = Program("stalls", 3)
-    events = {2: random_event(program.rng), 3: random_event(program.rng)}
+    events = {0: random_event(program.rng), 1: random_event(program.rng)}
     program.stall(8)
-    program.apb([write(EVENT_COUNT_ADDRESS, 8)] + event_writes(2, events[2]) + event_writes(3, events[3]))
+    program.apb([write(EVENT_COUNT_ADDRESS, 2)] + event_writes(0, events[0]) + event_writes(1, events[1]))
 
-    # Start event 2 while stalled traffic runs, so the load meets stalls
+    # Start event 0 while stalled traffic runs, so the load meets stalls
     program.frames(2, stall_chance=0.3)
-    group = program.go([write(START_ADDRESS, 2)])
+    group = program.go([write(START_ADDRESS, 0)])
     program.frames(4, stall_chance=0.5)
     program.wait(group)
     program.frames(20, stall_chance=0.2)
@@ -99,6 +99,15 @@ def stalls():
             program.cycle(1, int(slot == 0), 0)
             program.stall(1)
     program.frames(6, stall_chance=0.1)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
+
+    # Trigger in slot 15 with one stall before the next slot 0, which it swaps
+    program.frames(10)
+    for slot in range(16):
+        program.cycle(1, int(slot == 0), int(slot == 15))
+    program.stall(1)
+    program.frames(1)
+    program.frames(4, stall_chance=0.1)
     program.apb([status_read(), read(EVENT_ADDRESS)])
     return program
 
@@ -162,8 +171,7 @@ def resets():
     program = Program("resets", 5)
     event = random_event(program.rng)
     program.stall(8)
-    program.apb([write(EVENT_COUNT_ADDRESS, 6)] + event_writes(4, event) + event_writes(5, event)
-                + [write(START_ADDRESS, 4)])
+    program.apb([write(EVENT_COUNT_ADDRESS, 6)] + event_writes(4, event) + [write(START_ADDRESS, 4)])
     program.frames(20, [(19, 1)])
 
     # presetn alone in mid traffic, and an access in the first cycle after it
@@ -172,8 +180,8 @@ def resets():
     program.wait(group)
 
     # presetn while an access waits behind a load
-    group = program.go([write(START_ADDRESS, 5), read(memory_address(80, 3), reset="p", reset_at=2),
-                        read(memory_address(81, 5)), read(memory_address(82, 29)), read(START_ADDRESS)])
+    group = program.go([write(START_ADDRESS, 4), read(memory_address(70, 3), reset="p", reset_at=2),
+                        read(memory_address(71, 5)), read(memory_address(72, 29)), read(START_ADDRESS)])
     program.frames(6)
     program.wait(group)
     program.frames(20)
@@ -197,7 +205,7 @@ def resets():
 
     # Traffic again from a fresh start
     program.stall(6)
-    program.apb([write(EVENT_COUNT_ADDRESS, 6, delay=12), write(START_ADDRESS, 5)])
+    program.apb([write(EVENT_COUNT_ADDRESS, 6, delay=12), write(START_ADDRESS, 4)])
     program.frames(20, [(19, 14)])
     program.frames(6)
     program.apb([status_read(), read(EVENT_ADDRESS)])
