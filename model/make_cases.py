@@ -266,13 +266,13 @@ def reset_lengths():
     program.apb(event_writes(9, event))
 
     # Each reset alone and both together, starting in each cycle of a transfer
-    phase = 0
+    offsets = {"r": range(0, 800, 20), "p": range(0, 800, 97), "b": range(0, 800, 97)}
     for kind in ("r", "p", "b"):
-        for cycle in range(6):
-            phase = (phase + 37) % 100
-            scratch = memory_address(250 + cycle % 4, rng.randrange(30))
+        for number, offset in enumerate(offsets[kind]):
+            cycle, phase = divmod(offset + 3, 100)
+            scratch = memory_address(250 + number % 4, rng.randrange(30))
             accesses = [write(EVENT_COUNT_ADDRESS, 5, delay=12), write(scratch, rng.getrandbits(32))]
-            if cycle % 2:
+            if number % 2:
                 accesses.append(read(EVENT_COUNT_ADDRESS, reset=kind, reset_at=cycle, reset_phase=phase))
             else:
                 accesses.append(write(scratch, rng.getrandbits(32), reset=kind, reset_at=cycle, reset_phase=phase))
