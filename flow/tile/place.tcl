@@ -45,6 +45,20 @@ repair_design
 detailed_placement
 check_placement -verbose
 
+# Connect the supplies of the new cells, and stop on any left open
+global_connect
+set open_supplies 0
+foreach inst [[ord::get_db_block] getInsts] {
+  foreach term [$inst getITerms] {
+    if {[$term getSigType] in {POWER GROUND} && [$term getNet] eq "NULL"} {
+      incr open_supplies
+    }
+  }
+}
+if {$open_supplies > 0} {
+  error "place: $open_supplies supply pins unconnected"
+}
+
 # Summarize
 estimate_parasitics -placement
 report_worst_slack -max
