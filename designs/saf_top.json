@@ -62,6 +62,9 @@
       "model": [
         "sim/fakeram_256x64.sv"
       ]
+    },
+    {
+      "name": "saf_tile"
     }
   ],
   "platform": "asap7",
