@@ -14,10 +14,12 @@ TILE_ENV = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(TILE_BUILD) THREADS
   PLACE_HOOK=$(CURDIR)/$(PLACE_HOOK) VIEW_HOOK=$(CURDIR)/$(VIEW_HOOK)
 TILE_COMMON := flow/tile/settings.tcl flow/common/platform.tcl
 TILE_LOGS := $(TILE_BUILD)/logs
-TILE_REPORT_INPUTS = $(TILE_BUILD)/4_place.odb $(TILE_COMMON) flow/tile/report.tcl constraints $(PLACE_HOOK)
-TILE_VIEW_INPUTS = $(TILE_BUILD)/4_place.odb $(TILE_COMMON) flow/tile/views.tcl constraints $(VIEW_HOOK)
+TILE_REPORT_INPUTS = $(TILE_BUILD)/4_place.hash $(TILE_COMMON) flow/tile/report.tcl constraints $(PLACE_HOOK)
+TILE_VIEW_INPUTS = $(TILE_BUILD)/4_place.hash $(TILE_COMMON) flow/tile/views.tcl constraints $(VIEW_HOOK)
 
 # Run one stage through the stage runner, log it and show its progress lines
+# A stage takes the hash of the stage before it as input in place of its
+# database, which is slow to hash and follows from the same inputs.
 # $(1) stage name, $(2) inputs, $(3) outputs, $(4) command
 define tile_stage
 	@mkdir -p $(TILE_LOGS)
@@ -32,13 +34,13 @@ tile-floorplan: synth-tile
 	$(call tile_stage,1_floorplan,$(TILE_NETLIST) $(TILE_COMMON) flow/common/platform_lef.tcl flow/common/scan_swap.tcl flow/tile/floorplan.tcl,$(TILE_BUILD)/1_floorplan.odb,$(TILE_ENV) $(PNR) flow/tile/floorplan.tcl)
 
 tile-pdn: tile-floorplan
-	$(call tile_stage,2_pdn,$(TILE_BUILD)/1_floorplan.odb $(TILE_COMMON) flow/tile/pdn.tcl,$(TILE_BUILD)/2_pdn.odb,$(TILE_ENV) $(PNR) flow/tile/pdn.tcl)
+	$(call tile_stage,2_pdn,$(TILE_BUILD)/1_floorplan.hash $(TILE_COMMON) flow/tile/pdn.tcl,$(TILE_BUILD)/2_pdn.odb,$(TILE_ENV) $(PNR) flow/tile/pdn.tcl)
 
 tile-pins: tile-pdn
-	$(call tile_stage,3_pins,$(TILE_BUILD)/2_pdn.odb $(TILE_COMMON) flow/tile/pins.tcl,$(TILE_BUILD)/3_pins.odb,$(TILE_ENV) $(PNR) flow/tile/pins.tcl)
+	$(call tile_stage,3_pins,$(TILE_BUILD)/2_pdn.hash $(TILE_COMMON) flow/tile/pins.tcl,$(TILE_BUILD)/3_pins.odb,$(TILE_ENV) $(PNR) flow/tile/pins.tcl)
 
 tile-place: tile-pins
-	$(call tile_stage,4_place,$(TILE_BUILD)/3_pins.odb $(TILE_COMMON) flow/common/scan_stitch.tcl flow/tile/place.tcl constraints $(PLACE_HOOK),$(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def $(TILE_BUILD)/4_place.v,$(TILE_ENV) $(PNR) flow/tile/place.tcl)
+	$(call tile_stage,4_place,$(TILE_BUILD)/3_pins.hash $(TILE_COMMON) flow/common/scan_stitch.tcl flow/tile/place.tcl constraints $(PLACE_HOOK),$(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def $(TILE_BUILD)/4_place.v,$(TILE_ENV) $(PNR) flow/tile/place.tcl)
 
 tile-report: tile-place
 	$(call tile_stage,report_func,$(TILE_REPORT_INPUTS),$(TILE_LOGS)/report_func.log,$(TILE_ENV) MODE=func REPORT_SOURCE=4_place $(PNR) flow/tile/report.tcl)
@@ -53,7 +55,7 @@ tile-views: tile-place
 
 tile-picture: tile-place
 	@mkdir -p $(dir $(TILE_PICTURE))
-	$(call tile_stage,picture,$(TILE_BUILD)/4_place.def flow/common/picture.py,$(TILE_PICTURE),python3 flow/common/picture.py --def $(TILE_BUILD)/4_place.def $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $(TILE_PICTURE) --width 640)
+	$(call tile_stage,picture,$(TILE_BUILD)/4_place.hash flow/common/picture.py,$(TILE_PICTURE),python3 flow/common/picture.py --def $(TILE_BUILD)/4_place.def $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $(TILE_PICTURE) --width 640)
 
 tile-check: tile-place
 	python3 checks/floorplan_check.py --level saf_tile --def $(TILE_BUILD)/4_place.def --settings flow/tile/settings.tcl
