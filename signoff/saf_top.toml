@@ -34,6 +34,27 @@ input_pct = [0, 20]
 name = "scan_out*"
 output_pct = [0, 20]
 
+# Functional ports in the test modes, at their mission-mode budgets
+[[timing.port]]
+name = ["lane_*", "trig"]
+modes = ["capture", "shift"]
+input_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "sum_*"
+modes = ["capture", "shift"]
+output_ns = [0.0, 0.4]
+
+[[timing.port]]
+name = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "pstrb*", "pprot*"]
+modes = ["capture", "shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["prdata*", "pready", "pslverr"]
+modes = ["capture", "shift"]
+output_ns = [0.0, 4.0]
+
 # Event memory
 [[macro]]
 name = "fakeram_256x64"
