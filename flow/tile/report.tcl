@@ -6,6 +6,9 @@ set_thread_count $::env(THREADS)
 
 # Load the placed tile in one mode
 set mode $::env(MODE)
+set report_file $build_dir/reports/$::env(REPORT_SOURCE)_$mode.rpt
+file mkdir [file dirname $report_file]
+log_begin $report_file
 read_db $build_dir/$::env(REPORT_SOURCE).odb
 source $::env(FLOW_DIR)/common/platform.tcl
 read_sdc $::env(CONSTRAINTS_DIR)/saf_tile_$mode.sdc
@@ -55,3 +58,5 @@ foreach cell [get_cells *] {
   }
 }
 puts [format "report: %d cells without taps, %d SLVT (%.1f%%)" $cell_count $slvt_count [expr {100.0 * $slvt_count / $cell_count}]]
+log_end
+puts "report: wrote $report_file"

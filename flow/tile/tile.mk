@@ -23,9 +23,11 @@ TILE_VIEW_INPUTS = $(TILE_BUILD)/4_place.hash $(TILE_COMMON) flow/tile/views.tcl
 # $(1) stage name, $(2) inputs, $(3) outputs, $(4) command
 define tile_stage
 	@mkdir -p $(TILE_LOGS)
-	@$(STAGE) $(TILE_BUILD)/$(1).hash "$(2)" "$(3)" $(4) > $(TILE_LOGS)/$(1).log 2>&1 \
-	  || { tail -40 $(TILE_LOGS)/$(1).log; echo "tile: $(1) failed, see $(TILE_LOGS)/$(1).log"; exit 1; }
-	@grep -E '^(stage|floorplan|scan|pdn|pins|place|report|views|picture|worst|tns|Design area)' $(TILE_LOGS)/$(1).log || true
+	@$(STAGE) $(TILE_BUILD)/$(1).hash "$(2)" "$(3)" $(4) > $(TILE_LOGS)/$(1).new 2>&1 \
+	  || { mv $(TILE_LOGS)/$(1).new $(TILE_LOGS)/$(1).log; tail -40 $(TILE_LOGS)/$(1).log; echo "tile: $(1) failed, see $(TILE_LOGS)/$(1).log"; exit 1; }
+	@if grep -q '^stage $(1): up to date' $(TILE_LOGS)/$(1).new; then cat $(TILE_LOGS)/$(1).new; rm $(TILE_LOGS)/$(1).new; \
+	  else mv $(TILE_LOGS)/$(1).new $(TILE_LOGS)/$(1).log; \
+	  grep -E '^(stage|floorplan|scan|pdn|pins|place|report|views|picture|worst|tns|Design area)' $(TILE_LOGS)/$(1).log || true; fi
 endef
 
 .PHONY: tile-floorplan tile-pdn tile-pins tile-place tile-report tile-views tile-picture tile-check tile-check-test tile-early tile-layout
@@ -43,9 +45,9 @@ tile-place: tile-pins
 	$(call tile_stage,4_place,$(TILE_BUILD)/3_pins.hash $(TILE_COMMON) flow/common/scan_stitch.tcl flow/tile/place.tcl constraints $(PLACE_HOOK),$(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def $(TILE_BUILD)/4_place.v,$(TILE_ENV) $(PNR) flow/tile/place.tcl)
 
 tile-report: tile-place
-	$(call tile_stage,report_func,$(TILE_REPORT_INPUTS),$(TILE_LOGS)/report_func.log,$(TILE_ENV) MODE=func REPORT_SOURCE=4_place $(PNR) flow/tile/report.tcl)
-	$(call tile_stage,report_capture,$(TILE_REPORT_INPUTS),$(TILE_LOGS)/report_capture.log,$(TILE_ENV) MODE=capture REPORT_SOURCE=4_place $(PNR) flow/tile/report.tcl)
-	$(call tile_stage,report_shift,$(TILE_REPORT_INPUTS),$(TILE_LOGS)/report_shift.log,$(TILE_ENV) MODE=shift REPORT_SOURCE=4_place $(PNR) flow/tile/report.tcl)
+	$(call tile_stage,report_func,$(TILE_REPORT_INPUTS),$(TILE_BUILD)/reports/4_place_func.rpt,$(TILE_ENV) MODE=func REPORT_SOURCE=4_place $(PNR) flow/tile/report.tcl)
+	$(call tile_stage,report_capture,$(TILE_REPORT_INPUTS),$(TILE_BUILD)/reports/4_place_capture.rpt,$(TILE_ENV) MODE=capture REPORT_SOURCE=4_place $(PNR) flow/tile/report.tcl)
+	$(call tile_stage,report_shift,$(TILE_REPORT_INPUTS),$(TILE_BUILD)/reports/4_place_shift.rpt,$(TILE_ENV) MODE=shift REPORT_SOURCE=4_place $(PNR) flow/tile/report.tcl)
 
 # Write each corner's view in a session of its own
 tile-views: tile-place
