@@ -38,26 +38,26 @@ bench-top:
 synth-tile:
 	@mkdir -p $(TILE_SYNTH)
 	@$(STAGE) $(TILE_SYNTH)/synth.hash "$(TILE_DESIGN) $(TILE_SOURCES) constraints tools/synth.tcl" "$(TILE_SYNTH)/synth.v $(TILE_SYNTH)/ref.v" \
-	  $(SYNTH) -top saf_tile -out $(TILE_SYNTH) -sdc constraints/saf_tile_func.sdc -reset rst_n -- $(TILE_SOURCES) \
-	  > $(TILE_SYNTH)/synth.log 2>&1 || { tail -40 $(TILE_SYNTH)/synth.log; echo "synth-tile failed, see $(TILE_SYNTH)/synth.log"; exit 1; }
-	@grep -E '^(stage|synth:|cells|registers|area|worst slack|total negative)' $(TILE_SYNTH)/synth.log
+	  sh -c '$(SYNTH) -top saf_tile -out $(TILE_SYNTH) -sdc constraints/saf_tile_func.sdc -reset rst_n -- $(TILE_SOURCES) > $(TILE_SYNTH)/synth.log 2>&1' \
+	  || { tail -40 $(TILE_SYNTH)/synth.log; echo "synth-tile failed, see $(TILE_SYNTH)/synth.log"; exit 1; }
+	@grep -E '^(synth:|cells|registers|area|worst slack|total negative)|FLOW-04[0-2]' $(TILE_SYNTH)/synth.log
 	tclsh flow/cell_report.tcl $(TILE_SYNTH)/synth.v $(TILE_SYNTH)/counts.rpt
 
 synth-top:
 	@mkdir -p $(TOP_SYNTH)
 	@$(STAGE) $(TOP_SYNTH)/synth.hash "$(TOP_DESIGN) $(TOP_SOURCES) constraints tools/synth.tcl" "$(TOP_SYNTH)/synth.v" \
-	  $(SYNTH) -top saf_top -out $(TOP_SYNTH) -sdc constraints/saf_top_func.sdc -reset rst_n -reset presetn \
-	  -blackbox saf_tile -liberty $(LIB_DIR)/fakeram_256x64.lib -- $(TOP_SOURCES) \
-	  > $(TOP_SYNTH)/synth.log 2>&1 || { tail -40 $(TOP_SYNTH)/synth.log; echo "synth-top failed, see $(TOP_SYNTH)/synth.log"; exit 1; }
-	@grep -E '^(stage|synth:|cells|registers|area|worst slack|total negative)' $(TOP_SYNTH)/synth.log
+	  sh -c '$(SYNTH) -top saf_top -out $(TOP_SYNTH) -sdc constraints/saf_top_func.sdc -reset rst_n -reset presetn \
+	  -blackbox saf_tile -liberty $(LIB_DIR)/fakeram_256x64.lib -- $(TOP_SOURCES) > $(TOP_SYNTH)/synth.log 2>&1' \
+	  || { tail -40 $(TOP_SYNTH)/synth.log; echo "synth-top failed, see $(TOP_SYNTH)/synth.log"; exit 1; }
+	@grep -E '^(synth:|cells|registers|area|worst slack|total negative)|FLOW-04[0-2]' $(TOP_SYNTH)/synth.log
 	tclsh flow/cell_report.tcl $(TOP_SYNTH)/synth.v $(TOP_SYNTH)/counts.rpt
 
 # Prove the tile's netlist equal to its RTL
 equiv-tile: synth-tile
 	@$(STAGE) $(TILE_SYNTH)/equiv.hash "$(TILE_SYNTH)/synth.v $(TILE_SYNTH)/ref.v $(TILE_SYNTH)/equiv.yaml" "$(TILE_SYNTH)/equiv.json" \
-	  sh -c 'cd $$(realpath $(dir $(TILE_SYNTH))) && $(EQUIV) $(notdir $(TILE_SYNTH))/equiv.yaml' \
-	  > $(TILE_SYNTH)/equiv.out 2>&1 || { tail -20 $(TILE_SYNTH)/equiv.out; echo "equiv-tile failed, see $(TILE_SYNTH)/equiv.out"; exit 1; }
-	@grep -E '^stage|Verdict' $(TILE_SYNTH)/equiv.out
+	  sh -c 'cd $$(realpath $(dir $(TILE_SYNTH))) && $(EQUIV) $(notdir $(TILE_SYNTH))/equiv.yaml > $(notdir $(TILE_SYNTH))/equiv.out 2>&1' \
+	  || { tail -20 $(TILE_SYNTH)/equiv.out; echo "equiv-tile failed, see $(TILE_SYNTH)/equiv.out"; exit 1; }
+	@grep -h Verdict $(TILE_SYNTH)/equiv.out
 
 # Hold each level's constraints to its limits on the synthesized netlist
 early-tile: synth-tile
