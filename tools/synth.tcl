@@ -1,7 +1,7 @@
 # Synthesis with gatesyn
 
 set split [lsearch -exact $argv --]
-set options [dict create -blackbox {} -reset {} -liberty {}]
+set options [dict create -blackbox {} -reset {} -liberty {} -clock {}]
 foreach {name value} [lrange $argv 0 [expr {$split - 1}]] {
   dict lappend options $name $value
 }
@@ -78,7 +78,11 @@ puts $job "liberty_files: \[[join [lmap library $libraries {format '%s' $library
 puts $job "mode: replace"
 puts $job "golden_x: free"
 puts $job "coarse_cells: true"
-puts $job "clock: \['clk'\]"
+puts $job "clock: \[[join [lmap clock [dict get $options -clock] {format '%s' $clock}] {, }]\]"
+if {[llength [dict get $options -clock]] > 1} {
+  # Crossings are left to sign-off, since the checker's pulse guard takes one clock
+  puts $job "control_rule: off"
+}
 puts $job "constants: {scan_en: 0}"
 puts $job "hints: \['$name/stages'\]"
 puts $job "threads: $threads"
