@@ -14,13 +14,13 @@ TILE_SYNTH := build/synth/saf_tile
 TOP_SYNTH := build/synth/saf_top
 
 # Targets that CI runs, added to by the layout makefiles
-TEST_TARGETS := validate bench-tile bench-top synth-tile synth-top equiv-tile early-tile early-top
+TEST_TARGETS := validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top early-tile early-top
 
 include tools/tools.mk
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 
-.PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile early-tile early-top
+.PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top early-tile early-top
 
 test: $(TEST_TARGETS)
 
@@ -38,7 +38,7 @@ bench-top:
 synth-tile:
 	@mkdir -p $(TILE_SYNTH)
 	@$(STAGE) $(TILE_SYNTH)/synth.hash "$(TILE_DESIGN) $(TILE_SOURCES) constraints tools/synth.tcl" "$(TILE_SYNTH)/synth.v $(TILE_SYNTH)/ref.v" \
-	  sh -c '$(SYNTH) -top saf_tile -out $(TILE_SYNTH) -sdc constraints/saf_tile_func.sdc -reset rst_n -- $(TILE_SOURCES) > $(TILE_SYNTH)/synth.log 2>&1' \
+	  sh -c '$(SYNTH) -top saf_tile -out $(TILE_SYNTH) -sdc constraints/saf_tile_func.sdc -reset rst_n -clock clk -- $(TILE_SOURCES) > $(TILE_SYNTH)/synth.log 2>&1' \
 	  || { tail -40 $(TILE_SYNTH)/synth.log; echo "synth-tile failed, see $(TILE_SYNTH)/synth.log"; exit 1; }
 	@grep -E '^(synth:|cells|registers|area|worst slack|total negative)|FLOW-04[0-2]' $(TILE_SYNTH)/synth.log
 	tclsh flow/cell_report.tcl $(TILE_SYNTH)/synth.v $(TILE_SYNTH)/counts.rpt
@@ -46,18 +46,24 @@ synth-tile:
 synth-top:
 	@mkdir -p $(TOP_SYNTH)
 	@$(STAGE) $(TOP_SYNTH)/synth.hash "$(TOP_DESIGN) $(TOP_SOURCES) constraints tools/synth.tcl" "$(TOP_SYNTH)/synth.v" \
-	  sh -c '$(SYNTH) -top saf_top -out $(TOP_SYNTH) -sdc constraints/saf_top_func.sdc -reset rst_n -reset presetn \
+	  sh -c '$(SYNTH) -top saf_top -out $(TOP_SYNTH) -sdc constraints/saf_top_func.sdc -reset rst_n -reset presetn -clock clk -clock pclk \
 	  -blackbox saf_tile -liberty $(LIB_DIR)/fakeram_256x64.lib -- $(TOP_SOURCES) > $(TOP_SYNTH)/synth.log 2>&1' \
 	  || { tail -40 $(TOP_SYNTH)/synth.log; echo "synth-top failed, see $(TOP_SYNTH)/synth.log"; exit 1; }
 	@grep -E '^(synth:|cells|registers|area|worst slack|total negative)|FLOW-04[0-2]' $(TOP_SYNTH)/synth.log
 	tclsh flow/cell_report.tcl $(TOP_SYNTH)/synth.v $(TOP_SYNTH)/counts.rpt
 
-# Prove the tile's netlist equal to its RTL
+# Prove each level's netlist equal to its RTL
 equiv-tile: synth-tile
 	@$(STAGE) $(TILE_SYNTH)/equiv.hash "$(TILE_SYNTH)/synth.v $(TILE_SYNTH)/ref.v $(TILE_SYNTH)/equiv.yaml" "$(TILE_SYNTH)/equiv.json" \
 	  sh -c 'cd $$(realpath $(dir $(TILE_SYNTH))) && $(EQUIV) $(notdir $(TILE_SYNTH))/equiv.yaml > $(notdir $(TILE_SYNTH))/equiv.out 2>&1' \
 	  || { tail -20 $(TILE_SYNTH)/equiv.out; echo "equiv-tile failed, see $(TILE_SYNTH)/equiv.out"; exit 1; }
 	@grep -h Verdict $(TILE_SYNTH)/equiv.out
+
+equiv-top: synth-top
+	@$(STAGE) $(TOP_SYNTH)/equiv.hash "$(TOP_SYNTH)/synth.v $(TOP_SYNTH)/ref.v $(TOP_SYNTH)/equiv.yaml" "$(TOP_SYNTH)/equiv.json" \
+	  sh -c 'cd $$(realpath $(dir $(TOP_SYNTH))) && $(EQUIV) $(notdir $(TOP_SYNTH))/equiv.yaml > $(notdir $(TOP_SYNTH))/equiv.out 2>&1' \
+	  || { tail -20 $(TOP_SYNTH)/equiv.out; echo "equiv-top failed, see $(TOP_SYNTH)/equiv.out"; exit 1; }
+	@grep -h Verdict $(TOP_SYNTH)/equiv.out
 
 # Hold each level's constraints to its limits on the synthesized netlist
 early-tile: synth-tile
