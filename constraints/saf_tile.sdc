@@ -25,7 +25,7 @@ set_input_delay {*}$outside -max 300 [get_ports {lane_data* lane_frame swap}]
 set_input_delay {*}$outside -min 0 [get_ports {lane_data* lane_frame swap}]
 
 # Advance and reset, from the south margin to the farthest tile row
-set_input_delay {*}$outside -max 550 [get_ports {advance rst_n}]
+set_input_delay {*}$outside -max 400 [get_ports {advance rst_n}]
 set_input_delay {*}$outside -min 0 [get_ports {advance rst_n}]
 
 # Broadcast trunk
@@ -35,7 +35,7 @@ set_output_delay {*}$outside -max 500 [get_ports bcast_out*]
 set_output_delay {*}$outside -min 0 [get_ports bcast_out*]
 
 # Settings bus from the east strip
-set_input_delay {*}$outside -max 500 [get_ports {cfg_data* cfg_slot* cfg_write}]
+set_input_delay {*}$outside -max 450 [get_ports {cfg_data* cfg_slot* cfg_write}]
 set_input_delay {*}$outside -min 0 [get_ports {cfg_data* cfg_slot* cfg_write}]
 
 # Sum output stage in the north margin

@@ -33,12 +33,17 @@ against = "mean"
 
 [[timing.port]]
 name = ["advance", "rst_n"]
-input_ns = [0.0, 0.55]
+input_ns = [0.0, 0.4]
 against = "mean"
 
 [[timing.port]]
-name = ["bcast_in*", "cfg_data*", "cfg_slot*", "cfg_write"]
+name = "bcast_in*"
 input_ns = [0.0, 0.5]
+against = "mean"
+
+[[timing.port]]
+name = ["cfg_data*", "cfg_slot*", "cfg_write"]
+input_ns = [0.0, 0.45]
 against = "mean"
 
 [[timing.port]]
