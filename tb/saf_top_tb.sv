@@ -6,9 +6,9 @@ module saf_top_tb;
   localparam int ENTRIES = 8;
   localparam real PCLK_PERIOD_NS = 10.0;
   localparam real PCLK_PHASE_NS = 3.3;
-  localparam int HOLD_LIMIT = 200000;
-  localparam int TRANSFER_LIMIT = 5000;
-  localparam real WATCHDOG_NS = 3.0e6;
+  localparam int HOLD_LIMIT = 20000;
+  localparam int TRANSFER_LIMIT = 500;
+  localparam real WATCHDOG_NS = 1.0e6;
 
   // answers expected of a transfer
   localparam int ANSWER_OKAY = 0;
@@ -124,8 +124,8 @@ module saf_top_tb;
   // shared between the link driver and the APB master
   int apb_go = 0;
   int apb_done = 0;
-  bit apb_finished = 1'b0;
   int apb_checked = 0;
+  int transfers = 0;
 
   // minimum reset lengths in ns
   function automatic real rst_n_length();
@@ -287,15 +287,22 @@ module saf_top_tb;
     set_entry(EXPECT_IDLE);
   endtask
 
+  // Stall the link until an APB group is done, and end the run if the port hangs
   task automatic hold_for_apb(int group);
     int waited;
+    int seen;
     waited = 0;
+    seen = transfers;
     while (apb_done < group) begin
       stall_cycle();
       waited++;
+      if (transfers != seen) begin
+        waited = 0;
+        seen = transfers;
+      end
       if (waited > HOLD_LIMIT) begin
-        fail($sformatf("APB group %0d not done after %0d cycles", group, waited));
-        return;
+        fail($sformatf("no APB transfer ended in %0d cycles while waiting for group %0d", waited, group));
+        finish_run();
       end
     end
   endtask
@@ -416,7 +423,6 @@ module saf_top_tb;
   // ---------------------------------------------------------------
   // APB master
 
-  int transfers = 0;
 
   realtime presetn_release_time = -1.0;
 
@@ -496,8 +502,7 @@ module saf_top_tb;
         waited++;
         if (waited > TRANSFER_LIMIT) begin
           fail($sformatf("no pready for %0d pclk cycles, transfer to %04h", waited, address));
-          abandoned = 1'b1;
-          break;
+          finish_run();
         end
       end
     end
@@ -586,7 +591,6 @@ module saf_top_tb;
                answer, read_data, mask, other, abandoned);
     end
     apb_done = 1 << 30;
-    apb_finished = 1'b1;
   end
 
   // pready stays low while presetn is asserted
