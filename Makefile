@@ -20,7 +20,7 @@ include tools/tools.mk
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 
-.PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top early-tile early-top
+.PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top early-tile early-top signoff signoff-tile signoff-top
 
 test: $(TEST_TARGETS)
 
@@ -71,3 +71,12 @@ early-tile: synth-tile
 
 early-top: synth-top
 	signoff run signoff/saf_top.toml --early $(TOP_SYNTH)/synth.v -j $(SIGNOFF_CORES) --out $(TOP_SYNTH)/early
+
+# Sign off each level, the tile first because the top reads its views
+signoff: signoff-tile signoff-top
+
+signoff-tile: tile-layout
+	signoff run signoff/saf_tile.toml -j $(SIGNOFF_CORES)
+
+signoff-top: signoff-tile top-layout
+	signoff run signoff/saf_top.toml -j $(SIGNOFF_CORES)
