@@ -33,7 +33,6 @@ package saf_pkg;
   localparam int EVENT_BITS = 4;
   localparam int ROW_BITS = TILES * SETTINGS_BITS;
   localparam int SRAMS = 15;
-  localparam int SRAM_WORDS = 256;
   localparam int SRAM_ADDR_BITS = 8;
   localparam int SRAM_DATA_BITS = 64;
   localparam int ROW_WORDS = ROW_BITS / 32;
