@@ -257,7 +257,11 @@ A write to ``START`` while a load runs, or while a swap is armed or in
 progress, is held as pending. ``READY`` stays clear. When the current
 load ends, or once the swap has passed the egress stage, the pending event
 is loaded in place of the next one, and the sequence continues from it.
-Only the last pending write counts.
+Only the last pending write counts. A ``START`` write in the same cycle as
+an accepted trigger becomes pending, and one in the cycle a load ends is
+loaded next. The event after ``ACTIVE`` is ``ACTIVE + 1``, or 0 where that
+is not below ``EVENT_COUNT``, so lowering ``EVENT_COUNT`` below the active
+event restarts the sequence at event 0.
 
 Minimum trigger interval
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -370,7 +374,11 @@ effect.
      - 0
      - The active bank holds a loaded event
 
-Unlisted register bits read as zero and ignore writes. Every register
+``ACTIVE`` and ``SHADOW`` are exchanged when the swapped frame enters the
+tiles, so ``SHADOW`` shows the old active event until the next load
+starts. ``ACTIVE_LOADED`` is set by the first swap after reset. Unlisted
+register bits read as zero and ignore writes, and a write to ``EVENT`` or
+to a read-only bit of ``STATUS`` is ignored without error. Every register
 field lies in byte 0, so a register write with ``pstrb[0]`` low changes
 nothing, starts nothing, and answers without error.
 
@@ -445,13 +453,14 @@ every bank's loaded state, and keeps the event memory. While it is
 asserted, the link is taken as valid, so every stage sees the reset even
 on an idle link. Sums are not valid again until an event has been started,
 triggered and has reached the output. An APB transfer while the ``clk``
-domain is in reset, including one already waiting when ``rst_n`` falls,
-ends with ``pslverr`` and no effect. A transfer that starts within 8
+domain is in reset, including one that is waiting when ``rst_n`` falls and
+has not yet reached the event memory or a register, ends with ``pslverr``
+and no effect. One that has already reached them completes normally. A transfer that starts within 8
 ``pclk`` cycles after ``rst_n`` rises may still end so. Later ones are
 served.
 
-``presetn`` alone resets the APB port. While it is asserted ``pready`` is
-low. An access that has crossed to the ``clk`` side and not yet reached
+``presetn`` alone resets the APB port. ``pready`` is low from the second
+``pclk`` edge after ``presetn`` falls until it has risen again. An access that has crossed to the ``clk`` side and not yet reached
 the event memory or a register is dropped. One that has reached it
 completes, and its answer is discarded. After ``presetn`` rises, the port
 raises no new request until the ``clk`` side is idle, and an access that
