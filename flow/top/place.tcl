@@ -1,0 +1,178 @@
+# Top placement
+
+source $::env(FLOW_DIR)/top/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set_thread_count $::env(THREADS)
+
+read_db $build_dir/2_pdn.odb
+source $::env(FLOW_DIR)/common/platform.tcl
+read_liberty $platform_dir/lib/NLDM/fakeram_256x64.lib
+read_liberty $::env(TILE_LIB)
+read_sdc $::env(TOP_SDC)
+if {[info exists ::env(PLACE_HOOK)]} {
+  source $::env(PLACE_HOOK)
+}
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Keep repairs to cells that route well and have a scan twin
+set_dont_use $dont_use_cells
+
+# Route signals up to M7, the tiles own M1 to M6
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Place the top's own cells around the fixed tiles and SRAMs
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    $inst setPlacementStatus FIRM
+  }
+}
+
+# Hold the link and trunk stages in the south margin, the sum stage in the north
+set margins [list south_margin $south_margin_cells north_margin $north_margin_cells]
+dict for {name patterns} $margins {
+  set group [$block findGroup $name]
+  set count 0
+  foreach inst [$block getInsts] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  puts "place: $name holds $count cells"
+  if {$count == 0} {
+    error "place: no cell matches $patterns"
+  }
+}
+
+global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed 1
+
+# Lift the soft blockages over the channels, since the legalizer takes them
+# as hard and would push repair buffers out of the channels
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+
+# Give every broadcast net one repeater per tile column, in the margin of its
+# trunk under the column's pins. Each column's riser then runs straight up the
+# column on M7, and the only horizontal broadcast wiring is in the margins,
+# since the channels between tile rows have no room for it. The repeaters go
+# in after global placement, which would otherwise pull them towards their
+# trunk registers.
+set repeater_master [[ord::get_db] findMaster $repeater_master]
+set repeater_width [$repeater_master getWidth]
+set row_height [$repeater_master getHeight]
+set site_width 54
+set array_bottom 1e12
+set array_top 0
+set loads {}
+foreach inst [$block getInsts] {
+  if {![regexp {g_tile\\?\[([0-9]+)\\?\]} [$inst getName] -> tile]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set array_bottom [expr {min($array_bottom, [$box yMin])}]
+  set array_top [expr {max($array_top, [$box yMax])}]
+  set column [expr {$tile / 4}]
+  foreach iterm [$inst getITerms] {
+    if {[string match bcast_in* [[$iterm getMTerm] getName]]} {
+      dict lappend loads [$iterm getNet] $column $iterm
+    }
+  }
+}
+set halo [expr {round($macro_row_halo * $dbu)}]
+set banks {}
+dict for {net column_loads} $loads {
+  set columns {}
+  foreach {column iterm} $column_loads {
+    dict lappend columns $column $iterm
+  }
+  if {[dict size $columns] < 2} {
+    continue
+  }
+  dict for {column iterms} $columns {
+    regexp {\[([0-9]+)\]} [[[lindex $iterms 0] getMTerm] getName] -> bit
+    set name "bcast_repeater_${bit}_$column"
+    set repeater [odb::dbInst_create $block $repeater_master $name]
+    set riser [odb::dbNet_create $block $name]
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $riser
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $riser
+    }
+    set margin [expr {$bit < 320 ? "south_margin" : "north_margin"}]
+    set pin_x [[[lindex $iterms 0] getBBox] xMin]
+    dict lappend banks "$margin $column" [list $pin_x $repeater]
+  }
+}
+
+# Stack each column's repeaters in six rows beside the array, in pin order
+set repeaters 0
+dict for {key bank} $banks {
+  set margin [lindex $key 0]
+  set index 0
+  foreach item [lsort -integer -index 0 $bank] {
+    lassign $item pin_x repeater
+    set row [expr {$index % 6 + 1}]
+    set x [expr {($pin_x - $repeater_width / 2) / $site_width * $site_width}]
+    if {$margin eq "south_margin"} {
+      set y [expr {(($array_bottom - $halo) / $row_height - $row) * $row_height}]
+    } else {
+      set y [expr {(($array_top + $halo + $row_height - 1) / $row_height + $row - 1) * $row_height}]
+    }
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    incr index
+    incr repeaters
+  }
+}
+global_connect
+puts "place: $repeaters broadcast repeaters"
+
+# Keep the repeaters out of later rebuffering, which would mix the columns again
+set_dont_touch [get_cells bcast_repeater_*]
+
+# Stitch the top's own flops into chains 64 to 67 by location
+source $::env(FLOW_DIR)/top/scan_chains.tcl
+
+# Repair slew, load and fanout, then legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# Estimate wires from a global route, since the long nets must climb to M7 over the tiles
+global_route -allow_congestion -congestion_report_file $build_dir/3_congestion.rpt
+estimate_parasitics -global_routing
+
+# Repair setup on the long broadcast and enable wires
+repair_timing -setup -skip_pin_swap
+detailed_placement
+check_placement -verbose
+global_route -allow_congestion -congestion_report_file $build_dir/3_congestion.rpt
+estimate_parasitics -global_routing
+
+# Check macros and supplies
+source $::env(FLOW_DIR)/top/legal.tcl
+
+# Report timing at placement
+report_design_area
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+puts "place: enable path, valid_q copies to the tile advance pins"
+report_checks -path_delay max -to [get_pins -hierarchical g_tile*/advance] -format full_clock_expanded
+puts "place: broadcast path, tile bcast_out to the trunk registers"
+report_checks -path_delay max -from [get_pins -hierarchical g_tile*/bcast_out*] -format full_clock_expanded
+puts "place: broadcast path, trunk registers to tile bcast_in"
+report_checks -path_delay max -to [get_pins -hierarchical g_tile*/bcast_in*] -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_db $build_dir/3_place.odb
+write_def $build_dir/3_place.def
+puts "place: wrote $build_dir/3_place.odb and $build_dir/3_place.def"

@@ -1,0 +1,99 @@
+# Top scan chains
+
+source $::env(FLOW_DIR)/common/scan_stitch.tcl
+set block [ord::get_db_block]
+
+# Stitch each clock's flops into its own chains, holding back the first
+# stages of the synchronizers
+set held {}
+set stitched 0
+dict for {clock chains} $scan_chains {
+  set flops {}
+  foreach register [all_registers -clock $clock -edge_triggered] {
+    set inst [sta::sta_to_db_inst $register]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[$inst findITerm SI] eq "NULL"} {
+      error "scan: [$inst getName] on $clock has no scan input"
+    }
+    if {[string match *first_stage* [$inst getName]]} {
+      dict lappend held $clock $inst
+    } else {
+      lappend flops $inst
+    }
+  }
+  set scan_inputs {}
+  set scan_outputs {}
+  foreach chain $chains {
+    lappend scan_inputs "scan_in\[$chain\]"
+    lappend scan_outputs "scan_out\[$chain\]"
+  }
+  stitch_scan_chains $flops $scan_inputs $scan_outputs
+  incr stitched [llength $flops]
+}
+
+# A chain that ends on a synchronizer's first stage fails the crossing check,
+# so each first stage goes in behind the nearest flop of its clock that has a
+# successor on the chain.
+dict for {clock firsts} $held {
+  foreach first $firsts {
+    lassign [$first getLocation] first_x first_y
+    set best ""
+    set best_distance 0
+    foreach register [all_registers -clock $clock -edge_triggered] {
+      set inst [sta::sta_to_db_inst $register]
+      if {$inst eq $first || [string match *first_stage* [$inst getName]] || [$inst findITerm QN] eq "NULL"} {
+        continue
+      }
+      set net [[$inst findITerm QN] getNet]
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          set next $iterm
+        }
+      }
+      if {$next eq ""} {
+        continue
+      }
+      lassign [$inst getLocation] x y
+      set distance [expr {abs($x - $first_x) + abs($y - $first_y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [list $net $next]
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "scan: no place on a $clock chain for [$first getName]"
+    }
+    lassign $best net next
+    set scan_input [$first findITerm SI]
+    $scan_input disconnect
+    $scan_input connect $net
+    $next disconnect
+    $next connect [[$first findITerm QN] getNet]
+    incr stitched
+    puts "scan: [$first getName] goes in ahead of [[$next getInst] getName]"
+  }
+}
+
+# Check that every flop is on a chain and that no chain ends on a first stage
+set flops 0
+foreach inst [$block getInsts] {
+  if {[regexp {^S?DF} [[$inst getMaster] getName]]} {
+    incr flops
+  }
+}
+puts "scan: $stitched of $flops top flops on chains"
+if {$stitched != $flops} {
+  error "scan: [expr {$flops - $stitched}] flops are on no chain"
+}
+dict for {clock chains} $scan_chains {
+  foreach chain $chains {
+    foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match *first_stage* [[$iterm getInst] getName]]} {
+        error "scan: chain $chain ends on [[$iterm getInst] getName]"
+      }
+    }
+  }
+}

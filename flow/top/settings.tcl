@@ -1,0 +1,42 @@
+# Top flow settings
+
+# floorplan
+set aspect_ratio 1.5
+set column_channel 12.0
+set row_channel 8.0
+set south_margin 40.0
+set north_margin 30.0
+set core_margin 1.08
+set apb_width 5.0
+set sram_gap 9.0
+set macro_x_grid 0.192
+set macro_y_grid 0.048
+set tap_distance 25
+set tap_master TAPCELL_ASAP7_75t_R
+set macro_row_halo 1.08
+
+# pins
+set edge_layer_vertical M5
+set edge_layer_horizontal M4
+
+# power grid
+set supply_pin_layer M9
+set bump_spacing_array 25.0
+set bump_spacing_sram 17.5
+set bump_pad 16.0
+
+# placement
+set place_density 0.6
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set south_margin_cells {u_link.* u_link/* u_trunk_south.* u_trunk_south/*}
+set north_margin_cells {u_sum.* u_sum/* u_trunk_north.* u_trunk_north/*}
+set repeater_master BUFx12f_ASAP7_75t_L
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_routing_layer M7
+
+# scan
+set scan_enable_port scan_en
+set scan_chains {clk {64 65 66} pclk {67}}

@@ -1,0 +1,43 @@
+# Top layout
+
+TOP_BUILD := build/top
+TOP_NETLIST ?= build/synth/saf_top/synth.v
+TOP_THREADS := 4
+TOP_PICTURE := doc/images/saf_top_placed.png
+TOP_TILE_VIEWS ?= build/tile/views
+PLACE_HOOK ?= tools/pnr_place_hook.tcl
+STAGE ?= tclsh flow/stage.tcl
+
+TOP_ENV = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(TOP_BUILD) THREADS=$(TOP_THREADS) \
+  TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST) TOP_SDC=$(CURDIR)/constraints/saf_top_flow.sdc \
+  TILE_LEF=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile.lef TILE_LIB=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_ss.lib \
+  PLACE_HOOK=$(CURDIR)/$(PLACE_HOOK)
+TOP_COMMON := flow/top/settings.tcl flow/common/platform.tcl
+TOP_TILE_INPUTS := $(TOP_TILE_VIEWS)/saf_tile.lef $(TOP_TILE_VIEWS)/saf_tile_ss.lib
+TOP_LOGS := $(TOP_BUILD)/logs
+
+# Run one stage through the stage runner, log it and show its progress lines
+# $(1) stage name, $(2) inputs, $(3) outputs, $(4) command
+define top_stage
+	@mkdir -p $(TOP_LOGS)
+	@$(STAGE) $(TOP_BUILD)/$(1).hash "$(2)" "$(3)" $(4) > $(TOP_LOGS)/$(1).log 2>&1 \
+	  || { tail -40 $(TOP_LOGS)/$(1).log; echo "top: $(1) failed, see $(TOP_LOGS)/$(1).log"; exit 1; }
+	@grep -E '^(stage|floorplan|scan|pdn|place|legal|picture|tns|wns|Design area)' $(TOP_LOGS)/$(1).log || true
+endef
+
+.PHONY: top-floorplan top-pdn top-place top-picture top-check top-layout
+
+top-floorplan:
+	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/platform_lef.tcl flow/top/floorplan.tcl constraints,$(TOP_BUILD)/1_floorplan.odb,$(TOP_ENV) $(PNR) flow/top/floorplan.tcl)
+
+top-pdn: top-floorplan
+	$(call top_stage,2_pdn,$(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) flow/common/scan_swap.tcl flow/top/pdn.tcl,$(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/power_sources.toml,$(TOP_ENV) $(PNR) flow/top/pdn.tcl)
+
+top-place: top-pdn
+	$(call top_stage,3_place,$(TOP_BUILD)/2_pdn.odb $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/scan_stitch.tcl flow/top/scan_chains.tcl flow/top/legal.tcl flow/top/place.tcl constraints $(PLACE_HOOK),$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def,$(TOP_ENV) $(PNR) flow/top/place.tcl)
+
+top-picture: top-place
+	@mkdir -p $(dir $(TOP_PICTURE))
+	$(call top_stage,picture,$(TOP_BUILD)/3_place.hash flow/common/picture.py,$(TOP_PICTURE),python3 flow/common/picture.py --def $(TOP_BUILD)/3_place.def $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(TOP_TILE_VIEWS)/saf_tile.lef --out $(TOP_PICTURE) --width 720)
+
+top-layout: top-picture
