@@ -2,6 +2,7 @@
 # Bench runs of saf_top
 
 import os
+import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -11,7 +12,23 @@ from saf_model import (
     STATUS_ADDRESS, random_event)
 from saf_program import Program, event_writes, memory_address, read, write, write_case
 
-FOLDER = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+FOLDER = os.path.join(ROOT, "tests", "cases")
+
+
+def package_selects():
+    with open(os.path.join(ROOT, "rtl", "saf_pkg.sv")) as package:
+        found = re.search(r"localparam\s+int\s+SELECTS\s*=\s*(\d+)\s*;", package.read())
+    if found is None:
+        sys.exit("SELECTS not found in rtl/saf_pkg.sv")
+    return int(found.group(1))
+
+
+SELECTS = package_selects()
+
+
+def new_event(program):
+    return random_event(program.rng, SELECTS)
 
 
 def status_read(**options):
@@ -20,7 +37,7 @@ def status_read(**options):
 
 def workload():
     program = Program("workload", 1)
-    events = [random_event(program.rng) for _ in range(3)]
+    events = [new_event(program) for _ in range(3)]
     program.stall(8)
 
     # Fill three events and start from event 0
@@ -41,7 +58,7 @@ def workload():
 
 def reset_idle():
     program = Program("reset_idle", 2)
-    event = random_event(program.rng)
+    event = new_event(program)
 
     # Read the reset values on an idle link
     program.stall(200)
@@ -74,7 +91,7 @@ def reset_idle():
 
 def stalls():
     program = Program("stalls", 3)
-    events = {0: random_event(program.rng), 1: random_event(program.rng)}
+    events = {0: new_event(program), 1: new_event(program)}
     program.stall(8)
     program.apb([write(EVENT_COUNT_ADDRESS, 2)] + event_writes(0, events[0]) + event_writes(1, events[1]))
 
@@ -115,7 +132,7 @@ def stalls():
 def apb_access():
     program = Program("registers", 4)
     rng = program.rng
-    event = random_event(rng)
+    event = new_event(program)
     program.stall(8)
 
     # Single words, then single bytes, each read back with its neighbours
@@ -169,7 +186,7 @@ def apb_access():
 
 def resets():
     program = Program("resets", 5)
-    event = random_event(program.rng)
+    event = new_event(program)
     program.stall(8)
     program.apb([write(EVENT_COUNT_ADDRESS, 6)] + event_writes(4, event) + [write(START_ADDRESS, 4)])
     program.frames(20, [(19, 1)])
@@ -214,7 +231,7 @@ def resets():
 
 def swaps():
     program = Program("swaps", 6)
-    events = [random_event(program.rng) for _ in range(2)]
+    events = [new_event(program) for _ in range(2)]
     program.stall(8)
     program.apb([write(EVENT_COUNT_ADDRESS, 2)] + event_writes(0, events[0]) + event_writes(1, events[1])
                 + [write(START_ADDRESS, 0)])
@@ -261,7 +278,7 @@ def swaps():
 def reset_lengths():
     program = Program("reset_lengths", 7)
     rng = program.rng
-    event = random_event(rng)
+    event = new_event(program)
     program.stall(8)
     program.apb(event_writes(9, event))
 
@@ -304,6 +321,7 @@ RUNS = [workload, reset_idle, stalls, apb_access, resets, swaps, reset_lengths]
 def main():
     os.makedirs(FOLDER, exist_ok=True)
     wanted = sys.argv[1:]
+    print("settings with %d selects" % SELECTS)
     for build in RUNS:
         program = build()
         if wanted and program.name not in wanted:

@@ -42,11 +42,6 @@ def field(word, lsb, width):
     return (word >> lsb) & ((1 << width) - 1)
 
 
-def signed(value, bits):
-    value &= (1 << bits) - 1
-    return value - (1 << bits) if value >> (bits - 1) else value
-
-
 def pack_lanes(samples):
     word = 0
     for lane, sample in enumerate(samples):
@@ -65,16 +60,18 @@ def settings_word(in_addr, code, out_addr, member):
     return word
 
 
-def random_settings(rng, member_chance=0.9):
+def random_settings(rng, selects, member_chance=0.9):
     in_addr = [rng.randrange(SLOTS) for _ in range(4)]
     code = [rng.randrange(LANES) for _ in range(SELECTS)]
     out_addr = [rng.randrange(SLOTS) for _ in range(SELECTS)]
-    member = [1 if rng.random() < member_chance else 0 for _ in range(SELECTS)]
+    member = [int(s < selects and rng.random() < member_chance) for s in range(SELECTS)]
     return settings_word(in_addr, code, out_addr, member)
 
 
-def random_event(rng, member_chance=0.9):
-    return [[random_settings(rng, member_chance) for _ in range(TILES)] for _ in range(SLOTS)]
+def random_event(rng, selects=SELECTS, member_chance=0.9):
+    """Random settings of one event. A design built with fewer selects than
+    the settings word has never sees a member bit set for the others."""
+    return [[random_settings(rng, selects, member_chance) for _ in range(TILES)] for _ in range(SLOTS)]
 
 
 def row_to_words(tiles):
@@ -122,12 +119,8 @@ def sum_lanes(sums, c):
 
 
 class Timing:
-    """One bound of the freedom that the specification leaves the design.
-
-    The early bound lets every APB access and load take effect as soon as it
-    may and lets every hold run until the sequencer is idle. The late bound
-    takes every access at the hold that waits for it and every load at its
-    longest. A case is accepted only when both give the same sums and
+    """One bound of the timing that the specification leaves open. A case is
+    accepted only when the early and the late bound give the same sums and
     answers."""
 
     def __init__(self, name, early):
@@ -301,7 +294,7 @@ class Block:
         value |= OVERRUN if self.overrun else 0
         value |= FRAME_ERROR if self.frame_error else 0
         value |= LOCKED if self.locked else 0
-        value |= SWAPPING if (self.swap_from is not None or self.swap_pass is not None) else 0
+        value |= SWAPPING if self.swapping() else 0
         value |= LOADING if self.load is not None else 0
         value |= PENDING if self.pending is not None else 0
         return value
