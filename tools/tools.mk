@@ -4,8 +4,9 @@
 SYNTH_THREADS := 3
 SYNTH = gatesyn tools/synth.tcl -threads $(SYNTH_THREADS)
 
-# Equivalence check, run from the folder above its job, with the threads that synthesis wrote into it
+# Equivalence check, run from the folder above its job, with the threads written into it
 EQUIV = eqcheck --config
+EQUIV_LAYOUT = gatesyn tools/equiv_layout.tcl -threads $(SYNTH_THREADS)
 
 # Place and route, with OpenROAD's command line
 PNR = laypnr -no_init -exit
