@@ -11,6 +11,7 @@ TOP_DESIGN ?= designs/saf_top.json
 TILE_SOURCES = $(shell tclsh flow/design_files.tcl $(TILE_DESIGN))
 TOP_SOURCES = $(shell tclsh flow/design_files.tcl $(TOP_DESIGN))
 TILE_SYNTH := build/synth/saf_tile
+TILE_PLACED := build/synth/saf_tile_placed
 TOP_SYNTH := build/synth/saf_top
 
 # Targets that CI runs, added to by the layout makefiles
@@ -20,7 +21,10 @@ include tools/tools.mk
 -include flow/tile/tile.mk
 -include flow/top/top.mk
 
-.PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top early-tile early-top signoff signoff-tile signoff-top
+TEST_TARGETS += equiv-tile-placed
+
+.PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top equiv-tile-placed early-tile early-top
+.PHONY: signoff signoff-tile signoff-top
 
 test: $(TEST_TARGETS)
 
@@ -64,6 +68,15 @@ equiv-top: synth-top
 	  sh -c 'cd $$(realpath $(dir $(TOP_SYNTH))) && $(EQUIV) $(notdir $(TOP_SYNTH))/equiv.yaml > $(notdir $(TOP_SYNTH))/equiv.out 2>&1' \
 	  || { tail -20 $(TOP_SYNTH)/equiv.out; echo "equiv-top failed, see $(TOP_SYNTH)/equiv.out"; exit 1; }
 	@grep -h Verdict $(TOP_SYNTH)/equiv.out
+
+# Prove the placed tile, with its scan chains, equal to its RTL in mission mode
+equiv-tile-placed: tile-place
+	@mkdir -p $(TILE_PLACED)
+	@$(STAGE) $(TILE_PLACED)/equiv.hash "$(TILE_DESIGN) $(TILE_SOURCES) build/tile/4_place.v tools/equiv_layout.tcl" "$(TILE_PLACED)/equiv.json" \
+	  sh -c '$(EQUIV_LAYOUT) -top saf_tile -out $(TILE_PLACED) -netlist build/tile/4_place.v -clock clk -remove scan_out -- $(TILE_SOURCES) \
+	  > $(TILE_PLACED)/job.log 2>&1 && cd $$(realpath $(dir $(TILE_PLACED))) && $(EQUIV) $(notdir $(TILE_PLACED))/equiv.yaml > $(notdir $(TILE_PLACED))/equiv.out 2>&1' \
+	  || { tail -20 $(TILE_PLACED)/job.log $(TILE_PLACED)/equiv.out; echo "equiv-tile-placed failed, see $(TILE_PLACED)"; exit 1; }
+	@grep -h Verdict $(TILE_PLACED)/equiv.out
 
 # Hold each level's constraints to its limits on the synthesized netlist
 early-tile: synth-tile
