@@ -240,7 +240,9 @@ class Block:
             event = self.pending
             self.pending = None
         else:
-            event = (self.banks[self.active].event + 1) % self.event_count
+            event = self.banks[self.active].event + 1
+            if event >= self.event_count:
+                event = 0
         self.begin_load(event)
 
     def begin_load(self, event):
@@ -371,10 +373,7 @@ class Block:
 
         if address == EVENT_ADDRESS:
             if not write:
-                # The active event changes somewhere inside a swap, so it is
-                # only compared outside one.
-                mask = 0 if self.swapping() else 0xFFFFFFFF
-                return 0, self.event_register(), mask
+                return 0, self.event_register(), 0xFFFFFFFF
             return 0, 0, 0
 
         return 1, 0, 0

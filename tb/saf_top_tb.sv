@@ -593,17 +593,20 @@ module saf_top_tb;
     apb_done = 1 << 30;
   end
 
-  // pready stays low while presetn is asserted
+  // pready is low from the second pclk edge after presetn falls
   int presetn_low_edges = 0;
-  always @(negedge pclk) begin
+  always @(posedge pclk) begin
     if (presetn !== 1'b1) begin
       presetn_low_edges++;
-      if (presetn_low_edges >= 2 && pready !== 1'b0) begin
-        fail($sformatf("pready is %b while presetn is asserted, %0d pclk edges into the reset, transfer %0d",
-                       pready, presetn_low_edges, transfers));
-      end
     end else begin
       presetn_low_edges = 0;
+    end
+  end
+
+  always @(negedge pclk) begin
+    if (presetn !== 1'b1 && presetn_low_edges >= 2 && pready !== 1'b0) begin
+      fail($sformatf("pready is %b while presetn is asserted, %0d pclk edges into the reset, transfer %0d",
+                     pready, presetn_low_edges, transfers));
     end
   end
 
