@@ -108,10 +108,12 @@ is named by its plus-argument, as the sign-off bench check names it. Every row i
        pins of column 0 need.
      - High
      - The tile is sized from the cell area after the scan swap (about
-       100 x 67 um). Vertical channels of 12 um lie on both sides of every
-       column, and the top is about 540 x 360 um.
-     - Floorplan check in CI on the placed tile and top (utilization with
-       scan flops, outline ratio, channel widths, pin sides).
+       100 x 67 um from the estimate, 80.19 x 53.46 um from the first
+       synthesis). Vertical channels of 12 um lie on both sides of every
+       column, and the top is 1.5:1 around them.
+     - Floorplan check in CI on the placed tile (``make tile-check``:
+       utilization with scan flops, outline ratio, pin sides and layers,
+       chains). The top's check is not yet written.
    * - R9
      - A split of 300 + 260 ps reads 588 ps with the 5% late derate, 7 ps
        under 595 ps. The timing-view writer adds the clock driving cell

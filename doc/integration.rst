@@ -10,9 +10,35 @@ and its APB port runs on an asynchronous ``pclk`` of 100 MHz. The ports,
 registers and cycle behaviour are specified in *Dinghy-SAF interface*, and
 the floorplan and clocking in *Dinghy-SAF plan*.
 
-Figures marked "not yet measured" are budgets from the plan. They are
-replaced by the figures of the signed-off run, which the README's table of
-targets also carries.
+The block is not yet routed or signed off. Figures marked "not yet
+measured" are budgets, and they will be replaced by the figures of the
+signed-off run.
+
+Outline and pins
+----------------
+
+The first floorplan is 464.51 x 309.69 um (1.5:1). It follows the tile's
+size, which is derived from its synthesized cell area, so it will move
+with the netlist until the RTL is frozen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+   * - South
+     - ``lane_data[639:0]`` in lane order, ``lane_frame``, ``lane_valid``,
+       ``clk``, ``rst_n``
+   * - North
+     - ``sum_data[55:0]``, ``sum_frame``, ``sum_valid``
+   * - East
+     - ``trig``, the APB4 port, ``pclk``, ``presetn``
+   * - West
+     - ``scan_en``, ``test_mode``, ``scan_in[67:0]``, ``scan_out[67:0]``
+
+Signal pins are on M5 (south and north) and M4 (east and west). The block
+routes signals up to M7 and uses M8 and M9 for its own supply straps, so
+no chip routing layer is free over it.
 
 Deliverables
 ------------
@@ -22,28 +48,36 @@ Deliverables
 
    * - View
      - Contents
+     - Status
    * - GDS
      - Merged layout of the top with its 16 tiles and 15 SRAMs
+     - Not yet built
    * - LEF
      - Abstract of ``saf_top`` with pins, obstructions and the M9 supply
        pins
+     - Written for the placed tile only
    * - Liberty
-     - Timing views at SS (0.63 V, 100 C) and FF, written one corner per
-       session from constraints without ``set_driving_cell``
+     - Timing views at SS (0.63 V, 100 C), TT and FF, written one corner
+       per session from constraints without ``set_driving_cell``
+     - Written for the placed tile only
    * - Netlist
      - Routed Verilog netlist, with the tile as a module of its own
+     - Synthesized and placed netlists only
    * - SPEF
      - Extracted parasitics of the top and of the tile, for flat timing
        with each tile instance named by its path
+     - Not yet built
    * - SDC
-     - One file per mode: ``func``, ``capture`` and ``shift``
+     - One set of constraints per mode: ``func``, ``capture`` and ``shift``
+     - Written for both levels
    * - Clock-latency report
      - Derated SS and FF latency from ``clk`` to the registers that face
        each port group, for balancing the receiver's and the serializer's
        clocks
+     - Not yet written
 
-Every view is rebuilt from the repository by make. Figures in the Liberty
-that rest on the SRAMs' typical-only view are estimates, derated by 10%.
+Figures in the Liberty that rest on the SRAMs' typical-only view are
+estimates, because the SRAM timing is only derated by 10%.
 
 Neighbours
 ----------
@@ -52,7 +86,7 @@ The link receiver and the serializer share ``clk`` with this block and have
 no synchronizers, and there is no backpressure on either side. Their
 registers must therefore be balanced against the block's clock latency.
 The block's port budgets count from the mean clock arrival at its own port
-registers, and you should take that arrival from the clock-latency report.
+registers, which you should take from the clock-latency report.
 
 .. list-table:: What the block expects at its ports
    :header-rows: 1
@@ -80,14 +114,14 @@ A stall (``lane_valid`` low) needs no handshake. The block holds its
 pipeline and makes one output cycle with ``sum_valid`` low for every
 stalled input cycle, so the serializer must take a sum only where
 ``sum_valid`` is high. Latency from a frame start on the lanes to
-``sum_frame`` is 43 valid cycles, and the upstream delays are calibrated to
-it.
+``sum_frame`` is 43 cycles without stalls, and the upstream delays are
+calibrated to it.
 
 Resets
 ------
 
-Each reset is synchronized on both edges by its own clock, so the clock
-must run while the reset is held. The required lengths come from
+Each reset is synchronized on both edges by its own clock, so the clocks
+must run while a reset is held. The required lengths come from
 *Dinghy-SAF interface*, Resets.
 
 .. list-table::
@@ -104,11 +138,11 @@ must run while the reset is held. The required lengths come from
      - APB port
      - 4 ``pclk`` cycles and 16 ``clk`` cycles
 
-While ``rst_n`` is low, APB transfers end with ``pslverr``, and a transfer
-that starts within 8 ``pclk`` cycles after ``rst_n`` rises may still do so.
 After ``rst_n`` you must write ``START`` before the first trigger, and
 sums are valid again only once a started event has been triggered and has
-reached the output. ``presetn`` alone leaves the sequence running.
+reached the output. ``presetn`` alone leaves the sequence running. APB
+transfers that meet a reset end as the interface specification states,
+with ``pslverr`` while the ``clk`` side is in reset.
 
 Scan
 ----
@@ -139,18 +173,19 @@ to 66 through the top's ``clk`` registers, and chain 67 through its
 ``pclk`` registers. Each chain shifts on the rising edge of its own clock
 and may invert, because the kit's scan flop has an inverting output. In
 ``test_mode`` the reset synchronizers are bypassed, so the resets act
-directly on the registers. Chain lengths are not yet measured, and are
-planned at about 1,200 flops per tile chain.
+directly on the registers. At the first placement the longest chain has
+1,186 flops, which take 11.9 us to load at 100 MHz.
 
 Power
 -----
 
-The supply nets are ``VDD`` and ``VSS``. The block is fed from bumps on M9
-and carries M8 and M9 straps of its own. Bumps over the three SRAM columns
-of the east strip must be no more than 35 um apart, because the SRAMs
-(taken as 3 mW each, 45 mW in all) are the densest load. The bump positions
-are stated in the power grid script, and the block's static IR drop is
-judged from them.
+The supply nets are ``VDD`` and ``VSS``. The block is fed from bumps on M9,
+each a 16 um pad over the M9 straps of its supply. Over the tiles and
+margins the bumps form a checkerboard at 25 um, and over each of the three
+SRAM columns in the east strip they stand in a line at 17.5 um with the
+supplies taking turns, because the SRAMs are the densest load. The first
+floorplan has 110 ``VDD`` and 109 ``VSS`` bumps, and the positions are
+written with the power grid for the sign-off's IR-drop analysis.
 
 .. list-table:: Power figures
    :header-rows: 1
@@ -163,7 +198,7 @@ judged from them.
      - Not yet measured
    * - SRAM power
      - 3 mW each, 45 mW in all
-     - Assumed
+     - Assumed, not measured
    * - Block power at the sustained workload
      - None stated
      - Not yet measured

@@ -47,9 +47,10 @@ to ``4t+3``. The network has three stages.
    forces the member to zero. A four-input adder tree and a four-slot
    accumulator give one 14-bit sum every four cycles.
 
-``SELECTS`` is set in the RTL package. It is 4, and 3 is accepted if the
-first synthesis count asks for it. With 3 selects a subaperture has up to
-12 members, and sum throughput is unchanged. The settings word of one tile
+``SELECTS`` is set in the RTL package. It is 4, and 3 is accepted. With 3
+selects a subaperture has up to 12 members, and sum throughput is
+unchanged. The first synthesis came out below the estimate with 4 selects
+(see Sizing), so 4 is kept. The settings word of one tile
 for one slot is 60 bits (4 x 4 ingress addresses, 4 x 6 select codes,
 4 x 4 egress addresses and 4 member bits).
 
@@ -245,15 +246,20 @@ its settings:
 Every frame is therefore routed by exactly one event. Once the egress
 pointer has flipped, the sequencer loads the next event into the new shadow
 bank. The load uses a 60-bit bus shared by all tiles (``cfg_data``,
-``cfg_slot``) and one write strobe per tile (``cfg_write``). It reads one
-SRAM row, holds it in a register and writes it to the 16 tiles in turn, so
-a row takes 17 cycles and an event 16 x 17 = 272 cycles.
+``cfg_slot``) and one write strobe per tile (``cfg_write``). The sequencer
+reads one SRAM row every 16 cycles into a row register, and the 256 tile
+writes run back to back after a start of three cycles. The interface
+specification bounds the load at 272 cycles, and the reference model
+accepts a case only if it gives the same result for a load of 256 and of
+272 cycles.
 
 The minimum trigger interval follows from that chain. A trigger is taken
 two cycles after it is high, the swapped frame starts within 16 valid
 cycles, the old event leaves the egress stage 40 valid cycles later, and
-the load takes 272 cycles. That is 2 + 16 + 40 + 272 = 330 cycles without
-stalls, plus one for each stalled cycle before the load starts.
+the load takes at most 272 cycles. That is 2 + 16 + 40 + 272 = 330 cycles
+without stalls, plus one for each stalled cycle before the load starts.
+A trigger that keeps this distance is always accepted. To trigger sooner,
+poll ``STATUS.READY``.
 
 Event memory and APB
 --------------------
@@ -283,74 +289,80 @@ Tile
 ~~~~
 
 The tile outline is derived from the cell area after the scan swap, at 56%
-utilization and a 1.5:1 landscape outline:
+core utilization and a 1.5:1 landscape outline. Scan flops are counted even
+though they are swapped in after the floorplan, because an outline sized
+without them leaves too little room for the rest of the logic (finding R8
+in *Dinghy-SAF design review*). With the cell area :math:`A_{cells}` and
+the core margin :math:`m` (0.54 um), the die height :math:`H` solves
 
 .. math::
 
-   A = \frac{A_{cells}}{0.56}, \qquad W = \sqrt{1.5\,A}, \qquad H = \frac{W}{1.5}
+   (1.5\,H - 2m)(H - 2m) = \frac{A_{cells}}{0.56}
 
-The first figure came from the estimate of 26,000 cells. Scan flops are
-counted even though they are swapped in after the floorplan, because an
-outline sized without them leaves too little room for the rest of the
-logic (finding R8 in *Dinghy-SAF design review*).
+and is rounded to whole rows (0.27 um). The die width is :math:`1.5\,H`,
+rounded to whole sites (0.054 um). The plan's first figure came from the
+estimate of 26,000 cells without a core margin. The floorplan script
+recomputes the outline from every new netlist.
 
 .. list-table:: Tile outline
    :header-rows: 1
 
    * - Item
      - Plan figure
-     - Measured
-   * - Flops, SDFHx1 at 0.3645 um2 (interchangers 2,560, settings 1,920,
-       pipeline and control the rest)
-     - 4,800, 1,750 um2
-     -
+     - First floorplan
+   * - Flops, as SDFHx1 at 0.3645 um2
+     - 4,800 (interchangers 2,560, settings 1,920), 1,750 um2
+     - 4,742, 1,728 um2
    * - Clock gates, ICGx1 at 0.2624 um2
      - About 300, 79 um2
-     -
-   * - Other cells, at an assumed 0.092 um2 on average (NAND2xp5 is
-       0.058 um2 and AO22x1 0.131 um2)
-     - About 20,900, 1,920 um2
-     -
+     - 105, 28 um2
+   * - Other cells
+     - About 20,900 at an assumed 0.092 um2 (NAND2xp5 is 0.058 um2 and
+       AO22x1 0.131 um2), 1,920 um2
+     - About 4,460, 573 um2
    * - Cell area after the scan swap
      - 3,750 um2
-     - Measured at the first synthesis, see runs/
-   * - Core area, cell area / 0.56
+     - 2,328.5 um2, measured at the first synthesis, see runs/
+   * - Core area
      - 6,700 um2
-     -
-   * - Outline, sqrt(1.5 A) by sqrt(A / 1.5)
-     - 100.2 x 66.8 um, used as 100 x 67 um
-     -
-
-The outline is rounded to whole rows (0.27 um) and sites (0.054 um). When
-the first synthesis count replaces the plan figure, the outline is
-recomputed by the same formula.
+     - 4,143.8 um2 (79.11 x 52.38 um), 56.2% after rounding
+   * - Die
+     - 100 x 67 um
+     - 80.19 x 53.46 um, 198 rows
 
 The tile is organized as ten bit slices along its long axis. Each slice
 holds the select trees, middle registers and egress words of one bit.
 Ingress interchangers sit at the west end, and the adder and accumulator at
 the east end.
 
-.. list-table:: Tile pin sides
+.. list-table:: Tile pins
    :header-rows: 1
 
    * - Edge
+     - Layer
      - Pins
    * - South long edge (side A)
-     - ``bcast_in[319:0]`` (lanes 0 to 31), half of the ``cfg_`` pins
+     - M5
+     - 355: ``bcast_in[319:0]`` (lanes 0 to 31), ``cfg_data[29:0]``,
+       ``cfg_slot``, ``cfg_write``
    * - North long edge (side B)
-     - ``bcast_in[639:320]`` (lanes 32 to 63), the other half of the
-       ``cfg_`` pins
+     - M5
+     - 350: ``bcast_in[639:320]`` (lanes 32 to 63), ``cfg_data[59:30]``
    * - West short edge
-     - ``lane_data``, ``lane_frame``, ``bcast_out``, ``advance``, ``swap``,
-       ``clk``, ``rst_n``
+     - M4
+     - 85: ``lane_data``, ``lane_frame``, ``swap``, ``advance``, ``clk``,
+       ``rst_n``, ``bcast_out``
    * - East short edge
-     - ``sum_data``, ``sum_frame``, ``sum_valid``, ``scan_en``, ``scan_in``,
-       ``scan_out``
+     - M4
+     - 25: ``sum_data``, ``sum_frame``, ``sum_valid``, ``scan_en``,
+       ``scan_in``, ``scan_out``
 
-The broadcast pins are ordered bit-major, so the 64 inputs of each select
-bit come from one tenth of the edge, which is the bit slice above them.
-Each long edge carries 320 broadcast pins in 100 um, one every 0.31 um,
-which is more than six M5 tracks (0.048 um pitch) per pin.
+The broadcast pins are ordered by bit, then lane, so the 64 inputs of each
+select bit come from the tenth of each long edge that lies over its bit
+slice. The settings pins are shared out over the slices. On the south edge
+355 pins in 80.19 um are one every 0.23 um, or 4.7 M5 tracks (0.048 um
+pitch) a pin, from which the tracks under the tile's M5 straps are kept
+clear.
 
 Top
 ~~~
@@ -362,23 +374,32 @@ horizontal channel take the same half of the bus, so half A is dropped in
 the south margin, channel 2 and the north margin, and half B in channels 1
 and 3.
 
+The height follows from the tile and the margins, and the width from the
+1.5:1 outline. The east strip takes the width that the array leaves.
+Channels and margins are rounded to the grid that keeps every tile pin on a
+top track. The plan figures leave out the core margins.
+
 .. list-table:: Top outline
    :header-rows: 1
 
    * - Dimension
      - Arithmetic
-     - Result
-   * - Width
-     - 12 + 4 x (100 + 12) + 80 (west channel, four columns each with a
-       channel on its east side, east strip)
-     - 540 um
+     - Plan figure
+     - First floorplan
    * - Height
-     - 40 + 4 x 67 + 3 x 8 + 30 (south margin, rows, horizontal channels,
-       north margin)
+     - Core margins (2 x 1.08) + south margin (40) + 4 tile heights + 3
+       horizontal channels (8) + north margin (30)
      - 362 um
-   * - Ratio
-     - 540 / 362
-     - 1.49
+     - 309.69 um
+   * - Width
+     - 1.5 x height
+     - 540 um
+     - 464.51 um
+   * - East strip
+     - Width less the core margins, five vertical channels (12) and four
+       tile widths
+     - 80 um
+     - 81.70 um
 
 .. list-table:: Top regions
    :header-rows: 1
@@ -386,125 +407,173 @@ and 3.
    * - Region
      - Contents
    * - Tile array
-     - 4 x 4 tiles, vertical channels of 12 um on both sides of every
-       column, horizontal channels of 8 um
+     - 4 x 4 tiles at a pitch of 92.16 um (columns) and about 61.4 um (rows),
+       vertical channels of 11.97 um on both sides of every column,
+       horizontal channels of 7.93 um
    * - South margin, 40 um
-     - Lane pins, ``lane_q``, ``valid_q``, ``frame_q``, and the half-A
-       trunk (lanes 0 to 31)
+     - Lane pins, ``lane_q``, the ``valid_q`` copies, ``frame_q``, and the
+       half-A trunk (lanes 0 to 31)
    * - North margin, 30 um
      - Sum output registers and the half-B trunk (lanes 32 to 63)
-   * - East strip, 80 um
-     - Sequencer and ``cfg`` bus driver, 15 SRAMs in three columns of five
-       spread over the full height with their pins facing west, APB logic at
-       the east edge
+   * - East strip, 82 um
+     - Sequencer and ``cfg`` bus driver (about 20 um wide), 15 SRAMs in
+       three columns of five with 9 um between columns and about 61.5 um
+       between rows, pins facing west, and the APB logic (5 um wide) at the
+       east edge
 
-.. list-table:: Top pin sides
+.. list-table:: Top pins
    :header-rows: 1
 
    * - Edge
      - Pins
    * - South
-     - ``lane_data[639:0]`` in lane order, ``lane_frame``, ``lane_valid``,
-       ``clk``, ``rst_n``
+     - ``lane_data[639:0]`` in lane order, each column's 160 bits under that
+       column, then ``lane_frame``, ``lane_valid``, ``clk`` and ``rst_n``
+       under the channel between columns 1 and 2
    * - North
-     - ``sum_data[55:0]``, ``sum_frame``, ``sum_valid``
+     - ``sum_data[55:0]`` over the columns that feed each lane,
+       ``sum_frame``, ``sum_valid``
    * - East
      - ``trig``, the APB4 port, ``pclk``, ``presetn``
    * - West
      - ``scan_en``, ``test_mode``, ``scan_in[67:0]``, ``scan_out[67:0]``
 
-The tiles own M1 to M6, so the top carries each broadcast bit up its column
-on M7, over the tiles, at the x position of its pin. Horizontal broadcast
-wiring is needed only in the two trunks. Repeaters go in the margins and
-the horizontal channels, because the top places no cells over a tile.
-Lanes for column ``c`` (lanes ``16c`` to ``16c+15``) enter the south edge
-under that column and rise through the channel on its west side.
+The tiles own M1 to M6, so the top carries each broadcast bit up every
+column on M7, over the tiles, at the x position of its pin. Horizontal
+broadcast wiring is needed only in the two trunks. The repeaters on the
+column wires (640 bits x 4 columns) stand in the margins and the horizontal
+channels, because the top places no cells over a tile. Lanes for column
+``c`` (lanes ``16c`` to ``16c+15``) enter the south edge under that column
+and rise through the channel on its west side.
 
-.. list-table:: Routing resources
+.. list-table:: Routing resources in the first floorplan
    :header-rows: 1
 
    * - Resource
      - Tracks
      - Demand
-   * - M7 over a tile column (100 um at 0.064 um)
-     - 1,562
-     - 640 broadcast bits, plus the M7 power straps
+   * - M7 over a tile column (80.19 um at 0.064 um)
+     - 1,252, of which 140 to 160 lie under the M7 straps
+     - 640 broadcast risers
    * - 12 um vertical channel, M3 (0.036 um), M5 (0.048 um) and M7
        (0.064 um)
-     - 333 + 250 + 187 = 770
+     - 332 + 249 + 187 = 768
      - About 440: 160 lane bits, 160 ``bcast_out`` bits and about 20
-       control pins of the column east of the channel, and about 100 sum and
-       scan pins of the column west of it
+       control pins of the column east of the channel, and 100 sum and scan
+       pins of the column west of it
+
+Budgets across the boundary
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every path between the top and a tile is split into a top share and a tile
+share of the 1,000 ps cycle. The tile's constraints hold its inputs and
+outputs to these delays, counted from the mean clock arrival at the tile's
+registers, and the top must deliver within its share.
+
+.. list-table:: Tile port budgets
+   :header-rows: 1
+
+   * - Tile ports
+     - From or to
+     - Top share
+     - Tile share
+   * - ``lane_data``, ``lane_frame``, ``swap``
+     - Link stage, south margin
+     - 300 ps
+     - 700 ps
+   * - ``advance``, ``rst_n``
+     - ``valid_q`` copies and reset copies, south margin
+     - 400 ps
+     - 600 ps
+   * - ``bcast_in``
+     - Trunk registers
+     - 500 ps
+     - 500 ps
+   * - ``bcast_out``
+     - Trunk registers
+     - 500 ps
+     - 500 ps
+   * - ``cfg_data``, ``cfg_slot``, ``cfg_write``
+     - Settings bus driver, east strip
+     - 450 ps
+     - 550 ps
+   * - ``sum_data``, ``sum_frame``, ``sum_valid``
+     - Sum output stage, north margin
+     - 500 ps
+     - 500 ps
+
+The estimates below use SS delays of LVT cells from the kit's Liberty
+tables and the platform's layer RC. A repeated M7 wire with a BUFx12f every
+200 um costs about 0.34 ps/um (40 ps a buffer at 35 fF, and 28 ps of wire a
+segment at 12.5 ohm/um and 0.147 fF/um). The 5% late derate applies to
+every data path, and 20 ps of skew between the top and the tiles is
+allowed on each path that crosses.
 
 Enable path
 ~~~~~~~~~~~
 
-The enable path runs from ``valid_q`` in the south margin to the farthest
-clock-gate enable, in a corner tile of row 3. The route is about 550 um
-Manhattan, and 650 um of top wire is allowed for detours through the
-channels. Inside the tile the ``advance`` pin on the west edge fans out
-over about 100 um to about 270 gates. The figures below are SS delays of
-LVT cells from the kit's Liberty tables and the platform's layer RC, before
-placement.
+The enable path runs from a ``valid_q`` copy in the south margin to the
+farthest clock-gate enable, in tile 3 (column 0, row 3). The plan allowed
+650 um of top wire and 100 um in the tile for a tile of 100 x 67 um. In the
+first floorplan the route runs about 185 um along the margin to the channel
+west of column 0 and 230 um up it to the ``advance`` pin, about 415 um in
+all, and the farthest gate lies about 80 um into the tile.
 
 .. list-table:: Enable path at SS
    :header-rows: 1
 
-   * - Step
-     - ps
-   * - ``valid_q`` clock to output (SDFHx1, 40 ps slew, 5 fF)
-     - 90
-   * - 650 um of M7 with a BUFx12f every 200 um (40 ps a buffer, 28 ps of
-       wire a segment)
-     - 230
-   * - Fanout to about 270 gates in the tile, three levels of BUFx4f
-     - 160
-   * - AND with the local enable (AND2x2)
-     - 40
-   * - 5% late derate on the 520 ps of data path
-     - 26
-   * - Enable setup of ICGx1
-     - 56
-   * - Clock: launch at the leaf (540 ps, 567 derated), capture at the gate
-       (290 + 60 ps, 333 derated)
-     - 234
-   * - Setup uncertainty
-     - 30
-   * - Total against the 1,000 ps period
-     - 866
+   * - Share
+     - Estimate
+     - Budget
+   * - Top: clock to output of the copy (SDFHx1, 90 ps), 480 um of M7 with
+       detours (163 ps), 5% derate (13 ps) and skew (20 ps)
+     - 286 ps
+     - 400 ps
+   * - Tile: ``advance`` to the farthest of 105 gate enables (195 ps at
+       placement with estimated wires) and the ICGx1 setup (48 ps)
+     - 243 ps
+     - 570 ps after uncertainty
 
-That leaves about 130 ps of slack. Most of the cost is the clock, because
-the gate sits above the leaves that launch ``valid_q``. Keep the tile's
-gates close to its clock root, and do not add a second gating level.
+The tile's share reads 326 ps of slack at placement, with ideal clocks.
+Its clock tree then takes most of that, because a gate is clocked earlier
+than the leaves that launch ``valid_q``. If the gate sits 60 ps below the
+tile's clock pin and its leaves 190 ps below the gate, the gate's clock
+comes about 190 ps early, and about 130 ps of slack is left. Keep the
+gates close to the tile's clock root, and never add a second gating level.
 
 Broadcast hop
 ~~~~~~~~~~~~~
 
 The broadcast hop runs from a trunk register in the margin to the middle
-register in the farthest tile, in one cycle (edge 19 to edge 20). The data
-path is the trunk register's clock to output (90 ps), the wire, a pin
-buffer in the tile (40 ps), the 64:1 select (five AND-OR levels of about
-50 ps, 250 ps) and the middle register's setup (30 ps). The data path is
-derated by 5%. Both registers are leaves, so the derated clock costs 54 ps,
-and uncertainty another 30 ps.
+register in the farthest tile, in one cycle (edge 19 to edge 20). The worst
+case is half A, whose wires rise from the south margin to the north margin
+to reach the mirrored row 3. That is 259 um up, plus the distance along the
+trunk from the register to the column.
 
 .. list-table:: Broadcast hop at SS
    :header-rows: 1
 
-   * - Trunk register place
-     - Wire
-     - Slack
-   * - Middle of its trunk
-     - About 545 um (230 across, 315 up), 185 ps
-     - About 290 ps
-   * - End of its trunk
-     - About 775 um (460 across, 315 up), 264 ps
-     - About 210 ps
+   * - Share
+     - Estimate
+     - Budget
+   * - Top, trunk register at the middle of its trunk: clock to output
+       (90 ps), 437 um of wire (149 ps), derate (12 ps) and skew (20 ps)
+     - 271 ps
+     - 500 ps
+   * - Top, trunk register at the end of its trunk: 616 um of wire
+       (209 ps)
+     - 334 ps
+     - 500 ps
+   * - Tile: ``bcast_in`` to the middle register (317 ps at placement, of
+       which 284 ps is the 64:1 select) and its setup (23 ps)
+     - 340 ps
+     - 470 ps after uncertainty
 
-The trunk register also ends the hop from the ingress output registers of
-its half (edge 18 to 19), which come down the vertical channels from all
-four rows. Place it where the two hops have similar slack, near the middle
-of its trunk.
+The tile's share reads 128 ps of slack at placement. Both ends of the hop
+are leaf registers, so the clock tree adds only skew. The trunk register
+also ends the hop from the ingress output registers of its half (edge 18
+to 19), which come down the vertical channels from all four rows, so place
+it near the middle of its trunk, where the two hops have similar slack.
 
 Clock
 -----
@@ -540,7 +609,8 @@ timing views. The views are written from the routed tile, one corner per
 session, from constraints without ``set_driving_cell``, because the view
 writer otherwise adds the driving cell's delay (about 25 ps) to every arc.
 The SRAMs' clock pins hang on the register tree, not on a separate macro
-tree.
+tree. No clock tree has been built yet, so none of these figures is
+measured.
 
 Power
 -----
@@ -561,31 +631,85 @@ their drops add. At the typical corner (0.7 V) that is 21 mV.
      - 2.7%
      - 18.9 mV
 
-The tile grid has M1 and M2 rails with M5 and M6 straps, and its supply
-pins are on M6. The top grid has M1 and M2 rails with M5 and M6 straps
-outside the tiles, a macro grid on M5 and M6 over the SRAMs' M4 rails, M7
-straps that join M8 to the tiles' M6 pins, and M8 and M9 straps. It is fed
-at stated bump positions on M9.
+.. list-table:: Power grid
+   :header-rows: 1
+
+   * - Layer
+     - Tile
+     - Top
+   * - M1, M2
+     - Rails on every row
+     - Rails on every row outside the tiles
+   * - M5
+     - 0.12 um straps, pitch 2.7 um
+     - 0.12 um straps, pitch 5.4 um, and pitch 4.32 um over the SRAMs'
+       M4 rails
+   * - M6
+     - 0.288 um straps, pitch 5.4 um, supply pins
+     - 0.288 um straps, pitch 10.8 um, and pitch 4.32 um over the SRAMs
+   * - M7
+     -
+     - 0.544 um straps, pitch 10.8 um, joined to the tiles' M6 pins
+   * - M8
+     -
+     - 1.6 um straps, pitch 10.8 um
+   * - M9
+     -
+     - 1.6 um straps, pitch 8.64 um, fed at the bumps
 
 Each tile instance is loaded at the top with the routed tile's own workload
 power, and the grid over the array is sized from that. Each SRAM is taken
 as 3 mW (the specification's figure), so the 15 SRAMs put 45 mW into the
 east strip. Over a macro (16.72 x 42 um, 702 um2) that is 4.3 W/mm2, and
-over the strip (80 x 362 um) about 1.6 W/mm2. The sign-off tool's notes
-for this kit report a drop of 2.7% at 1.6 W/mm2 with each rail's bumps
-50 um apart, which is the whole top share. The SRAM columns are therefore spread over the full height, at
-a pitch of about 72 um, and the bumps over them are placed at 35 um or
-less.
+over the strip (81.7 x 307.5 um) 1.8 W/mm2. The sign-off tool's notes for
+this kit report a drop of 2.7% at 1.6 W/mm2 with each rail's bumps 50 um
+apart, which is the whole top share. The SRAM columns are therefore spread
+over the full height, and the bumps over them are closer.
+
+.. list-table:: Bumps on M9
+   :header-rows: 1
+
+   * - Region
+     - Layout
+     - Spacing of one supply
+   * - Tiles and margins
+     - Checkerboard of ``VDD`` and ``VSS`` at 25 um
+     - 50 um along a row or column, 35 um on the diagonal
+   * - Each SRAM column
+     - One line of bumps at 17.5 um, the supplies taking turns
+     - 35 um
+
+Each bump is a 16 um pad, fed at the M9 straps of its supply under the pad.
+The first floorplan has 110 ``VDD`` and 109 ``VSS`` bumps.
 
 Scan
 ----
 
 Scan uses SDFH flops, swapped in after the floorplan and stitched by
 location after the first global placement. Chains never cross clock
-domains. Each tile has four chains of about 1,200 flops, and the top has
-three ``clk`` chains and one ``pclk`` chain. The top brings all 68 chains
-out on the west edge. Clock gates take ``scan_en`` on their test pin, and
-``test_mode`` bypasses the reset synchronizers.
+domains. The top brings all 68 chains out on the west edge. Clock gates
+take ``scan_en`` on their test pin, and ``test_mode`` bypasses the reset
+synchronizers. The first stage of every synchronizer is stitched ahead of
+another flop, so that no chain ends on it.
+
+.. list-table:: Scan chains at the first placement
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops per chain
+   * - 4 per tile, 64 in all
+     - ``clk``
+     - 1,185 or 1,186
+   * - 3 of the top (64 to 66)
+     - ``clk``
+     - 910 or 911
+   * - 1 of the top (67)
+     - ``pclk``
+     - 90
+
+A full load of the longest chain takes 1,186 shift cycles, 11.9 us at
+100 MHz.
 
 Sizing
 ------
@@ -595,23 +719,28 @@ Sizing
 
    * - Item
      - Plan figure
-     - Measured
+     - First synthesis
    * - Tile
      - 26,000 cells
-     - Measured at the first synthesis, see runs/
+     - 9,308 cells, 4,742 of them registers, 1,982.7 um2
    * - Top, own cells
      - 13,000 cells (link stage 642 flops, trunks 640 flops, repeaters)
-     - Measured at the first synthesis, see runs/
-   * - Total placed cells
-     - 16 x 26,000 + 13,000 = 429,000
-     - Measured at the first placement, see runs/
+     - 6,739 cells, 2,829 of them registers
+   * - Total
+     - 16 x 26,000 + 13,000 = 429,000 cells
+     - 16 x 9,308 + 6,739 = 155,667 cells, before repair buffers
    * - SLVT cells
      - At most 25% of cells
-     - Measured at the first placement, see runs/
+     - Tile 8.1% after placement (889 of 10,953 cells), top not yet
+       measured after placement
 
-After the first synthesis ``SELECTS`` is set within 3 to 4 to come nearest
-the estimate. If the count is still off, the planned size is corrected, and
-the design is neither padded nor cut.
+The tile came out at about a third of the estimate. The flops are as
+planned, but the logic beside them is about 4,460 cells against 20,900,
+because the 64:1 selects map into few wide AND-OR cells (AO332, OR4 and
+OR5 on the worst path at placement). ``SELECTS`` stays at 4, since 3 would
+move further from the estimate. The planned size is
+corrected to the synthesized count, and the design is neither padded nor
+cut. The placed cell count of the whole block is not yet measured.
 
 Kit figures
 -----------
@@ -632,8 +761,8 @@ Kit figures
      - 0.3645, 0.2624, 0.0583, 0.1312 um2
      - ``lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib`` and the
        ``SIMPLE`` and ``AO`` libraries
-   * - SS delays of SDFHx1, ICGx1, BUFx12f, BUFx4f, AND2x2 (LVT)
-     - As in the enable path table
+   * - SS delays of SDFHx1, ICGx1 and BUFx12f (LVT)
+     - 90 ps clock to output, 56 ps enable setup, 40 ps at 35 fF
      - ``lib/NLDM/*_LVT_SS_nldm_*.lib``
    * - M7 resistance and capacitance
      - 12.5 ohm/um, 0.147 fF/um
