@@ -453,7 +453,8 @@ and rise through the channel on its west side.
      - Tracks
      - Demand
    * - M7 over a tile column (80.19 um at 0.064 um)
-     - 1,252, of which 140 to 160 lie under the M7 straps
+     - 1,252 (1,562 over the plan's 100 um tile), of which 140 to 160 lie
+       under the M7 straps
      - 640 broadcast risers
    * - 12 um vertical channel, M3 (0.036 um), M5 (0.048 um) and M7
        (0.064 um)
@@ -513,11 +514,11 @@ Enable path
 ~~~~~~~~~~~
 
 The enable path runs from a ``valid_q`` copy in the south margin to the
-farthest clock-gate enable, in tile 3 (column 0, row 3). The plan allowed
-650 um of top wire and 100 um in the tile for a tile of 100 x 67 um. In the
-first floorplan the route runs about 185 um along the margin to the channel
-west of column 0 and 230 um up it to the ``advance`` pin, about 415 um in
-all, and the farthest gate lies about 80 um into the tile.
+farthest clock-gate enable, in tile 3 (column 0, row 3). The first budget
+allowed 650 um of top wire and 100 um in the tile, for a tile of 100 x 67
+um. In the first floorplan the route runs about 185 um along the margin to
+the channel west of column 0 and 230 um up it to the ``advance`` pin, about
+415 um in all, and the farthest gate lies about 80 um into the tile.
 
 .. list-table:: Enable path at SS
    :header-rows: 1
