@@ -1,0 +1,2 @@
+# Simulator of the checks
+CHECK_SIM := tools/check_sim.sh
