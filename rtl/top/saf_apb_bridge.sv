@@ -29,6 +29,7 @@ module saf_apb_bridge (
   logic issue;
   logic refuse;
   logic complete;
+  logic ready_q;
 
   // Synchronize the answer
   saf_sync u_acknowledge_sync (
@@ -44,21 +45,21 @@ module saf_apb_bridge (
   );
 
   // Raise a request only while the core side is idle
-  assign issue = psel && penable && !request && !pready && !acknowledge_synced && !busy_synced && core_reset_n;
+  assign issue = psel && penable && !request && !ready_q && !acknowledge_synced && !busy_synced && core_reset_n;
   assign complete = request && acknowledge_synced;
 
   // Refuse a new transfer while the core is in reset. One already waiting
   // gets its answer from the core side, which rst_n does not reset, so a
   // write that has reached the memory is never reported as failed.
-  assign refuse = psel && penable && !request && !pready && !core_reset_n;
+  assign refuse = psel && penable && !request && !ready_q && !core_reset_n;
 
   always_ff @(posedge pclk) begin
     if (!port_reset_n) begin
       request <= 1'b0;
-      pready <= 1'b0;
+      ready_q <= 1'b0;
       pslverr <= 1'b0;
     end else begin
-      pready <= complete || refuse;
+      ready_q <= complete || refuse;
       if (issue) begin
         request <= 1'b1;
       end else if (refuse) begin
@@ -70,6 +71,9 @@ module saf_apb_bridge (
       end
     end
   end
+
+  // Hold pready low from the cycle the synchronized reset arrives
+  assign pready = ready_q && port_reset_n;
 
   // Hold the command for the core side
   always_ff @(posedge pclk) begin
