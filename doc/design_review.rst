@@ -27,7 +27,8 @@ is named by its plus-argument, as the sign-off bench check names it. Every row i
      - ``valid_q`` takes ``lane_valid`` ORed with the synchronized reset,
        so every gate is open during reset. Reset lengths are stated in
        cycles of both clocks.
-     - Four-state simulation after a reset with ``lane_valid`` held low.
+     - Four-state check from an unknown state, with ``lane_valid`` low
+       through the reset, on RTL and netlists (``make check-reset-x``).
        Testbench run ``test=reset_idle`` (reset on an idle link, then
        traffic).
    * - R2
