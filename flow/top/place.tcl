@@ -21,6 +21,10 @@ set_dont_use $dont_use_cells
 # Route signals up to M7, the tiles own M1 to M6
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Estimate placed wires as M6 and M7, where the long nets of the top run
+# over and between the tiles, in place of the platform's M2 and M3 average
+set_wire_rc -signal -layers $estimate_layers
+
 # Place the top's own cells around the fixed tiles and SRAMs
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
@@ -50,12 +54,23 @@ dict for {name patterns} $margins {
 
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed 1
 
-# Lift the soft blockages over the channels, since the legalizer takes them
-# as hard and would push repair buffers out of the channels
+# Lift the soft blockages and the margin regions once global placement is
+# done. The legalizer takes soft blockages as hard and keeps every cell
+# outside a region out of it, so both would push repair buffers far from
+# their nets, up to the height of the array.
 foreach blockage [$block getBlockages] {
   if {[$blockage isSoft]} {
     odb::dbBlockage_destroy $blockage
   }
+}
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
 }
 
 # Give every broadcast net one repeater per tile column, in the margin of its
@@ -66,8 +81,9 @@ foreach blockage [$block getBlockages] {
 # trunk registers.
 set repeater_master [[ord::get_db] findMaster $repeater_master]
 set repeater_width [$repeater_master getWidth]
-set row_height [$repeater_master getHeight]
-set site_width 54
+set site [[lindex [$block getRows] 0] getSite]
+set row_height [$site getHeight]
+set site_width [$site getWidth]
 set array_bottom 1e12
 set array_top 0
 set loads {}
@@ -135,6 +151,51 @@ dict for {key bank} $banks {
 global_connect
 puts "place: $repeaters broadcast repeaters"
 
+# Move each trunk register, with the inverter behind its output, to the middle
+# of its four repeaters. Global placement leaves it by the tile that feeds it,
+# which makes the way to the far column the whole array wide.
+set moved 0
+foreach net [dict keys $loads] {
+  set xs {}
+  set margin_y ""
+  foreach iterm [$net getITerms] {
+    if {[string match bcast_repeater_* [[$iterm getInst] getName]]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      set margin_y $y
+    }
+  }
+  if {$margin_y eq ""} {
+    continue
+  }
+  set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 / $site_width * $site_width}]
+  if {$margin_y < $array_bottom} {
+    set y [expr {$margin_y - 6 * $row_height}]
+  } else {
+    set y [expr {$margin_y + 6 * $row_height}]
+  }
+  set driver_net $net
+  for {set level 0} {$level < 3} {incr level} {
+    set driver ""
+    foreach iterm [$driver_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver getPlacementStatus] in {FIRM LOCKED}} {
+      break
+    }
+    $driver setLocation $x $y
+    incr moved
+    set input [expr {[$driver findITerm A] ne "NULL" ? [$driver findITerm A] : [$driver findITerm D]}]
+    if {[string match SDF* [[$driver getMaster] getName]] || $input eq "NULL"} {
+      break
+    }
+    set driver_net [$input getNet]
+  }
+}
+puts "place: $moved trunk cells moved to the middle of their repeaters"
+
 # Keep the repeaters out of later rebuffering, which would mix the columns again
 set_dont_touch [get_cells bcast_repeater_*]
 
@@ -159,6 +220,51 @@ estimate_parasitics -global_routing
 
 # Check macros and supplies
 source $::env(FLOW_DIR)/top/legal.tcl
+
+# Check that every broadcast net still serves one tile column
+set mixed 0
+foreach inst [$block getInsts] {
+  if {![regexp {g_tile\\?\[([0-9]+)\\?\]} [$inst getName] -> tile]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match bcast_in* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach other [[$iterm getNet] getITerms] {
+      set other_inst [$other getInst]
+      if {[regexp {g_tile\\?\[([0-9]+)\\?\]} [$other_inst getName] -> other_tile] && $other_tile / 4 != $tile / 4} {
+        incr mixed
+        break
+      }
+    }
+  }
+}
+puts "place: $mixed tile broadcast pins share a net with another column"
+if {$mixed > 0} {
+  error "place: broadcast risers mix tile columns"
+}
+
+# Count the top's own cells
+set counts {logic 0 repair 0 repeaters 0 taps 0}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  if {[$master getName] eq $tap_master} {
+    dict incr counts taps
+  } elseif {[string match bcast_repeater_* [$inst getName]]} {
+    dict incr counts repeaters
+  } elseif {[regexp {^(load_slew|rebuffer|max_[a-z]+|split|wire|hold|input|output)[0-9]} [$inst getName]]} {
+    dict incr counts repair
+  } else {
+    dict incr counts logic
+  }
+}
+puts [format "place: %d cells without taps (%d from synthesis, %d broadcast repeaters, %d repair buffers), %d taps" \
+  [expr {[dict get $counts logic] + [dict get $counts repeaters] + [dict get $counts repair]}] \
+  [dict get $counts logic] [dict get $counts repeaters] [dict get $counts repair] [dict get $counts taps]]
 
 # Report timing at placement
 report_design_area

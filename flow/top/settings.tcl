@@ -27,10 +27,11 @@ set bump_pad 16.0
 
 # placement
 set place_density 0.6
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL*}
 set south_margin_cells {u_link.* u_link/* u_trunk_south.* u_trunk_south/*}
 set north_margin_cells {u_sum.* u_sum/* u_trunk_north.* u_trunk_north/*}
 set repeater_master BUFx12f_ASAP7_75t_L
+set estimate_layers {M6 M7}
 
 # routing
 set signal_layers M2-M7

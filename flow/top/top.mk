@@ -6,12 +6,13 @@ TOP_THREADS := 4
 TOP_PICTURE := doc/images/saf_top_placed.png
 TOP_TILE_VIEWS ?= build/tile/views
 PLACE_HOOK ?= tools/pnr_place_hook.tcl
+TOP_PLACE_HOOK ?= $(firstword $(wildcard tools/pnr_top_place_hook.tcl) $(PLACE_HOOK))
 STAGE ?= tclsh flow/stage.tcl
 
 TOP_ENV = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(TOP_BUILD) THREADS=$(TOP_THREADS) \
   TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST) TOP_SDC=$(CURDIR)/constraints/saf_top_flow.sdc \
   TILE_LEF=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile.lef TILE_LIB=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_ss.lib \
-  PLACE_HOOK=$(CURDIR)/$(PLACE_HOOK)
+  PLACE_HOOK=$(CURDIR)/$(TOP_PLACE_HOOK)
 TOP_COMMON := flow/top/settings.tcl flow/common/platform.tcl
 TOP_TILE_INPUTS := $(TOP_TILE_VIEWS)/saf_tile.lef $(TOP_TILE_VIEWS)/saf_tile_ss.lib
 TOP_LOGS := $(TOP_BUILD)/logs
@@ -34,7 +35,7 @@ top-pdn: top-floorplan
 	$(call top_stage,2_pdn,$(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) flow/common/scan_swap.tcl flow/top/pdn.tcl,$(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/power_sources.toml,$(TOP_ENV) $(PNR) flow/top/pdn.tcl)
 
 top-place: top-pdn
-	$(call top_stage,3_place,$(TOP_BUILD)/2_pdn.odb $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/scan_stitch.tcl flow/top/scan_chains.tcl flow/top/legal.tcl flow/top/place.tcl constraints $(PLACE_HOOK),$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def,$(TOP_ENV) $(PNR) flow/top/place.tcl)
+	$(call top_stage,3_place,$(TOP_BUILD)/2_pdn.odb $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/scan_stitch.tcl flow/top/scan_chains.tcl flow/top/legal.tcl flow/top/place.tcl constraints $(TOP_PLACE_HOOK),$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def,$(TOP_ENV) $(PNR) flow/top/place.tcl)
 
 top-picture: top-place
 	@mkdir -p $(dir $(TOP_PICTURE))
