@@ -26,9 +26,9 @@ define top_stage
 	@grep -E '^(stage|floorplan|scan|pdn|place|legal|picture|tns|wns|Design area)' $(TOP_LOGS)/$(1).log || true
 endef
 
-.PHONY: top-floorplan top-pdn top-place top-picture top-check top-layout
+.PHONY: top-floorplan top-pdn top-place top-picture top-check top-early top-layout
 
-top-floorplan:
+top-floorplan: tile-views
 	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/platform_lef.tcl flow/top/floorplan.tcl constraints,$(TOP_BUILD)/1_floorplan.odb,$(TOP_ENV) $(PNR) flow/top/floorplan.tcl)
 
 top-pdn: top-floorplan
@@ -41,4 +41,14 @@ top-picture: top-place
 	@mkdir -p $(dir $(TOP_PICTURE))
 	$(call top_stage,picture,$(TOP_BUILD)/3_place.hash flow/common/picture.py,$(TOP_PICTURE),python3 flow/common/picture.py --def $(TOP_BUILD)/3_place.def $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(TOP_TILE_VIEWS)/saf_tile.lef --out $(TOP_PICTURE) --width 720)
 
-top-layout: top-picture
+top-check: top-place
+	python3 checks/floorplan_check.py --level saf_top --def $(TOP_BUILD)/3_place.def --settings flow/top/settings.tcl \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(TOP_TILE_VIEWS)/saf_tile.lef
+
+# Hold the placed top's constraints and taps to the limits
+top-early: top-place
+	signoff run signoff/saf_top.toml --early $(TOP_BUILD)/3_place.def -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff-early
+
+top-layout: top-picture top-check
+
+TEST_TARGETS += top-check top-early
