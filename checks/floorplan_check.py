@@ -35,6 +35,43 @@ LEVELS = {
     },
 }
 
+# Top expectations
+# The top's own chains are 64 to 67; chains 0 to 63 run through the tiles,
+# which this check does not trace. Utilization counts the standard cells in
+# the rows, since the macros stand outside them.
+TOP_APB = r"trig|pclk|presetn|psel|penable|pwrite|pready|pslverr|(paddr|pwdata|prdata|pstrb|pprot)\[\d+\]"
+LEVELS["saf_top"] = {
+    "settings": {
+        "aspect_ratio": "1.5",
+        "top_routing_layer": "M7",
+        "column_channel": "12.0",
+        "row_channel": "8.0",
+    },
+    "utilization": (0.0, 0.50),
+    "cells_only": True,
+    "aspect_ratio": 1.5,
+    "top_layer": 7,
+    "top_supply_layer": 9,
+    "supply_pin_layer": "M9",
+    "pin_sides": [
+        (r"lane_data\[\d+\]|lane_frame|lane_valid|clk|rst_n", "S"),
+        (r"sum_data\[\d+\]|sum_frame|sum_valid", "N"),
+        (TOP_APB, "E"),
+        (r"scan_(in|out)\[\d+\]|scan_en|test_mode", "W"),
+    ],
+    "pin_layers": {"S": "M5", "N": "M5", "W": "M4", "E": "M4"},
+    "macros": [
+        (r"g_tile\[(\d+)\]\.u_tile", lambda name: {"FS"} if int(re.search(r"\[(\d+)\]", name).group(1)) % 2 else {"N"}),
+        (r".*g_sram\[\d+\]\.u_sram\.u_macro", lambda name: {"N"}),
+    ],
+    "scan_chains": 4,
+    "scan_chain_ids": [64, 65, 66, 67],
+    "chain_balance_groups": [[64, 65, 66], [67]],
+    "chain_balance": 1,
+    "column_channel": 12.0,
+    "row_channel": 8.0,
+}
+
 SEQUENTIAL = re.compile(r"^(SDF|DFF|DHL|DLL)")
 BUFFERS = re.compile(r"^(BUF|INV|HB)")
 
@@ -202,6 +239,8 @@ def check_utilization(report, expect, design, sizes):
         if master not in sizes:
             missing.add(master)
             continue
+        if expect.get("cells_only") and sizes[master][1] > 0.27 + 1e-6:
+            continue
         cell_area += sizes[master][0] * sizes[master][1]
     if missing:
         report.check("utilization", False, f"no LEF size for {sorted(missing)[:5]}")
@@ -330,7 +369,8 @@ def check_chains(report, expect, design):
     seen = defaultdict(int)
     lengths = []
     problems = []
-    for chain in range(expect["scan_chains"]):
+    chain_ids = expect.get("scan_chain_ids", list(range(expect["scan_chains"])))
+    for chain in chain_ids:
         start, end = f"scan_in[{chain}]", f"scan_out[{chain}]"
         net = pin_net.get(start)
         length = 0
@@ -378,9 +418,12 @@ def check_chains(report, expect, design):
                  f"{len(lengths)} chains of {lengths}" + ("; " + "; ".join(problems[:4]) if problems else ""))
     report.check("scan coverage", not missed,
                  f"{len(seen)} of {len(flops)} flops on a chain" + (f", {missed[0]} not" if missed else ""))
-    if lengths:
-        report.check("chain balance", max(lengths) - min(lengths) <= expect["chain_balance"],
-                     f"lengths {min(lengths)} to {max(lengths)}, at most {expect['chain_balance']} apart")
+    groups = expect.get("chain_balance_groups", [chain_ids])
+    for group in groups:
+        group_lengths = [length for chain, length in zip(chain_ids, lengths) if chain in group]
+        if group_lengths:
+            report.check(f"chain balance {group}", max(group_lengths) - min(group_lengths) <= expect["chain_balance"],
+                         f"lengths {min(group_lengths)} to {max(group_lengths)}, at most {expect['chain_balance']} apart")
 
 
 def check_layers(report, expect, settings, design):
@@ -390,11 +433,55 @@ def check_layers(report, expect, settings, design):
     report.check("routing layers", layer_number(upper) == top,
                  f"flow routes signals on {signal_range or 'an unset range'}, expected up to M{top}")
     pin_layers = {pin[0] for pin in design["pins"].values() if pin[0]}
-    above = sorted(layer for layer in pin_layers | design["layers"] | design["special_layers"] if layer_number(layer) > top)
+    supply_top = expect.get("top_supply_layer", top)
+    signal_pin_layers = {pin[0] for name, pin in design["pins"].items() if pin[0] and name not in ("VDD", "VSS")}
+    above = sorted(layer for layer in signal_pin_layers | design["layers"] if layer_number(layer) > top)
+    above += sorted(layer for layer in pin_layers | design["special_layers"] if layer_number(layer) > supply_top)
     report.check("layers used", not above, f"pins and wires on {sorted(pin_layers | design['layers'] | design['special_layers'])}")
     supply = {design["pins"][name][0] for name in ("VDD", "VSS") if name in design["pins"]}
     report.check("supply pins", supply == {expect["supply_pin_layer"]},
                  f"VDD and VSS pins on {sorted(supply) or 'nothing'}, expected {expect['supply_pin_layer']}")
+
+
+def check_top_floorplan(report, expect, design, sizes):
+    """Channels, SRAM strip and lane order of the top."""
+    dbu = design["dbu"]
+    tiles = {}
+    srams = []
+    for name, (master, place) in design["components"].items():
+        if place is None or master not in sizes:
+            continue
+        width, height = sizes[master]
+        box = (place[0], place[1], place[0] + round(width * dbu), place[1] + round(height * dbu))
+        match = re.fullmatch(r"g_tile\[(\d+)\]\.u_tile", name)
+        if match:
+            tiles[int(match.group(1))] = box
+        elif master == "fakeram_256x64":
+            srams.append(box)
+    if len(tiles) != 16 or len(srams) != 15:
+        report.check("top macros", False, f"{len(tiles)} tiles and {len(srams)} SRAMs, expected 16 and 15")
+        return
+    columns = [[tiles[4 * column + row] for row in range(4)] for column in range(4)]
+    column_gaps = [(columns[c + 1][0][0] - columns[c][0][2]) / dbu for c in range(3)]
+    row_gaps = [(columns[c][r + 1][1] - columns[c][r][3]) / dbu for c in range(4) for r in range(3)]
+    aligned = all(len({box[0] for box in column}) == 1 for column in columns) and \
+        all(len({columns[c][r][1] for c in range(4)}) == 1 for r in range(4))
+    report.check("tile array", aligned and max(column_gaps) <= expect["column_channel"] and max(row_gaps) <= expect["row_channel"],
+                 f"columns {[round(g, 3) for g in column_gaps]} um apart, rows {min(row_gaps):.3f} to {max(row_gaps):.3f} um apart, "
+                 f"aligned {aligned}, expected at most {expect['column_channel']} and {expect['row_channel']}")
+    array_right = max(box[2] for box in tiles.values())
+    west = min(box[0] for box in srams)
+    report.check("SRAM strip", west > array_right,
+                 f"SRAMs from x {west / dbu:.3f} um, east of the tile array ending at {array_right / dbu:.3f} um")
+    misplaced = []
+    for bit in range(640):
+        pin = design["pins"].get(f"lane_data[{bit}]")
+        centre = pin_centre(pin) if pin else None
+        column = columns[bit // 160][0]
+        if centre is None or not column[0] <= centre[0] <= column[2]:
+            misplaced.append(f"lane_data[{bit}]")
+    report.check("lane order", not misplaced,
+                 "; ".join(misplaced[:4]) or "lanes 16c to 16c+15 under tile column c")
 
 
 def main():
@@ -429,6 +516,8 @@ def main():
     check_macros(report, expect, design)
     check_chains(report, expect, design)
     check_layers(report, expect, settings, design)
+    if arguments.level == "saf_top":
+        check_top_floorplan(report, expect, design, sizes)
 
     verdict = "FAIL" if report.failures else "PASS"
     print(f"floorplan check: {verdict} ({report.failures} failed)")
