@@ -112,9 +112,9 @@ is named by its plus-argument, as the sign-off bench check names it. Every row i
        100 x 67 um from the estimate, 80.19 x 53.46 um from the first
        synthesis). Vertical channels of 12 um lie on both sides of every
        column, and the top is 1.5:1 around them.
-     - Floorplan check in CI on the placed tile (``make tile-check``:
-       utilization with scan flops, outline ratio, pin sides and layers,
-       chains). The top's check is not yet written.
+     - Floorplan check in CI on the placed tile and top (``make
+       tile-check`` and ``make top-check``: utilization with scan flops,
+       outline ratio, channel widths, pin sides and layers, chains).
    * - R9
      - A split of 300 + 260 ps reads 588 ps with the 5% late derate, 7 ps
        under 595 ps. The timing-view writer adds the clock driving cell
@@ -136,7 +136,8 @@ is named by its plus-argument, as the sign-off bench check names it. Every row i
        over them, an M5 and M6 macro grid over the SRAMs, and the IR split
        changed to 0.3% in the tile and 2.7% in the top.
      - Sign-off ``ir`` at the top with the stated bump sources, and at the
-       tile.
+       tile. Until then, the placed top's estimate at the bumps (``make
+       top-ir``).
    * - L1
      - During a stall the sum output stage repeats its last output cycle
        with ``sum_valid`` high, and the serializer takes the same sum
