@@ -13,9 +13,14 @@ TILE_PLACED_NETLIST := build/tile/4_place.v
 SLVT_INPUTS := $(TILE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST) build/tile/4_place.def build/top/3_place.def
 SLVT_FINAL_INPUTS := build/tile/final.def build/top/final.def
 
-.PHONY: checks check-reset-x check-slvt check-slvt-final check-scan-tile checks-test
+# Netlists and estimated parasitics written from the placed DEFs
+PLACED_VIEWS := $(CHECKS_BUILD)/placed_views
+PLACED_VIEW_TOOL := openroad -no_splash -threads 2 -exit
 
-checks: check-reset-x check-slvt check-scan-tile
+.PHONY: checks check-reset-x check-slvt check-slvt-final check-scan-tile check-scan-top-placed check-flat-timing check-flat-timing-placed \
+  check-clock-latency check-clock-latency-placed checks-test
+
+checks: check-reset-x check-slvt check-scan-tile check-scan-top-placed
 
 # Reset from unknown on RTL, on the top's netlist with tile RTL, and on both netlists
 check-reset-x: synth-tile synth-top
@@ -36,6 +41,49 @@ check-slvt-final:
 check-scan-tile: tile-place
 	$(CHECK_TOOL)/scan_shift_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/scan_shift/tile \
 	  --netlists $(TILE_PLACED_NETLIST) --top saf_tile
+
+# Shift through every chain of the placed top, through the placed tiles
+check-scan-top-placed: $(PLACED_VIEWS)/saf_top.v tile-place
+	$(CHECK_TOOL)/scan_shift_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/scan_shift/top_placed \
+	  --netlists "$(PLACED_VIEWS)/saf_top.v $(TILE_PLACED_NETLIST)" --top saf_top
+
+# Flat timing of both routed levels, each with its own parasitics
+FLAT_TOP_NETLIST := build/top/final.v
+FLAT_TOP_SPEF := build/top/final.spef
+FLAT_TILE_NETLIST := build/tile/final.v
+FLAT_TILE_SPEF := build/tile/final.spef
+FLAT_STA := sta -no_splash -threads 2 -exit
+
+check-flat-timing:
+	$(CHECK_TOOL)/flat_timing_check.tcl --sta "$(FLAT_STA)" --out $(CHECKS_BUILD)/flat_timing/final \
+	  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
+	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF)
+
+# Write the placed levels' views
+$(PLACED_VIEWS)/saf_tile.v: build/tile/4_place.def checks/placed_views.tcl
+	VIEW_DEF=build/tile/4_place.def VIEW_NETLIST=$@ VIEW_SPEF=$(PLACED_VIEWS)/saf_tile.spef \
+	  $(PLACED_VIEW_TOOL) checks/placed_views.tcl
+
+$(PLACED_VIEWS)/saf_top.v: build/top/3_place.def build/tile/views/saf_tile.lef build/tile/views/saf_tile_ss.lib checks/placed_views.tcl
+	VIEW_DEF=build/top/3_place.def VIEW_LEFS=build/tile/views/saf_tile.lef VIEW_LIBS=build/tile/views/saf_tile_ss.lib \
+	  VIEW_NETLIST=$@ VIEW_SPEF=$(PLACED_VIEWS)/saf_top.spef $(PLACED_VIEW_TOOL) checks/placed_views.tcl
+
+# Flat timing of both placed levels, with wires estimated from placement and ideal clocks
+check-flat-timing-placed: $(PLACED_VIEWS)/saf_tile.v $(PLACED_VIEWS)/saf_top.v
+	$(CHECK_TOOL)/flat_timing_check.tcl --sta "$(FLAT_STA)" --out $(CHECKS_BUILD)/flat_timing/placed --clocks ideal \
+	  --top-netlist $(PLACED_VIEWS)/saf_top.v --top-spef $(PLACED_VIEWS)/saf_top.spef \
+	  --tile-netlist $(PLACED_VIEWS)/saf_tile.v --tile-spef $(PLACED_VIEWS)/saf_tile.spef
+
+# Clock insertion delay of the routed tile at SS, TT and FF, for balancing the top
+check-clock-latency:
+	$(CHECK_TOOL)/clock_latency_report.tcl --sta "$(FLAT_STA)" --out $(CHECKS_BUILD)/clock_latency/final \
+	  --netlist $(FLAT_TILE_NETLIST) --spef $(FLAT_TILE_SPEF) \
+	  --report $(CHECKS_BUILD)/clock_latency/final/saf_tile_clock_latency.rpt
+
+check-clock-latency-placed: $(PLACED_VIEWS)/saf_tile.v
+	$(CHECK_TOOL)/clock_latency_report.tcl --sta "$(FLAT_STA)" --out $(CHECKS_BUILD)/clock_latency/placed \
+	  --netlist $(PLACED_VIEWS)/saf_tile.v --spef $(PLACED_VIEWS)/saf_tile.spef \
+	  --report $(CHECKS_BUILD)/clock_latency/placed/saf_tile_clock_latency.rpt
 
 # Show that each check fails on its bad inputs
 checks-test: tile-place

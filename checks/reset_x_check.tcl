@@ -57,13 +57,12 @@ lappend files {*}$top_files {*}$tile_files
 if {$top_source eq "rtl" || $tile_source eq "rtl"} {
   lappend files $root/rtl/saf_pkg.sv $root/rtl/saf_clock_gate.sv
 }
-lappend files sim/fakeram_256x64.sv
-
-# Take the clock gate model with the RTL, the kit's cells with a netlist
+# Take the project's cell models with the RTL, the kit's cells with a netlist
+set models [lsort [glob -nocomplain sim/*.sv]]
 if {$top_source eq "rtl" && $tile_source eq "rtl"} {
-  lappend files sim/ICGx1_ASAP7_75t_L.sv
+  lappend files {*}$models
 } else {
-  lappend files [write_cell_models $check $out/cells.v]
+  lappend files {*}[lsearch -all -inline -not -glob $models *_ASAP7_75t_*] [write_cell_models $check $out/cells.v]
 }
 require_files $check $files
 

@@ -42,12 +42,25 @@ expect_fail slvt_missing_def "FAIL, missing input" \
 
 # Scan shift through a cut chain and past a flop without scan enable
 for fault in cut scan_enable; do
-  tclsh tests/faults/scan_fault.tcl "$fault" build/tile/4_place.v "$out/scan_$fault/4_place.v"
+  tclsh tests/faults/netlist_fault.tcl "$fault" build/tile/4_place.v "$out/scan_$fault/4_place.v"
 done
 expect_fail scan_cut "chain [0-9]+ broken after [0-9]+ flops" \
   tclsh checks/scan_shift_check.tcl --sim "$sim" --netlists "$out/scan_cut/4_place.v" --out "$out/scan_cut/run"
 expect_fail scan_enable "chain [0-9]+ shifts wrongly" \
   tclsh checks/scan_shift_check.tcl --sim "$sim" --netlists "$out/scan_scan_enable/4_place.v" --out "$out/scan_scan_enable/run"
+
+# Flat timing without the parasitics it is given
+expect_fail flat_missing_spef "FAIL, missing input" \
+  tclsh checks/flat_timing_check.tcl --out "$out/flat_missing" --tile-netlist build/tile/4_place.v \
+  --top-netlist build/synth/saf_top/synth.v --tile-spef "$out/no_such_tile.spef" --top-spef none
+
+# Clock latency of a tile with one flop left unclocked, and without its netlist
+tclsh tests/faults/netlist_fault.tcl clock build/tile/4_place.v "$out/latency_clock/4_place.v"
+expect_fail latency_unclocked "SS registers: [0-9]+ pins with a clock arrival, [1-9][0-9]* without" \
+  tclsh checks/clock_latency_report.tcl --out "$out/latency_clock/run" --netlist "$out/latency_clock/4_place.v" \
+  --spef none --corners SS --report "$out/latency_clock/run/latency.rpt"
+expect_fail latency_missing_netlist "FAIL, missing input" \
+  tclsh checks/clock_latency_report.tcl --out "$out/latency_missing" --netlist "$out/no_such_netlist.v"
 
 if [ "${#missed[@]}" -gt 0 ]; then
   echo "faults: FAIL, $detected caught, not caught: ${missed[*]}"
