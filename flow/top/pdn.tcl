@@ -32,7 +32,7 @@ set_voltage_domain -power VDD -ground VSS
 define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 5.4 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.6 -pitch 2.7 -offset 1.35
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.6 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.6 -pitch 10.8 -offset 5.4
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 3.0
@@ -141,6 +141,7 @@ foreach x $sram_columns {
 # Feed each bump at the straps of its supply under its pad
 set pad_half [expr {$bump_pad / 2}]
 set sources {VDD {} VSS {}}
+set points {VDD {} VSS {}}
 foreach bump $bumps {
   lassign $bump net x y
   set fed 0
@@ -150,6 +151,7 @@ foreach bump $bumps {
     }
     foreach offset {-6.0 0.0 6.0} {
       dict lappend sources $net [format {["M9", %.3f, %.3f]} $strap [expr {$y + $offset}]]
+      dict lappend points $net [list $strap [expr {$y + $offset}]]
     }
     incr fed
   }
@@ -166,6 +168,15 @@ foreach net {VDD VSS} {
   puts $file "\]"
 }
 close $file
+# Write the same points as voltage sources for the drop estimate
+foreach net {VDD VSS} {
+  set file [open $build_dir/bumps_$net.vsrc w]
+  foreach point [dict get $points $net] {
+    puts $file [format "%.3f, %.3f, 1.6, %s" {*}$point [expr {$net eq "VDD" ? $supply_voltage : 0.0}]]
+  }
+  close $file
+}
+
 foreach net {VDD VSS} {
   set count [llength [lsearch -all -index 0 $bumps $net]]
   puts "pdn: $net has $count bumps fed at [llength [dict get $sources $net]] points"

@@ -24,6 +24,10 @@ set supply_pin_layer M9
 set bump_spacing_array 25.0
 set bump_spacing_sram 17.5
 set bump_pad 16.0
+set supply_voltage 0.7
+set tile_power 0.020
+set sram_power 0.003
+set ir_drop_limit 2.7
 
 # placement
 set place_density 0.6

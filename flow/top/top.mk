@@ -12,6 +12,7 @@ STAGE ?= tclsh flow/stage.tcl
 TOP_ENV = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(TOP_BUILD) THREADS=$(TOP_THREADS) \
   TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST) TOP_SDC=$(CURDIR)/constraints/saf_top_flow.sdc \
   TILE_LEF=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile.lef TILE_LIB=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_ss.lib \
+  TILE_LIB_TT=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_tt.lib \
   PLACE_HOOK=$(CURDIR)/$(TOP_PLACE_HOOK)
 TOP_COMMON := flow/top/settings.tcl flow/common/platform.tcl
 TOP_TILE_INPUTS := $(TOP_TILE_VIEWS)/saf_tile.lef $(TOP_TILE_VIEWS)/saf_tile_ss.lib
@@ -23,19 +24,23 @@ define top_stage
 	@mkdir -p $(TOP_LOGS)
 	@$(STAGE) $(TOP_BUILD)/$(1).hash "$(2)" "$(3)" $(4) > $(TOP_LOGS)/$(1).log 2>&1 \
 	  || { tail -40 $(TOP_LOGS)/$(1).log; echo "top: $(1) failed, see $(TOP_LOGS)/$(1).log"; exit 1; }
-	@grep -E '^(stage|floorplan|scan|pdn|place|legal|picture|tns|wns|Design area)' $(TOP_LOGS)/$(1).log || true
+	@grep -E '^(stage|floorplan|scan|pdn|place|legal|ir|picture|tns|wns|Design area)' $(TOP_LOGS)/$(1).log || true
 endef
 
-.PHONY: top-floorplan top-pdn top-place top-picture top-check top-early top-layout
+.PHONY: top-floorplan top-pdn top-place top-ir top-picture top-check top-early top-layout
 
 top-floorplan: tile-views
 	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/platform_lef.tcl flow/top/floorplan.tcl constraints,$(TOP_BUILD)/1_floorplan.odb,$(TOP_ENV) $(PNR) flow/top/floorplan.tcl)
 
 top-pdn: top-floorplan
-	$(call top_stage,2_pdn,$(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) flow/common/scan_swap.tcl flow/top/pdn.tcl,$(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/power_sources.toml,$(TOP_ENV) $(PNR) flow/top/pdn.tcl)
+	$(call top_stage,2_pdn,$(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) flow/common/scan_swap.tcl flow/top/pdn.tcl,$(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/bumps_VDD.vsrc $(TOP_BUILD)/bumps_VSS.vsrc,$(TOP_ENV) $(PNR) flow/top/pdn.tcl)
 
 top-place: top-pdn
 	$(call top_stage,3_place,$(TOP_BUILD)/2_pdn.odb $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/scan_stitch.tcl flow/top/scan_chains.tcl flow/top/legal.tcl flow/top/place.tcl constraints $(TOP_PLACE_HOOK),$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def,$(TOP_ENV) $(PNR) flow/top/place.tcl)
+
+# Estimate the static drop at the bumps
+top-ir: top-place
+	$(call top_stage,ir,$(TOP_BUILD)/3_place.odb $(TOP_TILE_VIEWS)/saf_tile_tt.lib $(TOP_COMMON) flow/top/ir.tcl constraints,$(TOP_BUILD)/ir_VDD.csv $(TOP_BUILD)/ir_VSS.csv,$(TOP_ENV) $(PNR) flow/top/ir.tcl)
 
 top-picture: top-place
 	@mkdir -p $(dir $(TOP_PICTURE))
@@ -49,6 +54,6 @@ top-check: top-place
 top-early: top-place
 	signoff run signoff/saf_top.toml --early $(TOP_BUILD)/3_place.def -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff-early
 
-top-layout: top-picture top-check
+top-layout: top-picture top-check top-ir
 
 TEST_TARGETS += top-check top-early
