@@ -37,13 +37,14 @@ module saf_sum_output
   end
 
   // Select tile 4k+p on lane k
-  always_comb begin
-    selected = '0;
-    for (int k = 0; k < SUM_LANES; k++) begin
-      for (int p = 0; p < SUMS_PER_FRAME; p++) begin
-        selected[k*SUM_BITS +: SUM_BITS] |= {SUM_BITS{phase[p]}} & tile_sum_data[(SUMS_PER_FRAME*k+p)*SUM_BITS +: SUM_BITS];
-      end
+  for (genvar k = 0; k < SUM_LANES; k++) begin : g_lane
+    logic [SUM_BITS-1:0] term [SUMS_PER_FRAME];
+
+    for (genvar p = 0; p < SUMS_PER_FRAME; p++) begin : g_phase
+      assign term[p] = {SUM_BITS{phase[p]}} & tile_sum_data[(SUMS_PER_FRAME*k+p)*SUM_BITS +: SUM_BITS];
     end
+
+    assign selected[k*SUM_BITS +: SUM_BITS] = term[0] | term[1] | term[2] | term[3];
   end
 
   // Take validity from lane 0
