@@ -26,7 +26,8 @@ TEST_TARGETS += equiv-tile-placed
 .PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top equiv-tile-placed early-tile early-top
 .PHONY: signoff signoff-tile signoff-top
 
-test: $(TEST_TARGETS)
+test:
+	bash checks/test_suite.sh $(TEST_TARGETS)
 
 validate:
 	signoff validate signoff/saf_tile.toml
