@@ -107,11 +107,18 @@ for {set column 0} {$column < 3} {incr column} {
   lappend sram_column_x [snap_down $x $x_grid]
 }
 set sram_slot [expr {($core_top - $core_bottom) / 5.0}]
+set srams {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram_256x64"} {
-    continue
+  if {[[$inst getMaster] getName] eq "fakeram_256x64"} {
+    regexp {g_sram\\?\[([0-9]+)\\?\]} [$inst getName] -> index
+    dict set srams $index $inst
   }
-  regexp {g_sram\\?\[([0-9]+)\\?\]} [$inst getName] -> index
+}
+if {[dict size $srams] != 15} {
+  error "floorplan: found [dict size $srams] SRAMs, expected 15"
+}
+foreach index [lsort -integer [dict keys $srams]] {
+  set inst [dict get $srams $index]
   set column [expr {$index / 5}]
   set slot [expr {$index % 5}]
   set x [lindex $sram_column_x $column]
