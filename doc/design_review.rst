@@ -125,8 +125,9 @@ is named by its plus-argument, as the sign-off bench check names it. Every row i
        Views are written from the routed tile, one corner per session,
        without ``set_driving_cell``. Skew is split 40 + 30 + 20 ps with
        10 ps of margin.
-     - Flat-timing script across the hierarchy, which reports derated
-       insertion and skew at SS and FF against 595 ps and 100 ps.
+     - Flat timing across both routed levels (``make check-flat-timing``),
+       which reports derated insertion and skew at SS and FF against
+       595 ps and 100 ps.
    * - R10
      - 45 mW of SRAM power in about 10,500 um2 is 4.3 W/mm2. Scaled from a
        drop measured on this kit at 1.6 W/mm2, the strip reads 3.5 to 7%.

@@ -71,10 +71,9 @@ Deliverables
      - One set of constraints per mode: ``func``, ``capture`` and ``shift``
      - Written for both levels
    * - Clock-latency report
-     - Derated SS and FF latency from ``clk`` to the registers that face
-       each port group, for balancing the receiver's and the serializer's
-       clocks
-     - Not yet written
+     - Derated latency from ``clk`` to the registers, one corner per
+       session, for balancing the receiver's and the serializer's clocks
+     - Written for the placed tile only
 
 Figures in the Liberty that rest on the SRAMs' typical-only view are
 estimates, because the SRAM timing is only derated by 10%.

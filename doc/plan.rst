@@ -643,7 +643,7 @@ their drops add. At the typical corner (0.7 V) that is 21 mV.
      - Rails on every row outside the tiles
    * - M5
      - 0.12 um straps, pitch 2.7 um
-     - 0.12 um straps, pitch 5.4 um, and pitch 4.32 um over the SRAMs'
+     - 0.12 um straps, pitch 2.7 um, and pitch 4.32 um over the SRAMs'
        M4 rails
    * - M6
      - 0.288 um straps, pitch 5.4 um, supply pins
@@ -681,7 +681,12 @@ over the full height, and the bumps over them are closer.
      - 35 um
 
 Each bump is a 16 um pad, fed at the M9 straps of its supply under the pad.
-The first floorplan has 110 ``VDD`` and 109 ``VSS`` bumps.
+The first floorplan has 110 ``VDD`` and 109 ``VSS`` bumps. An estimate on
+the placed top, with every tile and SRAM loaded at its budgeted power, reads
+a worst drop of 5.4 mV (0.77%) on ``VDD`` and 4.5 mV (0.65%) on ``VSS``,
+both inside tiles near the middle of the array. That is an estimate for the
+grid, and the sign-off figure, from the workload's own power, is not yet
+measured.
 
 Scan
 ----
