@@ -17,7 +17,7 @@ SLVT_FINAL_INPUTS := build/tile/final.def build/top/final.def
 PLACED_VIEWS := $(CHECKS_BUILD)/placed_views
 PLACED_VIEW_TOOL := openroad -no_splash -threads 2 -exit
 
-.PHONY: checks check-reset-x check-slvt check-slvt-final check-scan-tile check-scan-top-placed check-flat-timing check-flat-timing-placed \
+.PHONY: checks check-reset-x check-slvt check-slvt-final check-scan-tile check-scan-top-placed check-scan-final check-flat-timing check-flat-timing-placed \
   check-clock-latency check-clock-latency-placed checks-test
 
 checks: check-reset-x check-slvt check-scan-tile check-scan-top-placed
@@ -47,12 +47,21 @@ check-scan-top-placed: $(PLACED_VIEWS)/saf_top.v tile-place
 	$(CHECK_TOOL)/scan_shift_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/scan_shift/top_placed \
 	  --netlists "$(PLACED_VIEWS)/saf_top.v $(TILE_PLACED_NETLIST)" --top saf_top
 
-# Flat timing of both routed levels, each with its own parasitics
+# Routed netlists and parasitics of both levels
 FLAT_TOP_NETLIST := build/top/final.v
 FLAT_TOP_SPEF := build/top/final.spef
 FLAT_TILE_NETLIST := build/tile/final.v
 FLAT_TILE_SPEF := build/tile/final.spef
 FLAT_STA := sta -no_splash -threads 2 -exit
+
+# Shift through every chain of the routed tile, and of the routed top through it
+check-scan-final:
+	$(CHECK_TOOL)/scan_shift_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/scan_shift/tile_final \
+	  --netlists $(FLAT_TILE_NETLIST) --top saf_tile
+	$(CHECK_TOOL)/scan_shift_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/scan_shift/top_final \
+	  --netlists "$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST)" --top saf_top
+
+# Flat timing of both routed levels, each with its own parasitics
 
 check-flat-timing:
 	$(CHECK_TOOL)/flat_timing_check.tcl --sta "$(FLAT_STA)" --out $(CHECKS_BUILD)/flat_timing/final \

@@ -264,10 +264,10 @@ puts $channel [file normalize checks/scan_shift_tb.sv]
 foreach file $netlists {
   puts $channel [file normalize $file]
 }
-puts $channel [file normalize [write_cell_models $check $out/cells.v]]
-if {[regexp {fakeram_256x64} [join [dict keys $modules]]] == 0} {
-  puts $channel [file normalize sim/fakeram_256x64.sv]
+foreach model [lsearch -all -inline -not -glob [lsort [glob -nocomplain sim/*.sv]] *_ASAP7_75t_*] {
+  puts $channel [file normalize $model]
 }
+puts $channel [file normalize [write_cell_models $check $out/cells.v]]
 close $channel
 
 # Shift a pattern through every traced chain
