@@ -13,14 +13,21 @@ TILE_PLACED_NETLIST := build/tile/4_place.v
 SLVT_INPUTS := $(TILE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST) build/tile/4_place.def build/top/3_place.def
 SLVT_FINAL_INPUTS := build/tile/final.def build/top/final.def
 
+# Routed netlists and parasitics of both levels
+FLAT_TOP_NETLIST := build/top/final.v
+FLAT_TOP_SPEF := build/top/final.spef
+FLAT_TILE_NETLIST := build/tile/final.v
+FLAT_TILE_SPEF := build/tile/final.spef
+FLAT_STA := sta -no_splash -threads 2 -exit
+
 # Netlists and estimated parasitics written from the placed DEFs
 PLACED_VIEWS := $(CHECKS_BUILD)/placed_views
 PLACED_VIEW_TOOL := openroad -no_splash -threads 2 -exit
 
-.PHONY: checks check-reset-x check-slvt check-slvt-final check-scan-tile check-scan-top-placed check-scan-final check-flat-timing check-flat-timing-placed \
+.PHONY: checks check-reset-x check-reset-x-placed check-reset-x-final check-slvt check-slvt-final check-scan-tile check-scan-top-placed check-scan-final check-flat-timing check-flat-timing-placed \
   check-clock-latency check-clock-latency-placed checks-test
 
-checks: check-reset-x check-slvt check-scan-tile check-scan-top-placed
+checks: check-reset-x check-reset-x-placed check-slvt check-scan-tile check-scan-top-placed
 
 # Reset from unknown on RTL, on the top's netlist with tile RTL, and on both netlists
 check-reset-x: synth-tile synth-top
@@ -29,6 +36,14 @@ check-reset-x: synth-tile synth-top
 	  --top $(TOP_SYNTH_NETLIST)
 	$(CHECK_TOOL)/reset_x_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/reset_x/netlists \
 	  --top $(TOP_SYNTH_NETLIST) --tile $(TILE_SYNTH_NETLIST)
+
+check-reset-x-placed: $(PLACED_VIEWS)/saf_top.v tile-place
+	$(CHECK_TOOL)/reset_x_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/reset_x/placed \
+	  --top $(PLACED_VIEWS)/saf_top.v --tile $(TILE_PLACED_NETLIST)
+
+check-reset-x-final:
+	$(CHECK_TOOL)/reset_x_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/reset_x/final \
+	  --top $(FLAT_TOP_NETLIST) --tile $(FLAT_TILE_NETLIST)
 
 # SLVT share of every synthesized and placed level
 check-slvt: synth-tile synth-top tile-place top-place
@@ -46,13 +61,6 @@ check-scan-tile: tile-place
 check-scan-top-placed: $(PLACED_VIEWS)/saf_top.v tile-place
 	$(CHECK_TOOL)/scan_shift_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/scan_shift/top_placed \
 	  --netlists "$(PLACED_VIEWS)/saf_top.v $(TILE_PLACED_NETLIST)" --top saf_top
-
-# Routed netlists and parasitics of both levels
-FLAT_TOP_NETLIST := build/top/final.v
-FLAT_TOP_SPEF := build/top/final.spef
-FLAT_TILE_NETLIST := build/tile/final.v
-FLAT_TILE_SPEF := build/tile/final.spef
-FLAT_STA := sta -no_splash -threads 2 -exit
 
 # Shift through every chain of the routed tile, and of the routed top through it
 check-scan-final:
