@@ -63,11 +63,15 @@ module saf_event_memory
   assign read_word = word_half ? selected_word[63:32] : selected_word[31:0];
 
   // Merge the write under its strobes
+  // Each byte is taken at a fixed position. A part-select at a variable base
+  // reads back as a shift by a negative offset, which Verilator gets wrong in
+  // the netlist that the mutant check builds.
   always_comb begin
-    merged_word = selected_word;
-    for (int b = 0; b < 4; b++) begin
-      if (merge_strobes[b]) begin
-        merged_word[{word_half, 5'(8 * b)} +: 8] = merge_data[8*b +: 8];
+    for (int b = 0; b < 8; b++) begin
+      if (merge_strobes[b % 4] && word_half == 1'(b / 4)) begin
+        merged_word[8*b +: 8] = merge_data[8*(b%4) +: 8];
+      end else begin
+        merged_word[8*b +: 8] = selected_word[8*b +: 8];
       end
     end
   end
