@@ -204,7 +204,7 @@ source $::env(FLOW_DIR)/top/scan_chains.tcl
 
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
 detailed_placement
 
 # Estimate wires from a global route, since the long nets must climb to M7 over the tiles
@@ -278,6 +278,8 @@ report_checks -path_delay max -from [get_pins -hierarchical g_tile*/bcast_out*] 
 puts "place: broadcast path, trunk registers to tile bcast_in"
 report_checks -path_delay max -to [get_pins -hierarchical g_tile*/bcast_in*] -format full_clock_expanded
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts [format "place: %d slew, %d capacitance and %d fanout violations" \
+  [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 
 write_db $build_dir/3_place.odb
 write_def $build_dir/3_place.def

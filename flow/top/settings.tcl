@@ -35,7 +35,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL*}
 set south_margin_cells {u_link.* u_link/* u_trunk_south.* u_trunk_south/*}
 set north_margin_cells {u_sum.* u_sum/* u_trunk_north.* u_trunk_north/*}
 set repeater_master BUFx12f_ASAP7_75t_L
-set estimate_layers {M6 M7}
+set estimate_layers {M4 M7}
+set slew_margin 40
 
 # routing
 set signal_layers M2-M7
