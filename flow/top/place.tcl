@@ -102,7 +102,26 @@ foreach inst [$block getInsts] {
   }
 }
 set halo [expr {round($macro_row_halo * $dbu)}]
+set level_tolerance [expr {10 * $dbu}]
+
+# Make one repeater and its riser, and move the given tile pins onto it
+proc add_repeater {block master name input iterms} {
+  set repeater [odb::dbInst_create $block $master $name]
+  set riser [odb::dbNet_create $block $name]
+  [$repeater findITerm A] connect $input
+  [$repeater findITerm Y] connect $riser
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $riser
+  }
+  return $repeater
+}
+
+# Split each riser once more in the channel nearest its middle. The far half
+# then has a driver of its own, which keeps its edges sharp although 640
+# risers run side by side over the column.
 set banks {}
+set channel_banks {}
 dict for {net column_loads} $loads {
   set columns {}
   foreach {column iterm} $column_loads {
@@ -113,18 +132,45 @@ dict for {net column_loads} $loads {
   }
   dict for {column iterms} $columns {
     regexp {\[([0-9]+)\]} [[[lindex $iterms 0] getMTerm] getName] -> bit
-    set name "bcast_repeater_${bit}_$column"
-    set repeater [odb::dbInst_create $block $repeater_master $name]
-    set riser [odb::dbNet_create $block $name]
-    [$repeater findITerm A] connect $net
-    [$repeater findITerm Y] connect $riser
-    foreach iterm $iterms {
-      $iterm disconnect
-      $iterm connect $riser
-    }
     set margin [expr {$bit < 320 ? "south_margin" : "north_margin"}]
     set pin_x [[[lindex $iterms 0] getBBox] xMin]
+    set by_distance {}
+    foreach iterm $iterms {
+      set box [$iterm getBBox]
+      set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distance [expr {$margin eq "south_margin" ? $y - $array_bottom : $array_top - $y}]
+      lappend by_distance [list $distance $y $iterm]
+    }
+    set by_distance [lsort -integer -index 0 $by_distance]
+    set middle [expr {[lindex $by_distance end 0] / 2}]
+    set split_distance [lindex $by_distance 0 0]
+    foreach item $by_distance {
+      if {abs([lindex $item 0] - $middle) < abs($split_distance - $middle)} {
+        set split_distance [lindex $item 0]
+      }
+    }
+    set near {}
+    set far {}
+    set level_ys {}
+    foreach item $by_distance {
+      lassign $item distance y iterm
+      if {$distance > $split_distance + $level_tolerance} {
+        lappend far $iterm
+      } else {
+        lappend near $iterm
+        if {abs($distance - $split_distance) <= $level_tolerance} {
+          lappend level_ys $y
+        }
+      }
+    }
+    set repeater [add_repeater $block $repeater_master "bcast_repeater_${bit}_$column" $net $iterms]
     dict lappend banks "$margin $column" [list $pin_x $repeater]
+    if {[llength $far] > 0 && [llength $level_ys] > 0} {
+      set riser [[$repeater findITerm Y] getNet]
+      set middle_repeater [add_repeater $block $repeater_master "bcast_repeater_${bit}_${column}_middle" $riser $far]
+      set channel "[tcl::mathfunc::min {*}$level_ys] [tcl::mathfunc::max {*}$level_ys]"
+      dict lappend channel_banks "$channel $column" [list $pin_x $middle_repeater]
+    }
   }
 }
 
@@ -142,6 +188,23 @@ dict for {key bank} $banks {
     } else {
       set y [expr {(($array_top + $halo + $row_height - 1) / $row_height + $row - 1) * $row_height}]
     }
+    $repeater setLocation $x $y
+    $repeater setPlacementStatus PLACED
+    incr index
+    incr repeaters
+  }
+}
+
+# Stack the middle repeaters over the rows of their channel, in pin order
+dict for {key bank} $channel_banks {
+  lassign $key channel_bottom channel_top
+  set first_row [expr {($channel_bottom + $halo + $row_height - 1) / $row_height}]
+  set rows [expr {max(1, ($channel_top - $halo) / $row_height - $first_row)}]
+  set index 0
+  foreach item [lsort -integer -index 0 $bank] {
+    lassign $item pin_x repeater
+    set x [expr {($pin_x - $repeater_width / 2) / $site_width * $site_width}]
+    set y [expr {($first_row + $index % $rows) * $row_height}]
     $repeater setLocation $x $y
     $repeater setPlacementStatus PLACED
     incr index
@@ -196,8 +259,10 @@ foreach net [dict keys $loads] {
 }
 puts "place: $moved trunk cells moved to the middle of their repeaters"
 
-# Keep the repeaters out of later rebuffering, which would mix the columns again
+# Keep the repeaters and their risers out of later rebuffering, which would
+# mix the columns again
 set_dont_touch [get_cells bcast_repeater_*]
+set_dont_touch [get_nets bcast_repeater_*]
 
 # Stitch the top's own flops into chains 64 to 67 by location
 source $::env(FLOW_DIR)/top/scan_chains.tcl
