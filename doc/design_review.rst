@@ -4,10 +4,10 @@ Dinghy-SAF design review
 The plan was reviewed before any design work began. Each finding came with
 a failing case worked through the plan, and the plan was then fixed. Rows
 R1 to R10 are the findings of the design review, and rows L1 to L6 are
-later cases raised against the fixed plan. The last column names the
-sign-off check or the testbench run that covers each row. A testbench run
-is named by its plus-argument, as the sign-off bench check names it. Every row is fixed in
-*Dinghy-SAF plan* and *Dinghy-SAF interface*.
+later cases raised against the fixed plan. Every row is fixed in
+*Dinghy-SAF plan* and *Dinghy-SAF interface*. The last column names the
+check or testbench run that covers each row. A testbench run is named by
+its plus-argument, as the sign-off bench check names it.
 
 .. list-table::
    :header-rows: 1
@@ -39,8 +39,8 @@ is named by its plus-argument, as the sign-off bench check names it. Every row i
      - High
      - A write of ``S`` to ``START`` starts a load and clears ``READY``. A
        trigger is accepted only while ``READY`` is set, and trigger ``k``
-       uses event ``(S + k - 1) mod EVENT_COUNT``. ``sum_valid`` stays low until a
-       loaded bank's first frame reaches the output.
+       uses event ``(S + k - 1) mod EVENT_COUNT``. ``sum_valid`` stays low
+       until a loaded bank's first frame reaches the output.
      - ``test=reset_idle`` (a trigger before the first load sets
        ``OVERRUN`` and swaps nothing, then the first transmit is checked
        against the model).

@@ -96,10 +96,11 @@ Resets
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Both edges of each reset pass through a two-flop synchronizer of its own
 clock (``saf_sync``), whose flops have no asynchronous clear. Each reset is
-also synchronized into the other clock, where the APB handshake needs it. Every other
-register has a synchronous reset or none, and data-path registers
-(interchanger words, settings, pipeline data) have none. Because the
-assertion is synchronized too, the clocks must run while a reset is held.
+also synchronized into the other clock, where the APB handshake needs it.
+Every other register has a synchronous reset or none, and data-path
+registers (interchanger words, settings, pipeline data) have none. Because
+the assertion is synchronized too, the clocks must run while a reset is
+held.
 
 While the synchronized ``rst_n`` is asserted, ``valid_q`` is forced high
 (its input is ``lane_valid`` ORed with the reset), so every clock gate is
