@@ -67,6 +67,17 @@ proc time_flat {} {
   }
   puts $results "parasitics [expr {$top_spef ne "" && $tile_spef ne ""}]"
 
+  # Count the drivers that the parasitics miss
+  with_output_to_variable annotation {
+    report_parasitic_annotation
+  }
+  set unannotated 0
+  set partial 0
+  regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated
+  regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial
+  puts $results "annotation $unannotated $partial"
+  puts "flat_timing: $corner $mode, $unannotated drivers without parasitics, $partial in part"
+
   # Apply the mode's constraints
   read_sdc $sdc_file
   if {$clocks eq "propagated"} {

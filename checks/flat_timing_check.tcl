@@ -39,6 +39,7 @@ puts "$check: [dict get $options top-netlist] over [dict get $options tile-netli
 
 # Time each corner and mode in a session of its own
 set failures {}
+set notes {}
 set rows {}
 foreach corner [dict get $options corners] {
   foreach mode [dict get $options modes] {
@@ -93,6 +94,10 @@ foreach corner [dict get $options corners] {
     if {![dict get $result parasitics]} {
       lappend failures "$corner $mode timed without parasitics"
     }
+    if {[dict exists $result annotation]} {
+      lassign [dict get $result annotation] unannotated partial
+      lappend notes "$corner $mode: $unannotated drivers without parasitics, $partial in part"
+    }
 
     # Judge the clock
     lassign [dict get $result latency_clk] earliest latest pins unclocked
@@ -143,6 +148,9 @@ foreach channel [list stdout $summary] {
   puts $channel $header
   foreach row $rows {
     puts $channel $row
+  }
+  foreach note [lsort -unique $notes] {
+    puts $channel $note
   }
   foreach failure $failures {
     puts $channel "$check: $failure"

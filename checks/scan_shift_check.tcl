@@ -192,6 +192,9 @@ set chains [dict get $summary chains]
 if {![dict size $chains]} {
   fail $check "$top has no scan_in port"
 }
+if {[dict keys $chains] ne [lsearch -all [dict keys $chains] *]} {
+  fail $check "the scan inputs of $top are not numbered from 0 without a gap"
+}
 if {[dict get $summary outputs] != [dict size $chains]} {
   fail $check "$top has [dict size $chains] scan inputs and [dict get $summary outputs] scan outputs"
 }
@@ -229,7 +232,6 @@ puts $channel "  localparam bit TRACED \[CHAINS\] = '{[join $traced_ok {, }]};"
 close $channel
 
 # Connect the design in shift mode
-set index [index_module $check $modules $top]
 set clocks [dict get $options clocks]
 set high [dict get $options high]
 set module [dict get $modules $top]
