@@ -30,7 +30,7 @@ define tile_stage
 	  grep -E '^(stage|floorplan|scan|pdn|pins|place|report|views|picture|worst|tns|Design area)' $(TILE_LOGS)/$(1).log || true; fi
 endef
 
-.PHONY: tile-floorplan tile-pdn tile-pins tile-place tile-report tile-views tile-picture tile-check tile-check-test tile-early tile-layout
+.PHONY: tile-floorplan tile-pdn tile-pins tile-place tile-report tile-views tile-picture tile-check tile-check-test tile-abstract-test tile-early tile-layout
 
 tile-floorplan: synth-tile
 	$(call tile_stage,1_floorplan,$(TILE_NETLIST) $(TILE_COMMON) flow/common/platform_lef.tcl flow/common/scan_swap.tcl flow/tile/floorplan.tcl,$(TILE_BUILD)/1_floorplan.odb,$(TILE_ENV) $(PNR) flow/tile/floorplan.tcl)
@@ -65,10 +65,14 @@ tile-check: tile-place
 tile-check-test: tile-place
 	python3 tests/floorplan_check_test.py $(TILE_BUILD)/4_place.def
 
+# Route probes to the tile's abstract, upright, mirrored and off track
+tile-abstract-test: tile-views
+	PNR="$(PNR)" bash tests/tile_abstract_test.sh $(TILE_BUILD)/views
+
 # Hold the placed tile's constraints and taps to the limits
 tile-early: tile-place
 	signoff run signoff/saf_tile.toml --early $(TILE_BUILD)/4_place.def -j $(TILE_THREADS) --out $(TILE_BUILD)/signoff-early
 
 tile-layout: tile-report tile-views tile-picture tile-check
 
-TEST_TARGETS += tile-check tile-check-test tile-early
+TEST_TARGETS += tile-check tile-check-test tile-abstract-test tile-early
