@@ -29,7 +29,7 @@ expect_fail() {
 expect_fail reset_flags_unreset "FAIL, unknown control output after reset" \
   tclsh checks/reset_x_check.tcl --sim "$sim" --out "$out/reset_flags_unreset" \
   --patch tests/faults/reset_flags_unreset.patch
-expect_fail reset_missing_netlist "FAIL, missing input" \
+expect_fail reset_missing_netlist "FAIL, missing input .*no_such_netlist.v" \
   tclsh checks/reset_x_check.tcl --sim "$sim" --out "$out/reset_missing" --top "$out/no_such_netlist.v"
 
 # SLVT share of netlists with too many SLVT cells
@@ -37,7 +37,7 @@ expect_fail slvt_heavy_netlist "FAIL, 1 of 1 inputs above the SLVT limit" \
   tclsh checks/slvt_share.tcl tests/cases/slvt_heavy.v
 expect_fail slvt_heavy_def "FAIL, 1 of 1 inputs above the SLVT limit" \
   tclsh checks/slvt_share.tcl tests/cases/slvt_heavy.def
-expect_fail slvt_missing_def "FAIL, missing input" \
+expect_fail slvt_missing_def "FAIL, missing input .*no_such_layout.def" \
   tclsh checks/slvt_share.tcl "$out/no_such_layout.def"
 
 # Scan shift through a cut chain and past a flop without scan enable
@@ -50,7 +50,7 @@ expect_fail scan_enable "chain [0-9]+ shifts wrongly" \
   tclsh checks/scan_shift_check.tcl --sim "$sim" --netlists "$out/scan_scan_enable/4_place.v" --out "$out/scan_scan_enable/run"
 
 # Flat timing without the parasitics it is given
-expect_fail flat_missing_spef "FAIL, missing input" \
+expect_fail flat_missing_spef "FAIL, missing input .*no_such_tile.spef" \
   tclsh checks/flat_timing_check.tcl --out "$out/flat_missing" --tile-netlist build/tile/4_place.v \
   --top-netlist build/synth/saf_top/synth.v --tile-spef "$out/no_such_tile.spef" --top-spef none
 
@@ -59,7 +59,7 @@ tclsh tests/faults/netlist_fault.tcl clock build/tile/4_place.v "$out/latency_cl
 expect_fail latency_unclocked "SS registers: [0-9]+ pins with a clock arrival, [1-9][0-9]* without" \
   tclsh checks/clock_latency_report.tcl --out "$out/latency_clock/run" --netlist "$out/latency_clock/4_place.v" \
   --spef none --corners SS --report "$out/latency_clock/run/latency.rpt"
-expect_fail latency_missing_netlist "FAIL, missing input" \
+expect_fail latency_missing_netlist "FAIL, missing input .*no_such_netlist.v" \
   tclsh checks/clock_latency_report.tcl --out "$out/latency_missing" --netlist "$out/no_such_netlist.v"
 
 if [ "${#missed[@]}" -gt 0 ]; then
