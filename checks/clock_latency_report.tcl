@@ -21,7 +21,7 @@ require_files $check $inputs
 file mkdir $out
 puts "$check: [dict get $options netlist], parasitics $spef, into $out"
 
-# Measure each corner in a session of its own
+# Measure each corner in a run of its own
 set failures {}
 set rows {}
 foreach corner [dict get $options corners] {

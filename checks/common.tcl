@@ -1,4 +1,4 @@
-# Shared steps of the checks
+# Common steps of the checks
 
 package require json
 

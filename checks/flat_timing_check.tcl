@@ -37,7 +37,7 @@ require_files $check $inputs
 file mkdir $out
 puts "$check: [dict get $options top-netlist] over [dict get $options tile-netlist], $clocks clocks, into $out"
 
-# Time each corner and mode in a session of its own
+# Time each corner and mode in a run of its own
 set failures {}
 set notes {}
 set rows {}
@@ -60,7 +60,7 @@ foreach corner [dict get $options corners] {
     set code [run_logged [list {*}[dict get $options sta] [file normalize checks/flat_timing.tcl]] $out/$name.log]
     puts "$check: $corner $mode took [expr {[clock seconds] - $start}] s"
 
-    # Read the session's figures
+    # Read the run's figures
     if {$code != 0 || ![file isfile $out/$name.result]} {
       lappend failures "$corner $mode did not finish (code $code), see $out/$name.log"
       continue
