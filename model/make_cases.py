@@ -126,6 +126,19 @@ def stalls():
     program.frames(1)
     program.frames(4, stall_chance=0.1)
     program.apb([status_read(), read(EVENT_ADDRESS)])
+
+    # Stall for 40 cycles after valid cycle 32 of a swapped frame, a few cycles
+    # before its egress flip, so that a load started early would meet a bank in use
+    program.frames(20)
+    program.apb([status_read()])
+    program.frames(1, [(0, 4)])
+    program.frames(2)
+    program.cycle(1, 1)
+    program.stall(40)
+    for slot in range(1, 16):
+        program.cycle(1, 0)
+    program.frames(4)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
     return program
 
 
@@ -181,6 +194,21 @@ def apb_access():
     program.frames(24, [(22, 4)])
     program.frames(6)
     program.apb([status_read(), read(EVENT_ADDRESS)])
+
+    # Read back again with clk slower than pclk, so that the answers cross the
+    # other way round, each unlike the answer before it
+    program.stall(300)
+    program.clock(40.0)
+    accesses = []
+    for row, word in [(53, 12), (200, 0), (255, 29), (17, 7), (3, 0), (9, 17)]:
+        accesses.append(read(memory_address(row, word)))
+        accesses.append(read(EVENT_COUNT_ADDRESS))
+    accesses.append(write(memory_address(200, 0), rng.getrandbits(32), strobe=0x6))
+    accesses += [read(memory_address(200, 0)), status_read(), read(memory_address(255, 29)), read(0x8010)]
+    program.apb(accesses)
+    program.stall(8)
+    program.clock(0.0)
+    program.frames(2)
     return program
 
 

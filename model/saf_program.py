@@ -99,6 +99,10 @@ class Program:
     def mark(self, value):
         self.items.append(("mark", value))
 
+    def clock(self, period_ns):
+        """Set the clk period from here on; 0 goes back to the run's own."""
+        self.items.append(("clock", period_ns))
+
     # APB groups
     def go(self, accesses):
         self.last_group += 1
@@ -329,6 +333,8 @@ def write_case(program, folder):
                 out.write("w %d\n" % item[1])
             elif kind == "mark":
                 out.write("m %d\n" % item[1])
+            elif kind == "clock":
+                out.write("k %0.3f\n" % item[1])
         out.write("e\n")
 
     with open("%s/%s.expect" % (folder, program.name), "w") as out:

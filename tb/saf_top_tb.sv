@@ -83,6 +83,7 @@ module saf_top_tb;
   // run settings
   string test_name;
   real   period_ns = 1.0;
+  real   run_period_ns = 1.0;
   int    errors = 0;
 
   initial begin
@@ -92,6 +93,7 @@ module saf_top_tb;
     if (!$value$plusargs("period_ns=%f", period_ns)) begin
       period_ns = 1.0;
     end
+    run_period_ns = period_ns;
   end
 
   // clocks
@@ -318,6 +320,7 @@ module saf_top_tb;
     int frame;
     int trigger;
     logic [639:0] data;
+    real clock_ns;
     bit finished;
 
     for (int i = 0; i < ENTRIES; i++) begin
@@ -401,6 +404,12 @@ module saf_top_tb;
             measuring = 1'b0;
             window_end = cycle + 1;
           end
+        end
+        "k": begin
+          code = $sscanf(line, "k %f", clock_ns);
+          if (code != 1) fail($sformatf("unreadable link line: %s", line));
+          period_ns = (clock_ns > 0.0) ? clock_ns : run_period_ns;
+          $display("run %s: clk period %0.3f ns from cycle %0d", test_name, period_ns, cycle);
         end
         "e": finished = 1'b1;
         default: fail($sformatf("unknown link line: %s", line));
