@@ -104,10 +104,9 @@ foreach net {VDD VSS} {
 }
 set straps [dict map {net xs} $straps {lsort -real -unique $xs}]
 
-# Lay the bumps: a checkerboard over the tiles and margins, so that each
-# supply has a bump every two spacings along a row, and one column over each
-# SRAM column with the supplies taking turns, so each supply's bumps there
-# stand two SRAM spacings apart
+# Lay the bumps: a checkerboard over the tiles and margins, and one column
+# over each SRAM column in which the supplies take turns, so that each
+# supply's bumps stand two spacings apart along a row or column
 set die [$block getDieArea]
 set die_width [expr {[$die xMax] / double($dbu)}]
 set die_height [expr {[$die yMax] / double($dbu)}]
@@ -138,7 +137,7 @@ foreach x $sram_columns {
   incr column
 }
 
-# Feed each bump at the straps of its supply under its pad
+# Feed each bump at three points 6 um apart on each strap of its supply under its pad
 set pad_half [expr {$bump_pad / 2}]
 set sources {VDD {} VSS {}}
 set points {VDD {} VSS {}}
@@ -168,6 +167,7 @@ foreach net {VDD VSS} {
   puts $file "\]"
 }
 close $file
+
 # Write the same points as voltage sources for the drop estimate
 foreach net {VDD VSS} {
   set file [open $build_dir/bumps_$net.vsrc w]
