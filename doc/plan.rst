@@ -537,11 +537,12 @@ the channel west of column 0 and 230 um up it to the ``advance`` pin, about
      - 570 ps after uncertainty
 
 The tile's share reads 326 ps of slack at placement, with ideal clocks.
-Its clock tree then takes most of that, because a gate is clocked earlier
-than the leaves that launch ``valid_q``. If the gate sits 60 ps below the
-tile's clock pin and its leaves 190 ps below the gate, the gate's clock
-comes about 190 ps early, and about 130 ps of slack is left. Keep the
-gates close to the tile's clock root, and never add a second gating level.
+Its clock tree then takes part of that, because a gate is clocked earlier
+than the leaves that launch ``valid_q``. The first budget assumed a gate
+190 ps ahead of the leaves, which leaves about 130 ps. In the routed tile
+the tree reaches its gates about 100 ps before the last register, and the
+tile meets setup with 34 ps to spare on its worst path. Keep the gates
+close to the tile's clock root, and never add a second gating level.
 
 Broadcast hop
 ~~~~~~~~~~~~~
@@ -589,30 +590,39 @@ project's own script. The budget is split between the levels.
 
    * - Item
      - Budget
+     - Measured
    * - Top tree, ``clk`` pin to each tile's clock pin
      - 290 ps
+     - Not yet measured
    * - Tile tree, clock pin to leaf, with its one gating level
      - 250 ps
+     - 193 ps mean, 198 ps at most (routed tile, SS, late derate)
    * - Nominal insertion
      - 540 ps
+     - Not yet measured
    * - Insertion with the 5% late derate
      - 567 ps, 28 ps under the limit of 595 ps
+     - Not yet measured
    * - Skew inside a tile
      - 40 ps
+     - 10.7 ps spread of the late arrivals (routed tile, SS)
    * - Skew between tiles
      - 30 ps
+     - Not yet measured
    * - Skew between the top's registers and the tiles
      - 20 ps
+     - Not yet measured
    * - Margin
      - 10 ps, for 100 ps in all
+     -
 
 The top's own registers are balanced against the tiles' latency from their
 timing views. The views are written from the routed tile, one corner per
 session, from constraints without ``set_driving_cell``, because the view
 writer otherwise adds the driving cell's delay (about 25 ps) to every arc.
 The SRAMs' clock pins hang on the register tree, not on a separate macro
-tree. No clock tree has been built yet, so none of these figures is
-measured.
+tree. The tile's tree leaves about 57 ps of its budget unused, which the
+top's tree may take once it is built.
 
 Power
 -----
@@ -736,10 +746,14 @@ Sizing
    * - Total
      - 16 x 26,000 + 13,000 = 429,000 cells
      - 16 x 9,308 + 6,739 = 155,667 cells, before repair buffers
+   * - Routed tile
+     -
+     - 16,011 cells (2,939 um2, 71% of the core) after the clock tree,
+       repair and routing
    * - SLVT cells
      - At most 25% of cells
-     - Tile 8.1% after placement (889 of 10,953 cells), top not yet
-       measured after placement
+     - Routed tile 0.2% (34 of 16,011 cells), top not yet measured after
+       placement
 
 The tile came out at about a third of the estimate. The flops are as
 planned, but the logic beside them is about 4,460 cells against 20,900,
