@@ -10,9 +10,9 @@ and its APB port runs on an asynchronous ``pclk`` of 100 MHz. The ports,
 registers and cycle behaviour are specified in *Dinghy-SAF interface*, and
 the floorplan and clocking in *Dinghy-SAF plan*.
 
-The block is not yet routed or signed off. Figures marked "not yet
-measured" are budgets, and they will be replaced by the figures of the
-signed-off run.
+The tile is routed, and the top is placed. Neither level is signed off.
+Figures marked "not yet measured" are budgets, and they will be replaced by
+the figures of the signed-off run.
 
 Outline and pins
 ----------------
@@ -51,18 +51,18 @@ Deliverables
      - Status
    * - GDS
      - Merged layout of the top with its 16 tiles and 15 SRAMs
-     - Not yet built
+     - Built for the routed tile only
    * - LEF
      - Abstract of ``saf_top`` with pins, obstructions and the M9 supply
        pins
-     - Written for the placed tile only
+     - Written for the tile only
    * - Liberty
      - Timing views at SS (0.63 V, 100 C), TT and FF, written one corner
        per session from constraints without ``set_driving_cell``
-     - Written for the placed tile only
+     - Written for the routed tile only
    * - Netlist
      - Routed Verilog netlist, with the tile as a module of its own
-     - Synthesized and placed netlists only
+     - Routed tile, placed top
    * - SPEF
      - Extracted parasitics of the top and of the tile, for flat timing
        with each tile instance named by its path
