@@ -273,6 +273,7 @@ repair_design -slew_margin $slew_margin
 detailed_placement
 
 # Estimate wires from a global route, since the long nets must climb to M7 over the tiles
+file delete -force $build_dir/3_congestion.rpt
 global_route -allow_congestion -congestion_report_file $build_dir/3_congestion.rpt
 estimate_parasitics -global_routing
 
