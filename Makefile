@@ -20,8 +20,10 @@ TEST_TARGETS := validate bench-tile bench-top synth-tile synth-top equiv-tile eq
 include tools/tools.mk
 -include flow/tile/tile.mk
 -include flow/top/top.mk
+-include flow/tile/backend.mk
+include checks/checks.mk
 
-TEST_TARGETS += equiv-tile-placed
+TEST_TARGETS += equiv-tile-placed check-reset-x check-scan-tile checks-test
 
 .PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top equiv-tile-placed early-tile early-top
 .PHONY: signoff signoff-tile signoff-top
