@@ -4,8 +4,8 @@ design = "designs/saf_tile.json"
 
 [files]
 synth = "build/synth/saf_tile/synth.v"
-def = "build/tile/final.def"
-gds = "build/tile/final.gds"
+def = "build/tile/7_final.def"
+gds = "build/tile/7_final.gds"
 
 # Modes, mission first
 [[mode]]
