@@ -3,6 +3,11 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 STAGE := tclsh flow/stage.tcl
+
+# Installed flow platform and Python with the layout module
+FLOW_HOME ?= /opt/orfs/flow
+PYTHON_EXE ?= /opt/eda/bin/python3
+export FLOW_HOME PYTHON_EXE
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SIGNOFF_CORES := 3
 
