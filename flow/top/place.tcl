@@ -18,6 +18,9 @@ set dbu [$block getDbUnitsPerMicron]
 # Keep repairs to cells that route well and have a scan twin
 set_dont_use $dont_use_cells
 
+# Keep repair off SLVT buffers and inverters, so that SLVT cells come only from synthesis
+set_dont_use [get_lib_cells $slvt_cells -filter "is_buffer==1 || is_inverter==1"]
+
 # Route signals up to M7, the tiles own M1 to M6
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -104,10 +107,11 @@ foreach inst [$block getInsts] {
 set halo [expr {round($macro_row_halo * $dbu)}]
 set level_tolerance [expr {10 * $dbu}]
 
-# Make one repeater and its riser, and move the given tile pins onto it
+# Make one repeater and its riser, and move the given tile pins onto it.
+# The riser must not share the repeater's name, which netlist readers refuse.
 proc add_repeater {block master name input iterms} {
   set repeater [odb::dbInst_create $block $master $name]
-  set riser [odb::dbNet_create $block $name]
+  set riser [odb::dbNet_create $block [string map {bcast_repeater bcast_riser} $name]]
   [$repeater findITerm A] connect $input
   [$repeater findITerm Y] connect $riser
   foreach iterm $iterms {
@@ -262,7 +266,7 @@ puts "place: $moved trunk cells moved to the middle of their repeaters"
 # Keep the repeaters and their risers out of later rebuffering, which would
 # mix the columns again
 set_dont_touch [get_cells bcast_repeater_*]
-set_dont_touch [get_nets bcast_repeater_*]
+set_dont_touch [get_nets bcast_riser_*]
 
 # Stitch the top's own flops into chains 64 to 67 by location
 source $::env(FLOW_DIR)/top/scan_chains.tcl

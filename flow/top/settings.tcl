@@ -32,6 +32,7 @@ set ir_drop_limit 2.7
 # placement
 set place_density 0.6
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4* DFFL* SDFL*}
+set slvt_cells */*_ASAP7_75t_SL
 set south_margin_cells {u_link.* u_link/* u_trunk_south.* u_trunk_south/*}
 set north_margin_cells {u_sum.* u_sum/* u_trunk_north.* u_trunk_north/*}
 set repeater_master BUFx12f_ASAP7_75t_L
