@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from saf_model import (
     EVENT_ADDRESS, EVENT_COUNT_ADDRESS, FRAME_ERROR, OVERRUN, START_ADDRESS,
-    STATUS_ADDRESS, random_event)
+    STATUS_ADDRESS, random_event, sweep_event)
 from saf_program import Program, event_writes, memory_address, read, write, write_case
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -37,7 +37,9 @@ def status_read(**options):
 
 def workload():
     program = Program("workload", 1)
-    events = [new_event(program) for _ in range(3)]
+
+    # Take half of the lanes through every select in events 1 and 2
+    events = [new_event(program), sweep_event(program.rng, 0, SELECTS), sweep_event(program.rng, 1, SELECTS)]
     program.stall(8)
 
     # Fill three events and start from event 0
@@ -259,7 +261,9 @@ def resets():
 
 def swaps():
     program = Program("swaps", 6)
-    events = [new_event(program) for _ in range(2)]
+
+    # Take the other half of the lanes through every select
+    events = [sweep_event(program.rng, 2, SELECTS), sweep_event(program.rng, 3, SELECTS)]
     program.stall(8)
     program.apb([write(EVENT_COUNT_ADDRESS, 2)] + event_writes(0, events[0]) + event_writes(1, events[1])
                 + [write(START_ADDRESS, 0)])

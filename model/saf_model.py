@@ -74,6 +74,23 @@ def random_event(rng, selects=SELECTS, member_chance=0.9):
     return [[random_settings(rng, selects, member_chance) for _ in range(TILES)] for _ in range(SLOTS)]
 
 
+def sweep_event(rng, turn, selects=SELECTS):
+    """Settings of one event in which select s of every tile takes each lane
+    of block (s + turn) mod 4 once a frame, so that four turns take every lane
+    through every select. Interchanger words are read in a random order, each
+    once a frame."""
+    rows = [[0] * TILES for _ in range(SLOTS)]
+    for t in range(TILES):
+        in_addr = [rng.sample(range(SLOTS), SLOTS) for _ in range(4)]
+        out_addr = [rng.sample(range(SLOTS), SLOTS) for _ in range(SELECTS)]
+        for y in range(SLOTS):
+            code = [SLOTS * ((s + turn) % 4) + (y + t) % SLOTS for s in range(SELECTS)]
+            rows[y][t] = settings_word([in_addr[i][y] for i in range(4)], code,
+                                       [out_addr[s][y] for s in range(SELECTS)],
+                                       [int(s < selects) for s in range(SELECTS)])
+    return rows
+
+
 def row_to_words(tiles):
     row = 0
     for t, word in enumerate(tiles):
