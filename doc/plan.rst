@@ -578,6 +578,30 @@ also ends the hop from the ingress output registers of its half (edge 18
 to 19), which come down the vertical channels from all four rows, so place
 it near the middle of its trunk, where the two hops have similar slack.
 
+The first placement of the top, with ideal clocks at the top and the
+routed tile's SS view, reads the whole of each path across the boundary.
+
+.. list-table:: Boundary paths at the first placement of the top
+   :header-rows: 1
+
+   * - Path
+     - Worst case
+     - Slack
+   * - Enable, ``valid_q`` copy to ``advance``
+     - Tile 12
+     - 124 ps
+   * - Ingress output to trunk register
+     - Tile 3 to the south trunk
+     - 106 ps
+   * - Trunk register to middle register
+     - North trunk to tile 13
+     - 37 ps
+
+The broadcast hop is the tightest path of the design. Its placed repeater
+stages take 93 to 118 ps each, against about 68 ps for a 200 um stage in
+the estimate above, so the estimate is optimistic for the top's share.
+These figures come before the top's clock tree and routing.
+
 Clock
 -----
 
@@ -750,10 +774,14 @@ Sizing
      -
      - 16,011 cells (2,939 um2, 71% of the core) after the clock tree,
        repair and routing
+   * - Placed top, own cells
+     -
+     - 16,925 cells: 7,079 from synthesis, 5,120 broadcast repeaters and
+       4,726 repair buffers
    * - SLVT cells
      - At most 25% of cells
-     - Routed tile 0.2% (34 of 16,011 cells), top not yet measured after
-       placement
+     - Routed tile 0.2% (34 of 16,011 cells), placed top 11.8% (2,000 of
+       16,925 cells)
 
 The tile came out at about a third of the estimate. The flops are as
 planned, but the logic beside them is about 4,460 cells against 20,900,
@@ -761,7 +789,9 @@ because the 64:1 selects map into few wide AND-OR cells (AO332, OR4 and
 OR5 on the worst path at placement). ``SELECTS`` stays at 4, since 3 would
 move further from the estimate. The planned size is
 corrected to the synthesized count, and the design is neither padded nor
-cut. The placed cell count of the whole block is not yet measured.
+cut. With the routed tile and the placed top, the block holds
+16 x 16,011 + 16,925 = 273,101 cells, before the top's clock tree and
+routing.
 
 Kit figures
 -----------
