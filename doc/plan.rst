@@ -597,10 +597,12 @@ routed tile's SS view, reads the whole of each path across the boundary.
      - North trunk to tile 13
      - 37 ps
 
-The broadcast hop is the tightest path of the design. Its placed repeater
-stages take 93 to 118 ps each, against about 68 ps for a 200 um stage in
-the estimate above, so the estimate is optimistic for the top's share.
-These figures come before the top's clock tree and routing.
+The broadcast hop is the tightest path of the design. The placed path
+covers about 315 um in five stages of 69 to 118 ps and reaches the tile pin
+563 ps after the clock, about 1.5 ps/um where the estimate above allows
+0.34 ps/um. That estimate is therefore optimistic for the top's share, and
+the placed figures stand in its place. They come before the top's clock
+tree and routing.
 
 Clock
 -----
