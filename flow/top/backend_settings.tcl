@@ -1,0 +1,22 @@
+# Top settings after placement
+
+# clock tree
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_max_skew 20
+set sram_master fakeram_256x64
+set sram_clock_pin clk
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# repair after the tree
+# Flat timing across both levels reads hold a few ps worse than each level alone
+set setup_margin 0
+set hold_margin 6
+set hold_buffer_percent 40
+
+# routing
+set global_route_adjustment 0.2
+
+# finishing
+set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
