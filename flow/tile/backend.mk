@@ -15,7 +15,7 @@ define backend_stage
 	  || { mv $(TILE_LOGS)/$(1).new $(TILE_LOGS)/$(1).log; tail -40 $(TILE_LOGS)/$(1).log; echo "tile: $(1) failed, see $(TILE_LOGS)/$(1).log"; exit 1; }
 	@if grep -q '^stage $(1): up to date' $(TILE_LOGS)/$(1).new; then cat $(TILE_LOGS)/$(1).new; rm $(TILE_LOGS)/$(1).new; \
 	  else mv $(TILE_LOGS)/$(1).new $(TILE_LOGS)/$(1).log; \
-	  grep -E '^(stage|cts|route|finish|gds|views|worst|tns|Design area|clk )|(GRT-9038|DRT-9[0-9]+.*violations|LPN-0001\] (clock_tree|global_route|detailed_route|repair_timing))' $(TILE_LOGS)/$(1).log || true; fi
+	  grep -E '^(stage|cts|route|finish|gds|views|worst|tns|Design area|clk )|(GRT-9038|DRT-0199|DRT-9903|LPN-0001\] (clock_tree|global_route|detailed_route|repair_timing))' $(TILE_LOGS)/$(1).log || true; fi
 endef
 
 .PHONY: tile-cts tile-route tile-finish tile-final-views tile-backend
@@ -27,7 +27,7 @@ tile-route: tile-cts
 	$(call backend_stage,6_route,$(TILE_BUILD)/5_cts.hash $(TILE_COMMON) $(TILE_BACKEND) flow/tile/route.tcl constraints $(PLACE_HOOK),$(TILE_BUILD)/6_groute.odb $(TILE_BUILD)/6_route.odb,$(TILE_ENV) $(PNR) flow/tile/route.tcl)
 
 tile-finish: tile-route
-	$(call backend_stage,7_final,$(TILE_BUILD)/6_route.hash $(TILE_COMMON) $(TILE_BACKEND) flow/tile/finish.tcl constraints $(PLACE_HOOK) $(FINISH_HOOK),$(TILE_BUILD)/7_final.odb $(TILE_BUILD)/7_final.def $(TILE_BUILD)/7_final.v,$(TILE_ENV) FINISH_HOOK=$(CURDIR)/$(FINISH_HOOK) $(PNR) flow/tile/finish.tcl)
+	$(call backend_stage,7_final,$(TILE_BUILD)/6_route.hash $(TILE_COMMON) $(TILE_BACKEND) flow/tile/finish.tcl constraints $(PLACE_HOOK) $(FINISH_HOOK),$(TILE_BUILD)/7_final.odb $(TILE_BUILD)/7_final.def $(TILE_BUILD)/7_final.v $(TILE_BUILD)/7_final.spef,$(TILE_ENV) FINISH_HOOK=$(CURDIR)/$(FINISH_HOOK) $(PNR) flow/tile/finish.tcl)
 	$(call backend_stage,7_gds,$(TILE_BUILD)/7_final.hash flow/tile/gds.py,$(TILE_BUILD)/7_final.gds,$(PYTHON_EXE) flow/tile/gds.py --def $(TILE_BUILD)/7_final.def --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(foreach lef,$(TILE_KIT_LEF),--lef $(lef)) $(foreach gds,$(TILE_KIT_GDS),--gds $(gds)) --top saf_tile --out $(TILE_BUILD)/7_final.gds)
 
 # Write each corner's view of the routed tile in a session of its own

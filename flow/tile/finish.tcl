@@ -35,8 +35,11 @@ write_def $build_dir/7_final.def
 write_verilog -remove_cells $filler_cells $build_dir/7_final.v
 puts "finish: wrote $build_dir/7_final.odb, 7_final.def and 7_final.v"
 
-# Report timing on extracted wires
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+# Extract the wires for the hand-off, and time the tile on them
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_final.spef
+read_spef $build_dir/7_final.spef
+puts "finish: wrote $build_dir/7_final.spef"
 report_clock_arrivals finish
 foreach corner {SS FF} {
   puts "finish: corner $corner"
