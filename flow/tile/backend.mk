@@ -1,5 +1,6 @@
 # Tile layout after placement
 
+PYTHON_EXE ?= python3
 FINISH_HOOK ?= tools/pnr_finish_hook.tcl
 TILE_BACKEND := flow/tile/backend_settings.tcl flow/tile/corners.tcl flow/tile/clock_report.tcl
 TILE_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
