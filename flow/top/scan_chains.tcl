@@ -34,46 +34,74 @@ dict for {clock chains} $scan_chains {
 }
 
 # A chain that ends on a synchronizer's first stage fails the crossing check,
-# so each first stage goes in behind the nearest flop of its clock that has a
-# successor on the chain.
+# so each first stage goes in behind the nearest flop that has a successor,
+# on the shortest chain of its clock, to keep the chains balanced.
+proc chain_members {block chain} {
+  set members {}
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  while {$net ne "NULL"} {
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next [$iterm getInst]
+      }
+    }
+    if {$next eq ""} {
+      break
+    }
+    lappend members $next
+    set net [[$next findITerm QN] getNet]
+  }
+  return $members
+}
+
 dict for {clock firsts} $held {
+  set members {}
+  foreach chain [dict get $scan_chains $clock] {
+    dict set members $chain [chain_members $block $chain]
+  }
   foreach first $firsts {
+    set shortest [lindex [dict keys $members] 0]
+    dict for {chain list} $members {
+      if {[llength $list] < [llength [dict get $members $shortest]]} {
+        set shortest $chain
+      }
+    }
     lassign [$first getLocation] first_x first_y
     set best ""
     set best_distance 0
-    foreach register [all_registers -clock $clock -edge_triggered] {
-      set inst [sta::sta_to_db_inst $register]
-      if {$inst eq $first || [string match *first_stage* [$inst getName]] || [$inst findITerm QN] eq "NULL"} {
-        continue
-      }
-      set net [[$inst findITerm QN] getNet]
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[[$iterm getMTerm] getName] eq "SI"} {
-          set next $iterm
-        }
-      }
-      if {$next eq ""} {
+    set candidates [lrange [dict get $members $shortest] 0 end-1]
+    foreach inst $candidates {
+      if {[string match *first_stage* [$inst getName]]} {
         continue
       }
       lassign [$inst getLocation] x y
       set distance [expr {abs($x - $first_x) + abs($y - $first_y)}]
       if {$best eq "" || $distance < $best_distance} {
-        set best [list $net $next]
+        set best $inst
         set best_distance $distance
       }
     }
     if {$best eq ""} {
-      error "scan: no place on a $clock chain for [$first getName]"
+      error "scan: no place on chain $shortest for [$first getName]"
     }
-    lassign $best net next
+    set net [[$best findITerm QN] getNet]
+    set next ""
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        set next $iterm
+      }
+    }
     set scan_input [$first findITerm SI]
     $scan_input disconnect
     $scan_input connect $net
     $next disconnect
     $next connect [[$first findITerm QN] getNet]
+    set list [dict get $members $shortest]
+    set at [lsearch -exact $list $best]
+    dict set members $shortest [linsert $list [expr {$at + 1}] $first]
     incr stitched
-    puts "scan: [$first getName] goes in ahead of [[$next getInst] getName]"
+    puts "scan: [$first getName] goes in ahead of [[$next getInst] getName] on chain $shortest"
   }
 }
 
