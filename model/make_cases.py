@@ -304,6 +304,24 @@ def swaps():
         program.cycle(1, 0)
     program.frames(5)
     program.apb([status_read(), write(STATUS_ADDRESS, FRAME_ERROR | OVERRUN), status_read()])
+
+    # rst_n while a swap passes each tile stage, the ingress, middle and both
+    # egress steps. The link then waits for the first load to end, and two
+    # swaps load the two events into both banks.
+    program.apb([write(EVENT_COUNT_ADDRESS, 2), write(START_ADDRESS, 0)])
+    for offset in (4, 11, 13, 20):
+        program.frames(20, [(19, 2)])
+        program.frames(24, [(23, 2)])
+        for slot in range(offset + 1):
+            program.cycle(1, int(slot == 0))
+        program.link_reset(64, traffic=True)
+        program.stall(4)
+        program.apb([write(EVENT_COUNT_ADDRESS, 2, delay=12), write(START_ADDRESS, 0)])
+        program.stall(300)
+    program.frames(20, [(19, 2)])
+    program.frames(24, [(23, 2)])
+    program.frames(6)
+    program.apb([status_read(), read(EVENT_ADDRESS)])
     return program
 
 
