@@ -2,12 +2,17 @@
 
 # clock tree
 set clock_wire_layer M5
-set clock_root_buffer BUFx12_ASAP7_75t_L
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx24_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set clock_max_skew 20
 set sram_master fakeram_256x64
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# leaf balance on global routes
+set clock_leaf_tolerance 15
+set clock_delay_buffer BUFx2_ASAP7_75t_L
+set clock_delay_rounds 3
 
 # repair after the tree
 # Flat timing across both levels reads hold a few ps worse than each level alone
@@ -17,6 +22,7 @@ set hold_buffer_percent 40
 
 # routing
 set global_route_adjustment 0.2
+set riser_layer_adjustment 0.4
 
 # finishing
 set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

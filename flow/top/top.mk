@@ -18,13 +18,16 @@ TOP_COMMON := flow/top/settings.tcl flow/common/platform.tcl
 TOP_TILE_INPUTS := $(TOP_TILE_VIEWS)/saf_tile.lef $(TOP_TILE_VIEWS)/saf_tile_ss.lib
 TOP_LOGS := $(TOP_BUILD)/logs
 
-# Run one stage through the stage runner, log it and show its progress lines
+# Run one stage through the stage runner, log it and show its progress lines.
+# A stage that is up to date keeps the log of its last run.
 # $(1) stage name, $(2) inputs, $(3) outputs, $(4) command
 define top_stage
 	@mkdir -p $(TOP_LOGS)
-	@$(STAGE) $(TOP_BUILD)/$(1).hash "$(2)" "$(3)" $(4) > $(TOP_LOGS)/$(1).log 2>&1 \
-	  || { tail -40 $(TOP_LOGS)/$(1).log; echo "top: $(1) failed, see $(TOP_LOGS)/$(1).log"; exit 1; }
-	@grep -E '^(stage|floorplan|scan|pdn|place|legal|ir|picture|tns|wns|Design area)' $(TOP_LOGS)/$(1).log || true
+	@$(STAGE) $(TOP_BUILD)/$(1).hash "$(2)" "$(3)" $(4) > $(TOP_LOGS)/$(1).new 2>&1 \
+	  || { mv $(TOP_LOGS)/$(1).new $(TOP_LOGS)/$(1).log; tail -40 $(TOP_LOGS)/$(1).log; echo "top: $(1) failed, see $(TOP_LOGS)/$(1).log"; exit 1; }
+	@if grep -q '^stage $(1): up to date' $(TOP_LOGS)/$(1).new; then cat $(TOP_LOGS)/$(1).new; rm $(TOP_LOGS)/$(1).new; \
+	  else mv $(TOP_LOGS)/$(1).new $(TOP_LOGS)/$(1).log; \
+	  grep -E '^(stage|floorplan|scan|pdn|place|legal|ir|picture|cts|route|finish|gds|tns|wns|worst|Design area)|GRT-0(096|101)|DRT-9[0-9]+.*violations' $(TOP_LOGS)/$(1).log || true; fi
 endef
 
 .PHONY: top-floorplan top-pdn top-place top-ir top-picture top-check top-early top-layout
@@ -55,5 +58,49 @@ top-early: top-place
 	signoff run signoff/saf_top.toml --early $(TOP_BUILD)/3_place.def -j $(TOP_THREADS) --out $(TOP_BUILD)/signoff-early
 
 top-layout: top-picture top-check top-ir
+
+# Clock tree, routing and finishing
+TOP_BACKEND := $(TOP_COMMON) flow/top/backend_settings.tcl flow/top/corners.tcl flow/top/report.tcl \
+  $(TOP_TILE_VIEWS)/saf_tile_ff.lib flow/top/flow_exceptions.tcl constraints $(TOP_PLACE_HOOK)
+TOP_BACKEND_ENV = $(TOP_ENV) TILE_LIB_FF=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_ff.lib
+
+.PHONY: top-cts top-groute top-route top-finish
+
+top-cts: top-place
+	$(call top_stage,4_cts,$(TOP_BUILD)/3_place.hash $(TOP_BACKEND) flow/top/cts.tcl,$(TOP_BUILD)/4_cts.odb,$(TOP_BACKEND_ENV) $(PNR) flow/top/cts.tcl)
+
+
+top-groute: top-cts
+	$(call top_stage,5_groute,$(TOP_BUILD)/4_cts.hash $(TOP_BACKEND) flow/top/groute.tcl,$(TOP_BUILD)/5_groute.odb,$(TOP_BACKEND_ENV) $(PNR) flow/top/groute.tcl)
+
+top-route: top-groute
+	$(call top_stage,5_route,$(TOP_BUILD)/5_groute.hash $(TOP_COMMON) flow/top/backend_settings.tcl flow/top/route.tcl,$(TOP_BUILD)/5_route.odb,$(TOP_BACKEND_ENV) $(PNR) flow/top/route.tcl)
+
+
+# Finish, then merge the GDS with the kit's cells and the routed tile. The
+# kit has no layout of the event memory, which stays a black box. The final
+# views are linked under the plain names that the checks and sign-off read.
+FINISH_HOOK ?= tools/pnr_finish_hook.tcl
+TOP_KIT_LEF := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef
+TOP_KIT_GDS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+TOP_TILE_GDS ?= build/tile/7_final.gds
+
+# Keep the sign-off's copy of the bump list equal to the grid's
+TOP_POWER_SOURCES := signoff/saf_top_power.toml
+
+.PHONY: top-power-sources
+top-power-sources: top-pdn
+	cp $(TOP_BUILD)/power_sources.toml $(TOP_POWER_SOURCES)
+
+top-finish: top-route
+	@cmp -s $(TOP_BUILD)/power_sources.toml $(TOP_POWER_SOURCES) \
+	  || { echo "top: $(TOP_POWER_SOURCES) differs from the grid's bumps, run make top-power-sources"; exit 1; }
+	$(call top_stage,6_final,$(TOP_BUILD)/5_route.hash $(TOP_BACKEND) flow/top/finish.tcl $(FINISH_HOOK),$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef,$(TOP_BACKEND_ENV) FINISH_HOOK=$(CURDIR)/$(FINISH_HOOK) $(PNR) flow/top/finish.tcl)
+	$(call top_stage,6_gds,$(TOP_BUILD)/6_final.hash $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/saf_tile.lef flow/top/gds.py,$(TOP_BUILD)/6_final.gds,$(PYTHON_EXE) flow/top/gds.py --def $(TOP_BUILD)/6_final.def \
+	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(foreach lef,$(TOP_KIT_LEF) $(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile.lef,--lef $(lef)) \
+	  $(foreach gds,$(TOP_KIT_GDS),--gds $(gds)) --block $(CURDIR)/$(TOP_TILE_GDS) --black-box fakeram_256x64 --top saf_top --out $(TOP_BUILD)/6_final.gds)
+	@for view in def v spef gds; do ln -sfn 6_final.$$view $(TOP_BUILD)/final.$$view; done
 
 TEST_TARGETS += top-check top-early

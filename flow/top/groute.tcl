@@ -1,0 +1,131 @@
+# Top global routing
+
+source $::env(FLOW_DIR)/top/settings.tcl
+source $::env(FLOW_DIR)/top/backend_settings.tcl
+source $::env(FLOW_DIR)/top/report.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+set_thread_count $::env(THREADS)
+file mkdir $report_dir
+
+# Load the top with its trees at both corners
+read_db $build_dir/4_cts.odb
+source $::env(FLOW_DIR)/top/corners.tcl
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+source $::env(FLOW_DIR)/top/flow_exceptions.tcl
+if {[info exists ::env(PLACE_HOOK)]} {
+  source $::env(PLACE_HOOK)
+}
+set_dont_use $dont_use_cells
+set_dont_use [get_lib_cells $slvt_cells -filter "is_buffer==1 || is_inverter==1"]
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Route globally up to M7
+set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
+
+# Leave more of M7 free, the only layer over the tiles. The broadcast risers
+# stand at their pins' pitch, which with the straps leaves some gcells over
+# the tiles with more risers than the detailed router can place there, so the
+# global route must spread them in the channels.
+set_global_routing_layer_adjustment M7 $riser_layer_adjustment
+puts "route: global route"
+file delete $report_dir/5_congestion.rpt $report_dir/5_congestion_repaired.rpt
+global_route -congestion_report_file $report_dir/5_congestion.rpt -verbose
+estimate_parasitics -global_routing
+puts "route: timing on global routes, before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+# Delay the clk leaves that the routed tree clocks early. On global routes
+# the leaves near the clk pin come up to 45 ps before the mean of the top's
+# registers, which the tree builder's estimate does not show, and the link
+# registers behind them face the lane ports. Each round puts one more buffer
+# ahead of every leaf that is still early by more than the tolerance.
+for {set round 1} {$round <= $clock_delay_rounds} {incr round} {
+  set leaf_arrivals {}
+  set arrivals {}
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set master [get_property $cell ref_name]
+    if {[string match ICG* $master] || $master in {saf_tile fakeram_256x64}} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    lappend arrivals $arrival
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict lappend leaf_arrivals [[$iterm getInst] getName] $arrival
+      }
+    }
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set early {}
+  dict for {leaf values} $leaf_arrivals {
+    set leaf_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    if {[string match clkbuf* $leaf] && $leaf_mean < $mean - $clock_leaf_tolerance} {
+      lappend early $leaf
+    }
+  }
+  puts [format "route: round %d, mean clk arrival %.1f ps, %d leaves early by over %.0f ps" \
+    $round $mean [llength $early] $clock_leaf_tolerance]
+  if {![llength $early]} {
+    break
+  }
+  global_route -start_incremental
+  foreach leaf $early {
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $leaf/A] \
+      -buffer_name clock_delay -net_name clock_delay
+  }
+  detailed_placement
+  global_connect
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+report_top_clock route
+
+# Repair timing on global routes, then legalize and update the routes.
+# Slew is repaired after the tree alone: repair_design on global routes also
+# buffers every net into or over the tiles, 28,000 buffers at the first try.
+global_route -start_incremental
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -few_cells
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+detailed_placement
+check_placement -verbose
+global_connect
+global_route -end_incremental -congestion_report_file $report_dir/5_congestion_repaired.rpt
+
+# Route all nets again, since the incremental route leaves the repairs'
+# overflow in the south margin, which a full route nearly clears
+file delete $report_dir/5_congestion_final.rpt
+global_route -congestion_report_file $report_dir/5_congestion_final.rpt -congestion_iterations 200 -allow_congestion -verbose
+set overflow 0
+if {[file exists $report_dir/5_congestion_final.rpt]} {
+  set channel [open $report_dir/5_congestion_final.rpt]
+  foreach line [split [read $channel] \n] {
+    if {[regexp {congestion:([0-9]+)} $line -> count]} {
+      incr overflow $count
+    }
+  }
+  close $channel
+}
+puts "route: $overflow tracks of overflow left, see $report_dir/5_congestion_final.rpt"
+estimate_parasitics -global_routing
+puts "route: timing on global routes, after repair"
+report_top_clock route
+foreach corner {SS FF} {
+  puts "route: corner $corner"
+  report_checks -path_delay max -corner $corner -format slack_only
+  report_checks -path_delay min -corner $corner -format slack_only
+}
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+report_cells route
+write_db $build_dir/5_groute.odb
+puts "route: wrote $build_dir/5_groute.odb"
