@@ -1,11 +1,11 @@
 # Dinghy-SAF top sign-off
-include = "signoff/saf_top.limits.toml"
+include = ["signoff/saf_top.limits.toml", "signoff/saf_top_power.toml"]
 design = "designs/saf_top.json"
 
 [files]
 synth = "build/synth/saf_top/synth.v"
-def = "build/top/final.def"
-gds = "build/top/final.gds"
+def = "build/top/6_final.def"
+gds = "build/top/6_final.gds"
 
 # Modes, mission first
 [[mode]]
@@ -64,7 +64,7 @@ model = ["sim/fakeram_256x64.sv"]
 [[macro]]
 name = "saf_tile"
 lef = "build/tile/views/saf_tile.lef"
-gds = "build/tile/final.gds"
+gds = "build/tile/7_final.gds"
 lib = { slow = "build/tile/views/saf_tile_ss.lib", typical = "build/tile/views/saf_tile_tt.lib", fast = "build/tile/views/saf_tile_ff.lib" }
 
 [[inserted]]
