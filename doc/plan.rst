@@ -616,39 +616,43 @@ project's own script. The budget is split between the levels.
 
    * - Item
      - Budget
-     - Measured
+     - First clock trees, SS
    * - Top tree, ``clk`` pin to each tile's clock pin
      - 290 ps
-     - Not yet measured
+     - 271 to 284 ps
    * - Tile tree, clock pin to leaf, with its one gating level
      - 250 ps
-     - 193 ps mean, 198 ps at most (routed tile, SS, late derate)
+     - 193 ps mean, 198 ps at most (routed tile, late derate)
    * - Nominal insertion
      - 540 ps
-     - Not yet measured
+     - Top registers 466 to 540 ps, tile leaves about 458 to 482 ps
    * - Insertion with the 5% late derate
      - 567 ps, 28 ps under the limit of 595 ps
-     - Not yet measured
+     - Not yet measured flat
    * - Skew inside a tile
      - 40 ps
-     - 10.7 ps spread of the late arrivals (routed tile, SS)
+     - 10.7 ps spread of the late arrivals
    * - Skew between tiles
      - 30 ps
-     - Not yet measured
+     - 13 ps spread at the tile clock pins
    * - Skew between the top's registers and the tiles
      - 20 ps
-     - Not yet measured
+     - Up to 82 ps, because the top's own registers spread over 74 ps
    * - Margin
      - 10 ps, for 100 ps in all
      -
+
+The tile leaves are the top tree's arrival at each tile pin plus the routed
+tile's own latency. The skew between the top's registers and the tiles is
+over its share, although the whole spread stays under the limit of 100 ps.
+The flat check across both levels will give the sign-off figure.
 
 The top's own registers are balanced against the tiles' latency from their
 timing views. The views are written from the routed tile, one corner per
 session, from constraints without ``set_driving_cell``, because the view
 writer otherwise adds the driving cell's delay (about 25 ps) to every arc.
 The SRAMs' clock pins hang on the register tree, not on a separate macro
-tree. The tile's tree leaves about 57 ps of its budget unused, which the
-top's tree may take once it is built.
+tree. Each SRAM gets a clock buffer from the register tree beside its pin.
 
 Power
 -----
@@ -768,10 +772,10 @@ Sizing
      - 9,308 cells, 4,742 of them registers, 1,982.7 um2
    * - Top, own cells
      - 13,000 cells (link stage 642 flops, trunks 640 flops, repeaters)
-     - 6,739 cells, 2,829 of them registers
+     - 6,708 cells, 2,829 of them registers
    * - Total
      - 16 x 26,000 + 13,000 = 429,000 cells
-     - 16 x 9,308 + 6,739 = 155,667 cells, before repair buffers
+     - 16 x 9,308 + 6,708 = 155,636 cells, before repair buffers
    * - Routed tile
      -
      - 16,011 cells (2,939 um2, 71% of the core) after the clock tree,
