@@ -53,7 +53,6 @@ module saf_tile
     .advance               (advance),
     .lane_frame            (lane_frame),
     .swap                  (swap),
-    .cfg_write             (cfg_write),
     .ingress_write_slot    (ingress_write_slot),
     .ingress_write_bank    (ingress_write_bank),
     .ingress_read_row      (ingress_read_row),

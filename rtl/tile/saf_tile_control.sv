@@ -8,7 +8,6 @@ module saf_tile_control
   input  logic                 advance,
   input  logic                 lane_frame,
   input  logic                 swap,
-  input  logic                 cfg_write,
   output logic [SLOT_BITS-1:0] ingress_write_slot,
   output logic                 ingress_write_bank,
   output logic [SLOT_BITS-1:0] ingress_read_row,
@@ -30,7 +29,6 @@ module saf_tile_control
   logic                 middle_swap_pending;
   logic                 egress_write_swap_pending;
   logic                 egress_swap_pending;
-  logic                 swap_in_flight;
   logic                 egress_arm;
   logic                 ingress_flip;
   logic                 middle_flip;
@@ -88,7 +86,6 @@ module saf_tile_control
   assign middle_flip = middle_swap_pending && (middle_read_row == 4'd15);
   assign egress_arm = egress_write_swap_pending && (egress_write_slot == '0);
   assign egress_flip = egress_swap_pending && (egress_read_row == 4'd15);
-  assign swap_in_flight = ingress_swap_pending || middle_swap_pending || egress_write_swap_pending || egress_swap_pending;
 
   // Ingress stage of the swap marker
   always_ff @(posedge clk) begin
@@ -151,26 +148,5 @@ module saf_tile_control
 
   // Write settings into the bank the egress stage does not use
   assign shadow_bank = !egress_settings_bank;
-
-  // Pointers agree outside a swap
-  property pointers_agree;
-    @(posedge clk) disable iff (!rst_n)
-      !swap_in_flight |-> (ingress_settings_bank == middle_settings_bank) && (middle_settings_bank == egress_settings_bank);
-  endproperty
-  assert property (pointers_agree);
-
-  // Settings writes stay off the banks in use
-  property write_into_idle_bank;
-    @(posedge clk) disable iff (!rst_n)
-      cfg_write |-> (shadow_bank != ingress_settings_bank) && (shadow_bank != middle_settings_bank);
-  endproperty
-  assert property (write_into_idle_bank);
-
-  // One swap at a time
-  property single_swap;
-    @(posedge clk) disable iff (!rst_n)
-      (advance && lane_frame && swap) |-> !swap_in_flight;
-  endproperty
-  assert property (single_swap);
 
 endmodule

@@ -406,10 +406,4 @@ module saf_sequencer
     end
   end
 
-  // Invariants
-  settings_outside_swap: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) cfg_write == '0 || !swapping);
-  one_settings_write: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) (cfg_write & (cfg_write - 1'b1)) == '0);
-  port_exclusive: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !memory_start || (port_state == PORT_IDLE && !loading));
-  ready_when_idle: assert property (@(posedge clk) disable iff (reset_n !== 1'b1) !ready || (!loading && !swapping && !pending));
-
 endmodule

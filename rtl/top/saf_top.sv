@@ -324,7 +324,14 @@ module saf_top
     .access_read_data   (access_read_data)
   );
 
-  // Output invariants
-  frame_has_valid: assert property (@(posedge clk) disable iff (north_reset_n !== 1'b1) !sum_frame || sum_valid);
+  // Invariants
+  // They are held off by the reset pin, not by a synchronized copy, because
+  // a copy can start deasserted in a run from a random state before the
+  // reset has acted.
+  frame_has_valid: assert property (@(posedge clk) disable iff (!rst_n) !sum_frame || sum_valid);
+  settings_outside_swap: assert property (@(posedge clk) disable iff (!rst_n) cfg_write == '0 || !u_sequencer.swapping);
+  one_settings_write: assert property (@(posedge clk) disable iff (!rst_n) (cfg_write & (cfg_write - 1'b1)) == '0);
+  port_exclusive: assert property (@(posedge clk) disable iff (!rst_n) !u_sequencer.memory_start || (u_sequencer.port_state == u_sequencer.PORT_IDLE && !u_sequencer.loading));
+  ready_when_idle: assert property (@(posedge clk) disable iff (!rst_n) !u_sequencer.ready || (!u_sequencer.loading && !u_sequencer.swapping && !u_sequencer.pending));
 
 endmodule
