@@ -112,7 +112,8 @@ def stalls():
     program.apb([status_read(), read(EVENT_ADDRESS)])
 
     # Trigger in a valid cycle amid random stalls, then stalls after each sum
-    program.frames(30, [(3, 11)], stall_chance=0.25)
+    # while a second swap passes the tile stages
+    program.frames(30, [(3, 11), (29, 5)], stall_chance=0.25)
     for _ in range(6):
         for slot in range(16):
             program.cycle(1, int(slot == 0), 0)
