@@ -9,11 +9,6 @@ set sram_master fakeram_256x64
 set sram_clock_pin clk
 set sram_clock_buffer BUFx4_ASAP7_75t_L
 
-# leaf balance on global routes
-set clock_leaf_tolerance 15
-set clock_delay_buffer BUFx2_ASAP7_75t_L
-set clock_delay_rounds 3
-
 # repair after the tree
 # Flat timing across both levels reads hold a few ps worse than each level alone
 set setup_margin 0

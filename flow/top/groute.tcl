@@ -17,6 +17,9 @@ source $::env(FLOW_DIR)/top/flow_exceptions.tcl
 if {[info exists ::env(PLACE_HOOK)]} {
   source $::env(PLACE_HOOK)
 }
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
 set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells $slvt_cells -filter "is_buffer==1 || is_inverter==1"]
 set_routing_layers -signal $signal_layers -clock $clock_layers
@@ -24,10 +27,10 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Route globally up to M7
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 
-# Leave more of M7 free, the only layer over the tiles. The broadcast risers
-# stand at their pins' pitch, which with the straps leaves some gcells over
-# the tiles with more risers than the detailed router can place there, so the
-# global route must spread them in the channels.
+# Leave more of M7 free, the only layer over the tiles, so that the global
+# route spreads the broadcast risers in the channels. At the common setting a
+# quarter of the die asked for more M7 than the detailed router can place,
+# up to 150% over the tile rows, because the risers stand at their pins' pitch.
 set_global_routing_layer_adjustment M7 $riser_layer_adjustment
 puts "route: global route"
 file delete $report_dir/5_congestion.rpt $report_dir/5_congestion_repaired.rpt
@@ -37,58 +40,9 @@ puts "route: timing on global routes, before repair"
 report_worst_slack -max
 report_worst_slack -min
 
-# Delay the clk leaves that the routed tree clocks early. On global routes
-# the leaves near the clk pin come up to 45 ps before the mean of the top's
-# registers, which the tree builder's estimate does not show, and the link
-# registers behind them face the lane ports. Each round puts one more buffer
-# ahead of every leaf that is still early by more than the tolerance.
-for {set round 1} {$round <= $clock_delay_rounds} {incr round} {
-  set leaf_arrivals {}
-  set arrivals {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set cell [get_cells -of_objects $pin]
-    set master [get_property $cell ref_name]
-    if {[string match ICG* $master] || $master in {saf_tile fakeram_256x64}} {
-      continue
-    }
-    set arrival [get_property $pin arrival_max_rise]
-    lappend arrivals $arrival
-    set net [[sta::sta_to_db_pin $pin] getNet]
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        dict lappend leaf_arrivals [[$iterm getInst] getName] $arrival
-      }
-    }
-  }
-  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-  set early {}
-  dict for {leaf values} $leaf_arrivals {
-    set leaf_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    if {[string match clkbuf* $leaf] && $leaf_mean < $mean - $clock_leaf_tolerance} {
-      lappend early $leaf
-    }
-  }
-  puts [format "route: round %d, mean clk arrival %.1f ps, %d leaves early by over %.0f ps" \
-    $round $mean [llength $early] $clock_leaf_tolerance]
-  if {![llength $early]} {
-    break
-  }
-  global_route -start_incremental
-  foreach leaf $early {
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $leaf/A] \
-      -buffer_name clock_delay -net_name clock_delay
-  }
-  detailed_placement
-  global_connect
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
-report_top_clock route
-
-# Repair timing on global routes, then legalize and update the routes.
-# Slew is repaired after the tree alone: repair_design on global routes also
-# buffers every net into or over the tiles, 28,000 buffers at the first try.
+# Repair slew and timing on global routes, then legalize and update the routes
 global_route -start_incremental
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -few_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement

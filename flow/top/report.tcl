@@ -41,6 +41,14 @@ proc report_top_clock {stage} {
   report_arrivals $stage "SRAM clock pins" $srams
   report_arrivals $stage "pclk registers" [all_registers -clock pclk -clock_pins]
   puts [format "%s: top registers arrive %.1f ps after the tile clock pins" $stage [expr {$register_mean - $tile_mean}]]
+
+  # Compare the link and sum stages, which face the ports, with the mean
+  # arrival that the port budgets count from
+  foreach corner {SS FF} {
+    puts [format "%s: mean clk arrival for the port budgets, %s: %.1f ps" $stage $corner [mean_clock_arrival clk $corner]]
+  }
+  report_arrivals $stage "link stage registers" [get_pins -of_objects [get_cells u_link.* -filter "ref_name !~ ICG*"] -filter "is_clock==1"]
+  report_arrivals $stage "sum stage registers" [get_pins -of_objects [get_cells u_sum.* -filter "ref_name !~ ICG*"] -filter "is_clock==1"]
 }
 
 # Report the top's own cells and their SLVT share, taps, fill and macros left out

@@ -62,7 +62,9 @@ top-layout: top-picture top-check top-ir
 # Clock tree, routing and finishing
 TOP_BACKEND := $(TOP_COMMON) flow/top/backend_settings.tcl flow/top/corners.tcl flow/top/report.tcl \
   $(TOP_TILE_VIEWS)/saf_tile_ff.lib flow/top/flow_exceptions.tcl constraints $(TOP_PLACE_HOOK)
-TOP_BACKEND_ENV = $(TOP_ENV) TILE_LIB_FF=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_ff.lib
+ROUTE_HOOK ?= tools/pnr_top_route_hook.tcl
+REPAIR_HOOK ?= tools/pnr_top_repair_hook.tcl
+TOP_BACKEND_ENV = $(TOP_ENV) TILE_LIB_FF=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_ff.lib ROUTE_HOOK=$(CURDIR)/$(ROUTE_HOOK)
 
 .PHONY: top-cts top-groute top-route top-finish
 
@@ -71,10 +73,10 @@ top-cts: top-place
 
 
 top-groute: top-cts
-	$(call top_stage,5_groute,$(TOP_BUILD)/4_cts.hash $(TOP_BACKEND) flow/top/groute.tcl,$(TOP_BUILD)/5_groute.odb,$(TOP_BACKEND_ENV) $(PNR) flow/top/groute.tcl)
+	$(call top_stage,5_groute,$(TOP_BUILD)/4_cts.hash $(TOP_BACKEND) $(ROUTE_HOOK) flow/top/groute.tcl,$(TOP_BUILD)/5_groute.odb,$(TOP_BACKEND_ENV) $(PNR) flow/top/groute.tcl)
 
 top-route: top-groute
-	$(call top_stage,5_route,$(TOP_BUILD)/5_groute.hash $(TOP_COMMON) flow/top/backend_settings.tcl flow/top/route.tcl,$(TOP_BUILD)/5_route.odb,$(TOP_BACKEND_ENV) $(PNR) flow/top/route.tcl)
+	$(call top_stage,5_route,$(TOP_BUILD)/5_groute.hash $(TOP_BACKEND) flow/top/route.tcl $(REPAIR_HOOK),$(TOP_BUILD)/5_route.odb,$(TOP_BACKEND_ENV) REPAIR_HOOK=$(CURDIR)/$(REPAIR_HOOK) $(PNR) flow/top/route.tcl)
 
 
 # Finish, then merge the GDS with the kit's cells and the routed tile. The
