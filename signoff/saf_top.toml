@@ -65,6 +65,7 @@ model = ["sim/fakeram_256x64.sv"]
 name = "saf_tile"
 lef = "build/tile/views/saf_tile.lef"
 gds = "build/tile/7_final.gds"
+report = "build/tile/signoff-full/report.json"
 lib = { slow = "build/tile/views/saf_tile_ss.lib", typical = "build/tile/views/saf_tile_tt.lib", fast = "build/tile/views/saf_tile_ff.lib" }
 
 [[inserted]]
