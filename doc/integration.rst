@@ -10,14 +10,14 @@ and its APB port runs on an asynchronous ``pclk`` of 100 MHz. The ports,
 registers and cycle behaviour are specified in *Dinghy-SAF interface*, and
 the floorplan and clocking in *Dinghy-SAF plan*.
 
-The tile is routed, and the top is placed. Neither level is signed off.
+Both levels are routed. Neither is signed off.
 Figures marked "not yet measured" are budgets, and they will be replaced by
 the figures of the signed-off run.
 
 Outline and pins
 ----------------
 
-The first floorplan is 464.51 x 309.69 um (1.5:1). It follows the tile's
+The first layout is 464.51 x 309.69 um (1.5:1). It follows the tile's
 size, which is derived from its synthesized cell area, so it will move
 with the netlist until the RTL is frozen.
 
@@ -51,7 +51,8 @@ Deliverables
      - Status
    * - GDS
      - Merged layout of the top with its 16 tiles and 15 SRAMs
-     - Built for the routed tile only
+     - Built for both levels. The kit ships no layout of
+       ``fakeram_256x64``, so the SRAMs stay black boxes in it
    * - LEF
      - Abstract of ``saf_top`` with pins, obstructions and the M9 supply
        pins
@@ -62,18 +63,18 @@ Deliverables
      - Written for the routed tile only
    * - Netlist
      - Routed Verilog netlist, with the tile as a module of its own
-     - Routed tile, placed top
+     - Written for both levels
    * - SPEF
      - Extracted parasitics of the top and of the tile, for flat timing
        with each tile instance named by its path
-     - Not yet built
+     - Written for both levels
    * - SDC
      - One set of constraints per mode: ``func``, ``capture`` and ``shift``
      - Written for both levels
    * - Clock-latency report
      - Derated latency from ``clk`` to the registers, one corner per
        session, for balancing the receiver's and the serializer's clocks
-     - Written for the placed tile only
+     - Written for the tile only
 
 Figures in the Liberty that rest on the SRAMs' typical-only view are
 estimates, because the SRAM timing is only derated by 10%.
@@ -85,7 +86,9 @@ The link receiver and the serializer share ``clk`` with this block and have
 no synchronizers, and there is no backpressure on either side. Their
 registers must therefore be balanced against the block's clock latency.
 The block's port budgets count from the mean clock arrival at its own port
-registers, which you should take from the clock-latency report.
+registers, which you should take from the clock-latency report. In the
+first routed top that arrival is 434 ps at SS and 277 ps at FF, and the
+link stage and sum stage registers each lie within 17 ps.
 
 .. list-table:: What the block expects at its ports
    :header-rows: 1
@@ -104,10 +107,10 @@ registers, which you should take from the clock-latency report.
      - Not yet measured
    * - ``clk`` insertion delay, derated at SS
      - 595 ps at most, 540 ps nominal
-     - Not yet measured
+     - Not yet measured flat (top registers 444 to 532 ps at SS)
    * - ``clk`` skew over the block
      - 100 ps at most
-     - Not yet measured
+     - Not yet measured flat (about 88 ps from the levels' reports)
 
 A stall (``lane_valid`` low) needs no handshake. The block holds its
 pipeline and makes one output cycle with ``sum_valid`` low for every

@@ -601,8 +601,9 @@ The broadcast hop is the tightest path of the design. The placed path
 covers about 315 um in five stages of 69 to 118 ps and reaches the tile pin
 563 ps after the clock, about 1.5 ps/um where the estimate above allows
 0.34 ps/um. That estimate is therefore optimistic for the top's share, and
-the placed figures stand in its place. They come before the top's clock
-tree and routing.
+the placed figures stand in its place. After its clock tree and routing,
+the top meets setup with 17 ps and hold with 6.4 ps to spare on extracted
+wires, across both corners.
 
 Clock
 -----
@@ -616,16 +617,16 @@ project's own script. The budget is split between the levels.
 
    * - Item
      - Budget
-     - First clock trees, SS
+     - Routed, SS
    * - Top tree, ``clk`` pin to each tile's clock pin
      - 290 ps
-     - 271 to 284 ps
+     - 262 to 286 ps
    * - Tile tree, clock pin to leaf, with its one gating level
      - 250 ps
-     - 193 ps mean, 198 ps at most (routed tile, late derate)
+     - 193 ps mean, 198 ps at most (late derate)
    * - Nominal insertion
      - 540 ps
-     - Top registers 466 to 540 ps, tile leaves about 458 to 482 ps
+     - Top registers 444 to 532 ps, tile leaves about 449 to 484 ps
    * - Insertion with the 5% late derate
      - 567 ps, 28 ps under the limit of 595 ps
      - Not yet measured flat
@@ -634,10 +635,10 @@ project's own script. The budget is split between the levels.
      - 10.7 ps spread of the late arrivals
    * - Skew between tiles
      - 30 ps
-     - 13 ps spread at the tile clock pins
+     - 24 ps spread at the tile clock pins
    * - Skew between the top's registers and the tiles
      - 20 ps
-     - Up to 82 ps, because the top's own registers spread over 74 ps
+     - Up to 88 ps, because the top's own registers spread over 88 ps
    * - Margin
      - 10 ps, for 100 ps in all
      -
@@ -645,7 +646,9 @@ project's own script. The budget is split between the levels.
 The tile leaves are the top tree's arrival at each tile pin plus the routed
 tile's own latency. The skew between the top's registers and the tiles is
 over its share, although the whole spread stays under the limit of 100 ps.
-The flat check across both levels will give the sign-off figure.
+The registers that face the ports are tighter: the 698 link stage registers
+arrive within 17 ps of each other, and so do the 62 sum stage registers.
+The flat check across both levels will give the sign-off figures.
 
 The top's own registers are balanced against the tiles' latency from their
 timing views. The views are written from the routed tile, one corner per
@@ -780,14 +783,14 @@ Sizing
      -
      - 16,011 cells (2,939 um2, 71% of the core) after the clock tree,
        repair and routing
-   * - Placed top, own cells
+   * - Routed top, own cells
      -
-     - 16,925 cells: 7,079 from synthesis, 5,120 broadcast repeaters and
-       4,726 repair buffers
+     - 22,842 cells (16,925 at placement: 7,079 from synthesis, 5,120
+       broadcast repeaters and 4,726 repair buffers)
    * - SLVT cells
      - At most 25% of cells
-     - Routed tile 0.2% (34 of 16,011 cells), placed top 11.8% (2,000 of
-       16,925 cells)
+     - Routed tile 0.2% (34 of 16,011 cells), routed top 9.4% (2,147 of
+       22,842 cells)
 
 The tile came out at about a third of the estimate. The flops are as
 planned, but the logic beside them is about 4,460 cells against 20,900,
@@ -795,9 +798,8 @@ because the 64:1 selects map into few wide AND-OR cells (AO332, OR4 and
 OR5 on the worst path at placement). ``SELECTS`` stays at 4, since 3 would
 move further from the estimate. The planned size is
 corrected to the synthesized count, and the design is neither padded nor
-cut. With the routed tile and the placed top, the block holds
-16 x 16,011 + 16,925 = 273,101 cells, before the top's clock tree and
-routing.
+cut. Routed, the block holds 16 x 16,011 + 22,842 = 279,018 cells. The
+records of these runs are in runs/.
 
 Kit figures
 -----------
