@@ -9,7 +9,7 @@ FLOW_HOME ?= /opt/orfs/flow
 PYTHON_EXE ?= /opt/eda/bin/python3
 export FLOW_HOME PYTHON_EXE
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SIGNOFF_CORES := 3
+SIGNOFF_CORES := 6
 
 TILE_DESIGN ?= designs/saf_tile.json
 TOP_DESIGN ?= designs/saf_top.json
@@ -41,10 +41,10 @@ validate:
 	signoff validate signoff/saf_top.toml
 
 bench-tile:
-	signoff run signoff/saf_tile.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/saf_tile
+	signoff run signoff/saf_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_tile
 
 bench-top:
-	signoff run signoff/saf_top.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out build/ci/saf_top
+	signoff run signoff/saf_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_top
 
 # Synthesize each level, then count its cells
 synth-tile:
