@@ -10,9 +10,9 @@ and its APB port runs on an asynchronous ``pclk`` of 100 MHz. The ports,
 registers and cycle behaviour are specified in *Dinghy-SAF interface*, and
 the floorplan and clocking in *Dinghy-SAF plan*.
 
-Both levels are routed. Neither is signed off.
-Figures marked "not yet measured" are budgets, and they will be replaced by
-the figures of the signed-off run.
+Both levels are routed, and neither is signed off. Figures marked "not
+yet measured" are budgets, and they will be replaced by the figures of the
+signed-off run.
 
 Outline and pins
 ----------------
