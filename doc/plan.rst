@@ -541,8 +541,10 @@ Its clock tree then takes part of that, because a gate is clocked earlier
 than the leaves that launch ``valid_q``. The first budget assumed a gate
 190 ps ahead of the leaves, which leaves about 130 ps. In the routed tile
 the tree reaches its gates about 100 ps before the last register, and the
-tile meets setup with 34 ps to spare on its worst path. Keep the gates
-close to the tile's clock root, and never add a second gating level.
+tile meets setup with 34 ps to spare on its worst path. The whole path,
+placed at the top, reads 124 ps of slack (see the table of boundary paths
+below). Keep the gates close to the tile's clock root, and never add a
+second gating level.
 
 Broadcast hop
 ~~~~~~~~~~~~~
