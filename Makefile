@@ -97,7 +97,7 @@ early-top: synth-top
 signoff: signoff-tile signoff-top
 
 signoff-tile: tile-layout
-	signoff run signoff/saf_tile.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/saf_tile.toml -j $(SIGNOFF_CORES) --out build/tile/signoff-full
 
 signoff-top: signoff-tile top-layout
 	signoff run signoff/saf_top.toml -j $(SIGNOFF_CORES)

@@ -1,0 +1,176 @@
+Runs
+====
+
+Each run that decided something is listed here, failed ones too. Setup
+slack is at SS and hold slack at FF, in the ``func`` mode, with 30 ps and
+10 ps of uncertainty and 5% derates. Runs before the clock tree use ideal
+clocks, so their hold figures mean little. Area is the cell count without
+taps and fill, and the utilization where it was measured. The records beside
+this table give the cause and fix of the runs that changed the design.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - synth-1 (:doc:`synth-1`)
+     - 780330b
+     - tile
+     - synthesis
+     - +164, estimate
+     - 0
+     - 
+     - 
+     - 
+     - 9,308 cells, 1,982.7 um2
+   * - synth-1 (:doc:`synth-1`)
+     - 780330b
+     - top
+     - synthesis
+     - +43, estimate
+     - 0
+     - 
+     - 
+     - 
+     - 6,708 cells and 31 macros
+   * - crossings-1 (:doc:`crossings-1`)
+     - 6fda6d2
+     - top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - crossings 11 of 12
+   * - crossings-2 (:doc:`crossings-1`)
+     - 2a5ab7c
+     - top
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - crossings 12 of 12
+   * - mutants-1 (:doc:`mutants-1`)
+     - dfbf9f5
+     - top
+     - RTL
+     - 
+     - 
+     - 
+     - 
+     - 
+     - no mutant run passed
+   * - tile-place-1
+     - 63f10cd
+     - tile
+     - placement
+     - +73.9
+     - 0
+     - -2.3
+     - none
+     - 
+     - 60% of 80.19 x 53.46 um
+   * - tile-place-2
+     - f5a9f45
+     - tile
+     - placement
+     - +128.5
+     - 0
+     - -2.8
+     - none
+     - 
+     - 10,953 cells, 60.4%
+   * - top-place-1 (:doc:`top-place`)
+     - 3d42d33
+     - top
+     - placement
+     - -257
+     - -16.0
+     - 
+     - none
+     - 
+     - 27,623 cells, 46.5% SLVT
+   * - top-place-2 (:doc:`top-place`)
+     - ecda130
+     - top
+     - placement
+     - met
+     - 0
+     - 
+     - none
+     - 
+     - 16,925 cells, 11.8% SLVT
+   * - tile-route-1
+     - fe20e84
+     - tile
+     - routed, GDS
+     - +34
+     - 0
+     - +4.8
+     - none
+     - 0
+     - 16,011 cells, 70.9%
+   * - tile-signoff-1 (:doc:`tile-signoff`)
+     - fe20e84
+     - tile
+     - sign-off, FAIL
+     - +65.7
+     - 0
+     - +5.6
+     - 
+     - 0
+     - gate-level runs failed
+   * - tile-signoff-2 (:doc:`tile-signoff`)
+     - 036d8d6
+     - tile
+     - sign-off, PASS
+     - +65.7
+     - 0
+     - +5.6
+     - 
+     - 0
+     - 16,011 cells, 70.9%
+   * - top-cts-1
+     - 4fbb3a2
+     - top
+     - clock tree
+     - +42
+     - 0
+     - +6.6
+     - 
+     - 
+     - 20,182 cells, 8.4% SLVT
+   * - top-groute-1
+     - cb25af9
+     - top
+     - global route
+     - -33
+     - 
+     - +0.2
+     - 10 tracks
+     - 
+     - 22,722 cells
+   * - top-route-1
+     - a4656db
+     - top
+     - routed, GDS
+     - +16.9
+     - 0
+     - +6.4
+     - 
+     - 0
+     - 22,842 cells, 9.4% SLVT
+
+``signoff.csv`` holds the recorded figures of the last passing sign-off run
+of each level, which the sign-off's record check compares against.
