@@ -136,9 +136,9 @@ its plus-argument, as the sign-off bench check names it.
      - SRAM columns spread over the full height, bumps at 35 um or less
        over them, an M5 and M6 macro grid over the SRAMs, and the IR split
        changed to 0.3% in the tile and 2.7% in the top.
-     - Sign-off ``ir`` at the top with the stated bump sources, and at the
-       tile. Until then, the placed top's estimate at the bumps (``make
-       top-ir``).
+     - Sign-off ``ir`` at the top with the stated bump sources (not yet
+       run), and at the tile (0.117%, run tile-signoff-2). Until then, the
+       placed top's estimate at the bumps (``make top-ir``).
    * - L1
      - During a stall the sum output stage repeats its last output cycle
        with ``sum_valid`` high, and the serializer takes the same sum

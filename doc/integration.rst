@@ -10,9 +10,9 @@ and its APB port runs on an asynchronous ``pclk`` of 100 MHz. The ports,
 registers and cycle behaviour are specified in *Dinghy-SAF interface*, and
 the floorplan and clocking in *Dinghy-SAF plan*.
 
-Both levels are routed, and neither is signed off. Figures marked "not
-yet measured" are budgets, and they will be replaced by the figures of the
-signed-off run.
+The tile is signed off. The top is routed and not yet signed off. Figures
+marked "not yet measured" are budgets, and they will be replaced by the
+figures of the top's signed-off run.
 
 Outline and pins
 ----------------
@@ -197,13 +197,13 @@ written with the power grid for the sign-off's IR-drop analysis.
      - Measured
    * - Static IR drop per rail, whole block
      - 3% (0.3% in the tile, 2.7% in the top)
-     - Not yet measured
+     - Tile 0.117% at sign-off, top not yet measured
    * - SRAM power
      - 3 mW each, 45 mW in all
      - Assumed, not measured
    * - Block power at the sustained workload
      - None stated
-     - Not yet measured
+     - Tile 1.03 mW at TT, top not yet measured
 
 The chip grid's own drop up to the bumps is outside this budget and is for
 the chip's power plan.

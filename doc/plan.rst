@@ -541,7 +541,7 @@ Its clock tree then takes part of that, because a gate is clocked earlier
 than the leaves that launch ``valid_q``. The first budget assumed a gate
 190 ps ahead of the leaves, which leaves about 130 ps. In the routed tile
 the tree reaches its gates about 100 ps before the last register, and the
-tile meets setup with 34 ps to spare on its worst path. The whole path,
+tile's sign-off meets setup with 66 ps to spare on its worst path. The whole path,
 placed at the top, reads 124 ps of slack (see the table of boundary paths
 below). Keep the gates close to the tile's clock root, and never add a
 second gating level.
@@ -625,7 +625,7 @@ project's own script. The budget is split between the levels.
      - 262 to 286 ps
    * - Tile tree, clock pin to leaf, with its one gating level
      - 250 ps
-     - 193 ps mean, 198 ps at most (late derate)
+     - 178 ps mean at the registers (tile sign-off)
    * - Nominal insertion
      - 540 ps
      - Top registers 444 to 532 ps, tile leaves about 449 to 484 ps
@@ -634,7 +634,7 @@ project's own script. The budget is split between the levels.
      - Not yet measured flat
    * - Skew inside a tile
      - 40 ps
-     - 10.7 ps spread of the late arrivals
+     - 8.9 ps (tile sign-off)
    * - Skew between tiles
      - 30 ps
      - 24 ps spread at the tile clock pins
@@ -726,6 +726,9 @@ over the full height, and the bumps over them are closer.
      - One line of bumps at 17.5 um, the supplies taking turns
      - 35 um
 
+The tile's sign-off reads a static drop of 0.117% against its share of
+0.3%, at 1.03 mW of workload power at TT.
+
 Each bump is a 16 um pad, fed at the M9 straps of its supply under the pad.
 The first floorplan has 110 ``VDD`` and 109 ``VSS`` bumps. An estimate on
 the placed top, with every tile and SRAM loaded at its budgeted power, reads
@@ -783,8 +786,8 @@ Sizing
      - 16 x 9,308 + 6,708 = 155,636 cells, before repair buffers
    * - Routed tile
      -
-     - 16,011 cells (2,939 um2, 71% of the core) after the clock tree,
-       repair and routing
+     - 16,011 cells (70.9% of the core) after the clock tree, repair and
+       routing, signed off
    * - Routed top, own cells
      -
      - 22,842 cells (16,925 at placement: 7,079 from synthesis, 5,120
