@@ -271,6 +271,11 @@ set_dont_touch [get_nets bcast_riser_*]
 # Stitch the top's own flops into chains 64 to 67 by location
 source $::env(FLOW_DIR)/top/scan_chains.tcl
 
+# Buffer every input and output port, as sign-off asks of each port that
+# switches. Both flags are given, because without them the sign-off aim
+# leaves out the ports whose outside the constraints describe.
+buffer_ports -inputs -outputs
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin
