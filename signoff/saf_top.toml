@@ -2,6 +2,10 @@
 include = ["signoff/saf_top.limits.toml", "signoff/saf_top_power.toml"]
 design = "designs/saf_top.json"
 
+# The tile's whole sign-off run, which the levels check reads
+[vars]
+tile_report = "build/tile/signoff-full/report.json"
+
 [files]
 synth = "build/synth/saf_top/synth.v"
 def = "build/top/6_final.def"
@@ -65,7 +69,7 @@ model = ["sim/fakeram_256x64.sv"]
 name = "saf_tile"
 lef = "build/tile/views/saf_tile.lef"
 gds = "build/tile/7_final.gds"
-report = "build/tile/signoff-full/report.json"
+report = "$tile_report"
 lib = { slow = "build/tile/views/saf_tile_ss.lib", typical = "build/tile/views/saf_tile_tt.lib", fast = "build/tile/views/saf_tile_ff.lib" }
 
 [[inserted]]
