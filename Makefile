@@ -31,7 +31,7 @@ include checks/checks.mk
 TEST_TARGETS += equiv-tile-placed check-reset-x check-scan-tile checks-test
 
 .PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top equiv-tile-placed early-tile early-top
-.PHONY: signoff signoff-tile signoff-top
+.PHONY: signoff signoff-tile signoff-top signoff-checks
 
 test:
 	bash checks/test_suite.sh $(TEST_TARGETS)
@@ -94,10 +94,14 @@ early-top: synth-top
 	signoff run signoff/saf_top.toml --early $(TOP_SYNTH)/synth.v -j $(SIGNOFF_CORES) --out $(TOP_SYNTH)/early
 
 # Sign off each level, the tile first because the top reads its views
-signoff: signoff-tile signoff-top
+signoff: signoff-tile signoff-top signoff-checks
 
-signoff-tile: tile-layout
+signoff-tile: tile-layout tile-final-views
 	signoff run signoff/saf_tile.toml -j $(SIGNOFF_CORES) --out build/tile/signoff-full
 
-signoff-top: signoff-tile top-layout
+signoff-top: signoff-tile top-layout top-finish
 	signoff run signoff/saf_top.toml -j $(SIGNOFF_CORES)
+
+# Run the project's own checks on both routed levels
+signoff-checks: signoff-top
+	$(MAKE) check-reset-x-final check-slvt-final check-scan-final check-flat-timing check-clock-latency

@@ -11,13 +11,13 @@ TILE_SYNTH_NETLIST := build/synth/saf_tile/synth.v
 TOP_SYNTH_NETLIST := build/synth/saf_top/synth.v
 TILE_PLACED_NETLIST := build/tile/4_place.v
 SLVT_INPUTS := $(TILE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST) build/tile/4_place.def build/top/3_place.def
-SLVT_FINAL_INPUTS := build/tile/final.def build/top/final.def
+SLVT_FINAL_INPUTS := build/tile/7_final.def build/top/6_final.def
 
 # Routed netlists and parasitics of both levels
-FLAT_TOP_NETLIST := build/top/final.v
-FLAT_TOP_SPEF := build/top/final.spef
-FLAT_TILE_NETLIST := build/tile/final.v
-FLAT_TILE_SPEF := build/tile/final.spef
+FLAT_TOP_NETLIST := build/top/6_final.v
+FLAT_TOP_SPEF := build/top/6_final.spef
+FLAT_TILE_NETLIST := build/tile/7_final.v
+FLAT_TILE_SPEF := build/tile/7_final.spef
 FLAT_STA := sta -no_splash -threads 2 -exit
 
 # Netlists and estimated parasitics written from the placed DEFs

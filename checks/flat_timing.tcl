@@ -79,6 +79,11 @@ proc time_flat {} {
   puts "flat_timing: $corner $mode, $unannotated drivers without parasitics, $partial in part"
 
   # Apply the mode's constraints
+  # Port budgets count from the mean clock arrival once the tree is built,
+  # as at sign-off, so the constraints must see it built.
+  if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+  }
   read_sdc $sdc_file
   if {$clocks eq "propagated"} {
     set_propagated_clock [all_clocks]
