@@ -199,9 +199,9 @@ undefined while ``sum_valid`` is low.
 Stalls and latency
 ~~~~~~~~~~~~~~~~~~
 
-A cycle with ``lane_valid`` low is a stall. It holds every counter,
-interchanger, accumulator and output register for one cycle, two cycles
-later. ``sum_valid`` and ``sum_frame`` are low in the output cycle that a
+A cycle with ``lane_valid`` low is a stall. Two edges later it holds
+every counter, interchanger, accumulator and output register for one
+cycle. ``sum_valid`` and ``sum_frame`` are low in the output cycle that a
 stall makes, so the serializer takes each sum exactly once.
 
 Latency is fixed in valid cycles. Number the valid input cycles from the
@@ -266,12 +266,13 @@ event restarts the sequence at event 0.
 Minimum trigger interval
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-From an accepted trigger to ``READY`` takes at most 16 valid cycles to the
-next frame start, 40 valid cycles until the old event has left the
-egress stage, and 272 cycles for the load, 330 cycles in all without
-stalls. Each stalled cycle before the load starts adds one. A trigger that
-comes sooner is refused. Poll ``STATUS.READY`` or keep triggers at least
-330 cycles plus the stalls apart.
+From a trigger to ``READY`` takes at most 2 cycles to accept it, 16 valid
+cycles to the next frame start, 40 valid cycles until the old event has
+left the egress stage, and 272 cycles for the load, 330 cycles in all
+without stalls. Each stalled cycle before the load starts adds one. A
+trigger that comes before ``READY`` is set again is refused. Poll
+``STATUS.READY``, or keep triggers at least 330 cycles plus the stalls
+apart.
 
 Registers
 ---------
@@ -436,7 +437,9 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
 Each is synchronized on both edges by its own clock before it reaches any
-register. In ``test_mode`` the synchronizers are bypassed.
+register, and each is also synchronized into the other clock, so that the
+APB port can refuse transfers while the core is in reset and the core can
+drop a waiting transfer on ``presetn``. In ``test_mode`` the synchronizers are bypassed.
 
 .. list-table:: Reset lengths
    :header-rows: 1
