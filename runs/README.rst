@@ -21,7 +21,7 @@ this table give the cause and fix of the runs that changed the design.
      - Overflow
      - DRC
      - Area
-   * - synth-1 (:doc:`synth-1`)
+   * - synth-1
      - 780330b
      - tile
      - synthesis
@@ -31,7 +31,7 @@ this table give the cause and fix of the runs that changed the design.
      - 
      - 
      - 9,308 cells, 1,982.7 um2
-   * - synth-1 (:doc:`synth-1`)
+   * - synth-1
      - 780330b
      - top
      - synthesis
@@ -41,7 +41,7 @@ this table give the cause and fix of the runs that changed the design.
      - 
      - 
      - 6,708 cells and 31 macros
-   * - crossings-1 (:doc:`crossings-1`)
+   * - crossings-1
      - 6fda6d2
      - top
      - synthesis
@@ -51,7 +51,7 @@ this table give the cause and fix of the runs that changed the design.
      - 
      - 
      - crossings 11 of 12
-   * - crossings-2 (:doc:`crossings-1`)
+   * - crossings-2
      - 2a5ab7c
      - top
      - synthesis
@@ -61,7 +61,7 @@ this table give the cause and fix of the runs that changed the design.
      - 
      - 
      - crossings 12 of 12
-   * - mutants-1 (:doc:`mutants-1`)
+   * - mutants-1
      - dfbf9f5
      - top
      - RTL
@@ -91,7 +91,7 @@ this table give the cause and fix of the runs that changed the design.
      - none
      - 
      - 10,953 cells, 60.4%
-   * - top-place-1 (:doc:`top-place`)
+   * - top-place-1
      - 3d42d33
      - top
      - placement
@@ -101,7 +101,7 @@ this table give the cause and fix of the runs that changed the design.
      - none
      - 
      - 27,623 cells, 46.5% SLVT
-   * - top-place-2 (:doc:`top-place`)
+   * - top-place-2
      - ecda130
      - top
      - placement
@@ -121,7 +121,7 @@ this table give the cause and fix of the runs that changed the design.
      - none
      - 0
      - 16,011 cells, 70.9%
-   * - tile-signoff-1 (:doc:`tile-signoff`)
+   * - tile-signoff-1
      - fe20e84
      - tile
      - sign-off, FAIL
@@ -131,7 +131,7 @@ this table give the cause and fix of the runs that changed the design.
      - 
      - 0
      - gate-level runs failed
-   * - tile-signoff-2 (:doc:`tile-signoff`)
+   * - tile-signoff-2
      - 036d8d6
      - tile
      - sign-off, PASS
@@ -171,6 +171,16 @@ this table give the cause and fix of the runs that changed the design.
      - 
      - 0
      - 22,842 cells, 9.4% SLVT
+   * - flat-1
+     - 62ee001
+     - both
+     - routed, flat timing
+     - +66.7
+     - 0
+     - +5.9
+     - 
+     - 
+     - skew 157.8 ps, open
 
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.
