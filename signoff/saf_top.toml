@@ -112,3 +112,9 @@ reason = "the command is written at the edge at which request rises and held unt
 scheme = "qualified"
 from = ["u_target.response_error", "u_target.response_read_data"]
 reason = "the answer is written at the edge at which acknowledge rises and held while it is high, and the pclk side takes it only after the synchronized acknowledge"
+
+# Inputs that the specification ignores
+[[allow]]
+what = "unread_input"
+names = ["paddr[0]", "paddr[1]", "pprot"]
+reason = "the APB port ignores address bits 1 and 0 and the protection type, as the interface specification states"
