@@ -806,6 +806,29 @@ corrected to the synthesized count, and the design is neither padded nor
 cut. Routed, the block holds 16 x 16,011 + 22,842 = 279,018 cells. The
 records of these runs are in runs/.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 036d8d6. From then on an RTL change needs a
+reason from a report, a review or a failing test. The frozen design gives
+these outlines:
+
+.. list-table:: Outlines at RTL freeze
+   :header-rows: 1
+
+   * - Level
+     - Die
+     - Die area
+     - Core utilization
+   * - Tile
+     - 80.19 x 53.46 um
+     - 4,286.96 um2
+     - 56.2% with the scan flops at the floorplan, 70.9% routed
+   * - Top
+     - 464.508 x 309.690 um
+     - 143,853.48 um2
+     - 16 tiles, 15 SRAMs and the top's own cells
+
 Kit figures
 -----------
 
