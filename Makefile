@@ -41,10 +41,10 @@ validate:
 	signoff validate signoff/saf_top.toml
 
 bench-tile:
-	signoff run signoff/saf_tile.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_tile
+	signoff run signoff/saf_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_tile
 
 bench-top:
-	signoff run signoff/saf_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_top
+	signoff run signoff/saf_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_top
 
 # Synthesize each level, then count its cells
 synth-tile:
