@@ -181,6 +181,16 @@ this table give the cause and fix of the runs that changed the design.
      - 
      - 
      - skew 157.8 ps, open
+   * - top-signoff-1
+     - a4656db
+     - top
+     - sign-off, FAIL
+     - met
+     - 0
+     - met
+     - 
+     - 0
+     - structure and record failed
 
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.
