@@ -137,8 +137,56 @@ one's clock buffer hangs on the nearest net of the register tree, up to
 595 ps limit. Its skew of 141 ps came from the SRAMs, and without them the
 registers of both levels lay within 92 ps.
 
-Still open: about ten tracks of overflow remain after the last global route,
-in the corners of the tile columns, which the detailed router cleared. The
-flat check's port paths read a 400 ps miss, because it reads the
-constraints as before the clock tree, so its setup and hold figures were
-not used. The flat check was not run again on top-route-5.
+Sign-off
+--------
+
+The whole sign-off run of top-route-5 (commit baf0160, 69 minutes on four
+cores, 19.8 GB at its peak) passed 28 checks and failed two::
+
+   FAIL  structure    5 of 6 items passed
+         fail unread_input: 5 unread inputs not listed under [[allow]]
+         what = "unread_input": paddr[0], paddr[1], pprot[0], pprot[1], pprot[2]
+   ERROR record       0 of 1 items passed
+         error run: runs/signoff.csv has no row for saf_top
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Placed cells, utilization
+     - 23,234, 58.9%
+   * - Setup slack, SS and FF
+     - 78 ps, 246 ps
+   * - Hold slack, SS and FF
+     - 26 ps, 8 ps
+   * - Clock latency, skew and port skew at SS
+     - 431 ps, 55 ps, 24 ps
+   * - Router violations, DRC and LVS
+     - 0, pass, pass
+   * - Static IR drop
+     - 0.91% (6.4 mV)
+   * - Power
+     - 115.7 mW, of which 103.8 mW in the macros
+
+The DRC deck ran on 292 of the die's 1,457 windows. Both failures lie outside
+the layout: the APB inputs that the design does not read, and the record
+row that a run with ``--record`` writes.
+
+The flat timing check (``make check-flat-timing`` on the routed tile's
+netlist and parasitics) then failed on skew alone::
+
+   SS  func   66.7  0.0  22.9  0.0   376.2 to 533.9 ps, skew 157.8 ps, 78622 pins
+   FF  func  249.9  0.0   5.9  0.0   232.5 to 337.4 ps, skew 104.9 ps, 78622 pins
+   flat_timing: skew 157.8 ps above 100 ps
+
+Setup and hold are met flat, and the insertion stays within 595 ps. The
+skew counts the SRAM clock pins, which spread from 376 to 533 ps, because
+each SRAM's clock buffer hangs on the nearest net of the register tree, up to
+130 um away. The top's registers lie within 51 ps and the tile clock pins
+within 21 ps.
+
+Still open: the flat skew, which needs the SRAM clock buffers driven from
+nets at the register tree's own arrival. About ten tracks of overflow
+remain after the last global route, in the corners of the tile columns,
+which the detailed router cleared.
