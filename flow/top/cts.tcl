@@ -40,80 +40,283 @@ puts "cts: building the trees"
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -no_gate_clones
 report_cts
-
-# Give each SRAM a clock buffer of its own beside its pin, driven from the
-# net above the nearest leaf of the ungated register tree of its clock. The
-# SRAM then sees about the arrival of those registers. Hanging the pins on
-# the leaves themselves loaded some leaves with several SRAMs far away.
-proc register_leaf_drivers {root} {
-  set drivers {}
-  set pending [list $root]
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    set registers 0
-    set driver ""
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal]} {
-        set driver $inst
-        continue
-      }
-      if {[string match clkbuf* [$inst getName]]} {
-        lappend pending [[$inst findITerm Y] getNet]
-      } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {$registers > 0 && $driver ne "" && [string match clkbuf* [$driver getName]]} {
-      lappend drivers $driver
-    }
-  }
-  return $drivers
-}
-
-set dbu [$block getDbUnitsPerMicron]
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-foreach {iterm root} $sram_clocks {
-  set sram [$iterm getInst]
-  set pin_box [$iterm getBBox]
-  set pin_x [$pin_box xMin]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best ""
-  foreach driver [register_leaf_drivers $root] {
-    lassign [$driver getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $driver
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    error "cts: no register leaf of [$root getName] for [$sram getName]"
-  }
-  set parent [[$best findITerm A] getNet]
-  regexp {g_sram\\?\[([0-9]+)\\?\]} [$sram getName] -> index
-  set buffer [odb::dbInst_create $block $sram_buffer_master "sram_clock_buffer_$index"]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation [expr {$pin_x - [$sram_buffer_master getWidth] - 2 * $dbu}] \
-    [expr {$pin_y / $row_height * $row_height}]
-  $buffer setPlacementStatus PLACED
-  puts [format "cts: %s clocked from %s, beside %s, %.1f um away" [$sram getName] [$parent getName] \
-    [$best getName] [expr {$best_distance / double($dbu)}]]
-}
 detailed_placement
 
-# Time the ports against the built trees
+# Time the ports and the clock pins against the built trees
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $::env(FLOW_DIR)/top/flow_exceptions.tcl
 if {[info exists ::env(PLACE_HOOK)]} {
   source $::env(PLACE_HOOK)
 }
+
+# Give the SRAMs a small tree of their own, balanced to the mean arrival of
+# the top's registers, which the tiles' registers share through their views.
+# Hung on the nearest leaf nets of the register tree, they spread over 157 ps
+# (run flat-1), since those nets lie at different depths of the tree and up
+# to 159 um away. The small tree has a root buffer in the middle of the SRAM
+# array, a buffer for each row of SRAMs, and one beside each clock pin. The
+# root hangs on the net of the register tree that reaches it early enough
+# with the least delay to spare, and delay buffers ahead of the root and of
+# each pin's buffer take up the rest, measured on wires estimated from the
+# placement.
+
+# The nets of the tree below a port's net, each with the clock buffer that
+# drives it ("" for the port's own net)
+proc clock_tree_nets {port_net} {
+  set nets [list $port_net ""]
+  set pending [list $port_net]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match clkbuf* [$inst getName]]} {
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} {
+          lappend nets $out $inst
+          lappend pending $out
+        }
+      }
+    }
+  }
+  return $nets
+}
+
+# The late arrival at a pin given by name, in ps
+proc named_arrival {name} {
+  set arrival [get_property [get_pins $name] arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    error "cts: no clock arrival at $name"
+  }
+  return $arrival
+}
+
+# The late arrival at the SRAM clock pin on a net of the small tree
+proc sram_arrival {net_name} {
+  set pins [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
+  if {[llength $pins] != 1} {
+    error "cts: $net_name has [llength $pins] loads in place of one SRAM clock pin"
+  }
+  set arrival [get_property $pins arrival_max_rise]
+  if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+    error "cts: no clock arrival on $net_name"
+  }
+  return $arrival
+}
+
+# The mean late arrival at the top's own registers on clk
+proc register_mean_arrival {} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {$master in {saf_tile fakeram_256x64} || [string match ICG* $master]} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  if {!$count} {
+    error "cts: no clock arrival at the top's registers"
+  }
+  return [expr {$sum / $count}]
+}
+
+# Place a new buffer near a point, in a placement row
+proc new_clock_buffer {block master name x y} {
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set inst [odb::dbInst_create $block $master $name]
+  $inst setLocation [expr {max(0, $x - [$master getWidth])}] [expr {$y / $row_height * $row_height}]
+  $inst setPlacementStatus PLACED
+  return $inst
+}
+
+# Put a delay buffer ahead of the input of a buffer, beside it
+set sram_pads 0
+proc pad_ahead {block buffer} {
+  global sram_pad_master sram_pads
+  set input [$buffer findITerm A]
+  set net [$input getNet]
+  lassign [$buffer getLocation] x y
+  set pad [new_clock_buffer $block $sram_pad_master "sram_clock_pad_$sram_pads" $x $y]
+  set padded [odb::dbNet_create $block "sram_clock_padded_$sram_pads"]
+  $padded setSigType CLOCK
+  incr sram_pads
+  $input disconnect
+  [$pad findITerm A] connect $net
+  [$pad findITerm Y] connect $padded
+  $input connect $padded
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
+set sram_row_master [[ord::get_db] findMaster $sram_row_buffer]
+set sram_root_master [[ord::get_db] findMaster $sram_root_buffer]
+set sram_pad_master [[ord::get_db] findMaster $sram_pad_buffer]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# The SRAMs by row and column of their clock pins
+set clk_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+foreach {iterm root} $sram_clocks {
+  if {$root ne $clk_net} {
+    error "cts: [[$iterm getInst] getName] is clocked by [$root getName], not clk"
+  }
+  set box [$iterm getBBox]
+  regexp {g_sram\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> index
+  lappend sram_pins [list $index $iterm [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set columns [lsort -integer -unique [lmap pin $sram_pins {lindex $pin 2}]]
+set rows [lsort -integer -unique [lmap pin $sram_pins {lindex $pin 3}]]
+set middle_x [lindex $columns [expr {[llength $columns] / 2}]]
+set middle_y [lindex $rows [expr {[llength $rows] / 2}]]
+puts "cts: [llength $sram_pins] SRAMs in [llength $rows] rows and [llength $columns] columns"
+
+# Build the small tree: root, row buffers, pin buffers. The row buffers and
+# the root stand in the channel left of the middle column, below the pins.
+# No buffer shares its net's name: a parasitics reader took the one for the
+# other and left those nets without wires.
+set channel_x [expr {$middle_x - 2 * $dbu}]
+set root [new_clock_buffer $block $sram_root_master sram_clock_root_buffer $channel_x [expr {$middle_y - 6 * $row_height}]]
+set root_net [odb::dbNet_create $block sram_clock_root]
+$root_net setSigType CLOCK
+[$root findITerm Y] connect $root_net
+set row_nets {}
+foreach y $rows {
+  set row_index [lsearch $rows $y]
+  set row_buffer [new_clock_buffer $block $sram_row_master "sram_clock_row_buffer_$row_index" $channel_x [expr {$y - 3 * $row_height}]]
+  set row_net [odb::dbNet_create $block "sram_clock_row_$row_index"]
+  $row_net setSigType CLOCK
+  [$row_buffer findITerm A] connect $root_net
+  [$row_buffer findITerm Y] connect $row_net
+  dict set row_nets $y $row_net
+}
+set pin_buffers {}
+foreach pin $sram_pins {
+  lassign $pin index iterm x y
+  set buffer [new_clock_buffer $block $sram_buffer_master "sram_clock_buffer_$index" [expr {$x - 2 * $dbu}] $y]
+  set net [odb::dbNet_create $block "sram_clock_$index"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [dict get $row_nets $y]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  dict set pin_buffers $index $buffer
+}
+
+# Find how late the SRAM pins come after the root's input, and the arrival
+# that the root's input needs for the latest of them to meet the registers.
+# The registers' mean is taken before the root loads the port's net, which
+# a driving cell at the port feeds.
+estimate_parasitics -placement
+set target [register_mean_arrival]
+set tree_root ""
+foreach iterm [$clk_net getITerms] {
+  if {[string match clkbuf* [[$iterm getInst] getName]]} {
+    set tree_root [$iterm getInst]
+  }
+}
+if {$tree_root eq ""} {
+  error "cts: no root buffer on the clk port's net"
+}
+set root_delay [expr {[named_arrival [$tree_root getName]/Y] - [named_arrival [$tree_root getName]/A]}]
+# The root's own delay is taken as that of the register tree's root buffer,
+# since on the port's net its input would see a slower edge than on the net
+# that it will hang on.
+[$root findITerm A] connect $clk_net
+estimate_parasitics -placement
+set root_arrival [named_arrival sram_clock_root_buffer/Y]
+set latest 0
+dict for {index buffer} $pin_buffers {
+  set latest [expr {max($latest, [sram_arrival "sram_clock_$index"] - $root_arrival)}]
+}
+set latest [expr {$latest + $root_delay}]
+set wanted [expr {$target - $latest}]
+foreach row_index [lsort -integer [lmap y $rows {lsearch $rows $y}]] {
+  puts [format "cts: SRAM tree row %d at %.1f ps after the root's output" $row_index \
+    [expr {[named_arrival sram_clock_row_buffer_$row_index/Y] - $root_arrival}]]
+}
+puts [format "cts: registers' mean arrival %.1f ps, SRAM tree %.1f ps at most, root input wanted at %.1f ps" \
+  $target $latest $wanted]
+
+[$root findITerm A] disconnect
+estimate_parasitics -placement
+
+# Hang the root on the nearby tree net that reaches it by then with the least
+# to spare, a net's own arrival taken at its driver and its wire counted at
+# the estimated clock wire delay from its nearest pin. A far net would slow
+# the registers below it.
+lassign [$root getLocation] root_x root_y
+set best ""
+set candidates {}
+foreach {net driver} [clock_tree_nets $clk_net] {
+  if {$driver eq ""} {
+    continue
+  }
+  set distance ""
+  foreach iterm [$net getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set d [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+    if {$distance eq "" || $d < $distance} {
+      set distance $d
+    }
+  }
+  set estimate [expr {[named_arrival [$driver getName]/Y] + $sram_wire_delay * $distance}]
+  lappend candidates [list $distance $estimate [$net getName]]
+  if {$distance <= $sram_source_distance && $estimate <= $wanted && ($best eq "" || $estimate > $best_estimate)} {
+    set best $net
+    set best_estimate $estimate
+    set best_distance $distance
+  }
+}
+if {$best eq ""} {
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 20] {
+    lassign $candidate distance estimate name
+    puts [format "cts: %s lies %.1f um away and reaches the root at about %.1f ps" $name $distance $estimate]
+  }
+  error "cts: no tree net within $sram_source_distance um reaches the SRAM tree's root by [format %.1f $wanted] ps"
+}
+[$root findITerm A] connect $best
+puts [format "cts: SRAM tree root on %s, %.1f um away, about %.1f ps" [$best getName] $best_distance $best_estimate]
+
+# Pad the root until the latest SRAM pin is within a pad of the registers'
+# mean, then each pin's buffer until its pin is too
+for {set round 0} {$round < $sram_pad_rounds} {incr round} {
+  estimate_parasitics -placement
+  set target [register_mean_arrival]
+  set latest 0
+  dict for {index buffer} $pin_buffers {
+    set latest [expr {max($latest, [sram_arrival "sram_clock_$index"])}]
+  }
+  if {$latest >= $target - $sram_pad_tolerance} {
+    break
+  }
+  pad_ahead $block $root
+}
+for {set round 0} {$round < $sram_pad_rounds} {incr round} {
+  estimate_parasitics -placement
+  set target [register_mean_arrival]
+  set padded 0
+  dict for {index buffer} $pin_buffers {
+    if {[sram_arrival "sram_clock_$index"] < $target - $sram_pad_tolerance} {
+      pad_ahead $block $buffer
+      incr padded
+    }
+  }
+  if {!$padded} {
+    break
+  }
+}
+estimate_parasitics -placement
+dict for {index buffer} $pin_buffers {
+  puts [format "cts: SRAM %d clock arrival %.1f ps, registers' mean %.1f ps" $index \
+    [sram_arrival "sram_clock_$index"] $target]
+}
+puts "cts: $sram_pads delay buffers in the SRAM tree"
+detailed_placement
+
 estimate_parasitics -placement
 puts "cts: timing after the trees, before repair"
 report_top_clock cts
