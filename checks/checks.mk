@@ -81,8 +81,8 @@ $(PLACED_VIEWS)/saf_tile.v: build/tile/4_place.def checks/placed_views.tcl
 	VIEW_DEF=build/tile/4_place.def VIEW_NETLIST=$@ VIEW_SPEF=$(PLACED_VIEWS)/saf_tile.spef \
 	  $(PLACED_VIEW_TOOL) checks/placed_views.tcl
 
-$(PLACED_VIEWS)/saf_top.v: build/top/3_place.def build/tile/views/saf_tile.lef build/tile/views/saf_tile_ss.lib checks/placed_views.tcl
-	VIEW_DEF=build/top/3_place.def VIEW_LEFS=build/tile/views/saf_tile.lef VIEW_LIBS=build/tile/views/saf_tile_ss.lib \
+$(PLACED_VIEWS)/saf_top.v: build/top/3_place.def $(TOP_TILE_VIEWS)/saf_tile.lef $(TOP_TILE_VIEWS)/saf_tile_ss.lib checks/placed_views.tcl
+	VIEW_DEF=build/top/3_place.def VIEW_LEFS=$(TOP_TILE_VIEWS)/saf_tile.lef VIEW_LIBS=$(TOP_TILE_VIEWS)/saf_tile_ss.lib \
 	  VIEW_NETLIST=$@ VIEW_SPEF=$(PLACED_VIEWS)/saf_top.spef $(PLACED_VIEW_TOOL) checks/placed_views.tcl
 
 # Flat timing of both placed levels, with wires estimated from placement and ideal clocks

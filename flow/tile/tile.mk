@@ -51,9 +51,9 @@ tile-report: tile-place
 
 # Write each corner's view in a session of its own
 tile-views: tile-place
-	$(call tile_stage,views_ss,$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views/saf_tile_ss.lib $(TILE_BUILD)/views/saf_tile.lef,$(TILE_ENV) CORNER=SS VIEW_SOURCE=4_place $(PNR) flow/tile/views.tcl)
-	$(call tile_stage,views_tt,$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views/saf_tile_tt.lib,$(TILE_ENV) CORNER=TT VIEW_SOURCE=4_place $(PNR) flow/tile/views.tcl)
-	$(call tile_stage,views_ff,$(TILE_VIEW_INPUTS),$(TILE_BUILD)/views/saf_tile_ff.lib,$(TILE_ENV) CORNER=FF VIEW_SOURCE=4_place $(PNR) flow/tile/views.tcl)
+	$(call tile_stage,views_ss,$(TILE_VIEW_INPUTS),$(TILE_BUILD)/placed_views/saf_tile_ss.lib $(TILE_BUILD)/placed_views/saf_tile.lef,$(TILE_ENV) CORNER=SS VIEW_SOURCE=4_place $(PNR) flow/tile/views.tcl)
+	$(call tile_stage,views_tt,$(TILE_VIEW_INPUTS),$(TILE_BUILD)/placed_views/saf_tile_tt.lib,$(TILE_ENV) CORNER=TT VIEW_SOURCE=4_place $(PNR) flow/tile/views.tcl)
+	$(call tile_stage,views_ff,$(TILE_VIEW_INPUTS),$(TILE_BUILD)/placed_views/saf_tile_ff.lib,$(TILE_ENV) CORNER=FF VIEW_SOURCE=4_place $(PNR) flow/tile/views.tcl)
 
 tile-picture: tile-place
 	@mkdir -p $(dir $(TILE_PICTURE))
@@ -67,7 +67,7 @@ tile-check-test: tile-place
 
 # Route probes to the tile's abstract, upright, mirrored and off track
 tile-abstract-test: tile-views
-	PNR="$(PNR)" bash tests/tile_abstract_test.sh $(TILE_BUILD)/views
+	PNR="$(PNR)" bash tests/tile_abstract_test.sh $(TILE_BUILD)/placed_views
 
 # Hold the placed tile's constraints and taps to the limits
 tile-early: tile-place

@@ -2,7 +2,9 @@
 
 source $::env(FLOW_DIR)/tile/settings.tcl
 set build_dir $::env(BUILD_DIR)
-set view_dir $build_dir/views
+# Placed views stand apart from the routed views, which the top's layout
+# and sign-off read
+set view_dir $build_dir/placed_views
 set_thread_count $::env(THREADS)
 file mkdir $view_dir
 

@@ -4,7 +4,10 @@ TOP_BUILD := build/top
 TOP_NETLIST ?= build/synth/saf_top/synth.v
 TOP_THREADS := 4
 TOP_PICTURE := doc/images/saf_top_placed.png
+# The top is laid out on the routed tile's views. Placed views, in
+# build/tile/placed_views, let it start before the tile is routed.
 TOP_TILE_VIEWS ?= build/tile/views
+TOP_TILE_VIEWS_TARGET := $(if $(filter build/tile/placed_views,$(TOP_TILE_VIEWS)),tile-views,tile-final-views)
 PLACE_HOOK ?= tools/pnr_place_hook.tcl
 TOP_PLACE_HOOK ?= $(firstword $(wildcard tools/pnr_top_place_hook.tcl) $(PLACE_HOOK))
 STAGE ?= tclsh flow/stage.tcl
@@ -32,7 +35,7 @@ endef
 
 .PHONY: top-floorplan top-pdn top-place top-ir top-picture top-check top-early top-layout
 
-top-floorplan: tile-views
+top-floorplan: $(TOP_TILE_VIEWS_TARGET)
 	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/platform_lef.tcl flow/top/floorplan.tcl constraints,$(TOP_BUILD)/1_floorplan.odb,$(TOP_ENV) $(PNR) flow/top/floorplan.tcl)
 
 top-pdn: top-floorplan
