@@ -93,15 +93,19 @@ early-tile: synth-tile
 early-top: synth-top
 	signoff run signoff/saf_top.toml --early $(TOP_SYNTH)/synth.v -j $(SIGNOFF_CORES) --out $(TOP_SYNTH)/early
 
-# Sign off each level, the tile first because the top reads its views
+# Sign off each level, the tile first because the top reads its views.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv after a change that moves
+# the figures. The project's own checks read only the routed levels, so
+# make -j2 runs them beside the top's sign-off.
+SIGNOFF_FLAGS ?=
 signoff: signoff-tile signoff-top signoff-checks
 
 signoff-tile: tile-layout tile-final-views
-	signoff run signoff/saf_tile.toml -j $(SIGNOFF_CORES) --out build/tile/signoff-full
+	signoff run signoff/saf_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/tile/signoff-full
 
 signoff-top: signoff-tile top-layout top-finish
-	signoff run signoff/saf_top.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/saf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Run the project's own checks on both routed levels
-signoff-checks: signoff-top
+signoff-checks: tile-finish tile-final-views top-finish
 	$(MAKE) check-reset-x-final check-slvt-final check-scan-final check-flat-timing check-clock-latency
