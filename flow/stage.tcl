@@ -27,10 +27,25 @@ while {[llength $pending]} {
   }
 }
 
-# Hash the names and contents of the inputs, and the command
+# Hash the names and contents of the inputs, and the command. The files are
+# hashed by sha256sum, many times faster than in Tcl on large databases, in
+# batches that keep the command line short; it gives the same digests.
 set digest [list $command]
-foreach path $files {
-  lappend digest $path [sha2::sha256 -hex -file $path]
+for {set first 0} {$first < [llength $files]} {incr first 200} {
+  set batch [lrange $files $first [expr {$first + 199}]]
+  set sums [split [string trim [exec sha256sum -- {*}$batch]] \n]
+  if {[llength $sums] != [llength $batch]} {
+    puts stderr "stage $stage: sha256sum gave [llength $sums] digests for [llength $batch] files"
+    exit 1
+  }
+  foreach path $batch line $sums {
+    set sum [lindex [split $line] 0]
+    if {![regexp {^[0-9a-f]{64}$} $sum]} {
+      puts stderr "stage $stage: sha256sum gave no digest for $path: $line"
+      exit 1
+    }
+    lappend digest $path $sum
+  }
 }
 set hash [sha2::sha256 -hex [join $digest \n]]
 
