@@ -18,6 +18,11 @@ MODULE_COLOURS = [
     ("g_sram", 0xa070d0),
 ]
 LOGIC_COLOUR = 0x8c8c8c
+# Clock tree buffers, the SRAMs' own included, drawn over everything else
+CLOCK_PREFIXES = ("clkbuf", "sram_clock")
+CLOCK_COLOUR = 0xffffff
+# Fill is left out, so that a finished layout shows its logic
+FILL_PREFIXES = ("FILLER", "DECAP")
 TAP_COLOUR = 0x404040
 PIN_COLOUR = 0xff3030
 BACKGROUND = 0x101010
@@ -97,14 +102,18 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
     top = layout.create_cell("picture")
-    colours = [colour for _, colour in MODULE_COLOURS] + [LOGIC_COLOUR, TAP_COLOUR, PIN_COLOUR]
+    colours = [colour for _, colour in MODULE_COLOURS] + [LOGIC_COLOUR, TAP_COLOUR, CLOCK_COLOUR, PIN_COLOUR]
     layers = {colour: layout.layer(index + 1, 0) for index, colour in enumerate(dict.fromkeys(colours))}
     for name, master, x, y, orient in components:
         width, height = sizes.get(master, (0.0, 0.0))
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
+        if master.startswith(FILL_PREFIXES):
+            continue
         if master.startswith("TAPCELL"):
             colour = TAP_COLOUR
+        elif name.startswith(CLOCK_PREFIXES):
+            colour = CLOCK_COLOUR
         else:
             colour = LOGIC_COLOUR
             for prefix, module_colour in MODULE_COLOURS:

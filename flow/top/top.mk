@@ -108,4 +108,10 @@ top-finish: top-route
 	  $(foreach gds,$(TOP_KIT_GDS),--gds $(gds)) --block $(CURDIR)/$(TOP_TILE_GDS) --black-box fakeram_256x64 --top saf_top --out $(TOP_BUILD)/6_final.gds)
 	@for view in def v spef gds; do ln -sfn 6_final.$$view $(TOP_BUILD)/final.$$view; done
 
+# Picture of the finished top, fill left out
+TOP_FINAL_PICTURE := doc/images/saf_top_final.png
+.PHONY: top-final-picture
+top-final-picture: top-finish
+	$(call top_stage,final_picture,$(TOP_BUILD)/6_final.hash flow/common/picture.py,$(TOP_FINAL_PICTURE),python3 flow/common/picture.py --def $(TOP_BUILD)/6_final.def $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(TOP_TILE_VIEWS)/saf_tile.lef --out $(TOP_FINAL_PICTURE) --width 720)
+
 TEST_TARGETS += top-check top-early
