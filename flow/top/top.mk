@@ -35,7 +35,7 @@ endef
 
 .PHONY: top-floorplan top-pdn top-place top-ir top-picture top-check top-early top-layout
 
-top-floorplan: $(TOP_TILE_VIEWS_TARGET)
+top-floorplan: $(TOP_TILE_VIEWS_TARGET) $(if $(filter build/synth/saf_top/synth.v,$(TOP_NETLIST)),synth-top)
 	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/platform_lef.tcl flow/top/floorplan.tcl constraints,$(TOP_BUILD)/1_floorplan.odb,$(TOP_ENV) $(PNR) flow/top/floorplan.tcl)
 
 top-pdn: top-floorplan
