@@ -105,3 +105,16 @@ check-clock-latency-placed: $(PLACED_VIEWS)/saf_tile.v
 # Show that each check fails on its bad inputs
 checks-test: tile-place
 	CHECK_SIM=$(CHECK_SIM) tests/faults/run_faults.sh
+
+# Worst setup and hold slack of each port group of the routed top, flat over
+# the routed tiles, at SS and FF (a report, without a verdict)
+.PHONY: report-port-slack
+report-port-slack:
+	@mkdir -p $(CHECKS_BUILD)/port_slack
+	for corner in SS FF; do \
+	  PORT_CORNER=$$corner PORT_TOP_NETLIST=$(FLAT_TOP_NETLIST) PORT_TOP_SPEF=$(FLAT_TOP_SPEF) \
+	  PORT_TILE_NETLIST=$(FLAT_TILE_NETLIST) PORT_TILE_SPEF=$(FLAT_TILE_SPEF) PORT_SDC=constraints/saf_top_func.sdc \
+	  PORT_REPORT=$(CHECKS_BUILD)/port_slack/$$corner.rpt $(FLAT_STA) checks/port_slack_report.tcl \
+	    > $(CHECKS_BUILD)/port_slack/$$corner.log 2>&1 || { tail -5 $(CHECKS_BUILD)/port_slack/$$corner.log; exit 1; }; \
+	  grep '^port_slack' $(CHECKS_BUILD)/port_slack/$$corner.log; \
+	done

@@ -98,19 +98,20 @@ link stage and sum stage registers each lie within 17 ps.
      - Measured
    * - ``lane_data``, ``lane_frame``, ``lane_valid``, ``trig``
      - Input delay 500 ps (receiver across the die)
-     - Not yet measured
+     - Setup +74.4 ps at SS, hold +29.3 ps at FF (run ports-1)
    * - ``sum_data``, ``sum_frame``, ``sum_valid``
      - Output delay 400 ps (serializer adjacent)
-     - Not yet measured
+     - Setup +243.2 ps at SS, hold +70.9 ps at FF (run ports-1)
    * - APB4 requests and responses
      - 4 ns each way on ``pclk``
-     - Not yet measured
+     - Inputs: setup +5,309.5 ps at SS, hold +12.5 ps at FF; outputs: setup
+       +5,636.7 ps at SS, hold +68.4 ps at FF (run ports-1)
    * - ``clk`` insertion delay, derated at SS
      - 595 ps at most, 540 ps nominal
-     - Not yet measured flat (top registers 444 to 532 ps at SS)
+     - 437 to 478 ps over both levels at SS (flat timing run flat-2)
    * - ``clk`` skew over the block
      - 100 ps at most
-     - Not yet measured flat (about 88 ps from the levels' reports)
+     - 41.4 ps at SS, 40.1 ps at FF over both levels (flat-2)
 
 A stall (``lane_valid`` low) needs no handshake. The block holds its
 pipeline and makes one output cycle with ``sum_valid`` low for every

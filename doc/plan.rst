@@ -628,36 +628,45 @@ project's own script. The budget is split between the levels.
      - 178 ps mean at the registers (tile sign-off)
    * - Nominal insertion
      - 540 ps
-     - Top registers 444 to 532 ps, tile leaves about 449 to 484 ps
+     - About 416 to 456 ps over both levels (the derated figures over 1.05)
    * - Insertion with the 5% late derate
      - 567 ps, 28 ps under the limit of 595 ps
-     - Not yet measured flat
+     - 437 to 478 ps over every register of both levels (flat-2)
    * - Skew inside a tile
      - 40 ps
      - 8.9 ps (tile sign-off)
    * - Skew between tiles
      - 30 ps
-     - 24 ps spread at the tile clock pins
+     - 22 ps spread at the tile clock pins
    * - Skew between the top's registers and the tiles
      - 20 ps
-     - Up to 88 ps, because the top's own registers spread over 88 ps
+     - Within the whole spread of 41 ps
    * - Margin
      - 10 ps, for 100 ps in all
-     -
+     - 41.4 ps in all at SS, 40.1 ps at FF (flat-2)
 
 The tile leaves are the top tree's arrival at each tile pin plus the routed
-tile's own latency. The skew between the top's registers and the tiles is
-over its share, although the whole spread stays under the limit of 100 ps.
-The registers that face the ports are tighter: the 698 link stage registers
-arrive within 17 ps of each other, and so do the 62 sum stage registers.
-The flat check across both levels will give the sign-off figures.
+tile's own latency. The whole spread over both levels, SRAM clock pins
+included, is 41.4 ps derated at SS, well inside the limit of 100 ps,
+although the top's own registers spread over 41 ps, more than their share
+of 20 ps. The registers that face the ports lie within 23 ps of their mean
+(the sign-off's port skew).
 
 The top's own registers are balanced against the tiles' latency from their
 timing views. The views are written from the routed tile, one corner per
 session, from constraints without ``set_driving_cell``, because the view
 writer otherwise adds the driving cell's delay (about 25 ps) to every arc.
-The SRAMs' clock pins hang on the register tree, not on a separate macro
-tree. Each SRAM gets a clock buffer from the register tree beside its pin.
+
+The SRAMs' clock pins are taken off the clock before the register tree is
+built, since the tree builder would clock them with the tiles' pins, long
+before the registers that they talk to. Hung on the nearest leaf nets of
+the register tree instead, they spread over 157 ps (flat-1). They now have
+a small tree of their own: a root in the channel left of the middle SRAM
+column, a buffer for each SRAM row and one beside each pin. Its root hangs
+on a nearby net of the register tree that reaches it in time, and delay
+buffers bring each SRAM pin within 8 ps of the registers' mean arrival, as
+measured on estimated wires. Routed, the SRAM pins lie at 446 to 467 ps
+derated at SS, inside the registers' spread.
 
 Power
 -----

@@ -192,5 +192,47 @@ this table give the cause and fix of the runs that changed the design.
      - 0
      - structure and record failed
 
+   * - top-route-6
+     - 878554f
+     - top
+     - routed, GDS
+     - +46.4
+     - 0
+     - +8.2
+     - 15 tracks, cleared
+     - 0
+     - 23,266 cells, 8.9% SLVT
+   * - flat-2
+     - 878554f
+     - both
+     - routed, flat timing
+     - +65.2
+     - 0
+     - +5.9
+     - 
+     - 
+     - skew 41.4 ps, PASS
+   * - top-timing-2
+     - 878554f
+     - top
+     - sign-off, timing checks only
+     - +56.5
+     - 0
+     - +8.1
+     - 
+     - 
+     - 5 of 5 checks pass
+
+   * - ports-1
+     - 878554f
+     - top over tiles
+     - routed, port slack report
+     - +74.4
+     - 0
+     - +12.5
+     - 
+     - 
+     - report, no verdict
+
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.

@@ -190,3 +190,56 @@ Still open: the flat skew, which needs the SRAM clock buffers driven from
 nets at the register tree's own arrival. About ten tracks of overflow
 remain after the last global route, in the corners of the tile columns,
 which the detailed router cleared.
+
+SRAM clock tree (top-route-6)
+-----------------------------
+
+Run top-route-6 (commit 878554f) rebuilt the top from its placement with a
+clock tree of the SRAMs' own, which the clock tree stage builds after the
+register tree: a root buffer in the channel left of the middle SRAM column,
+a buffer for each of the five SRAM rows and one beside each SRAM clock
+pin. The stage measures, on wires estimated from the placement, how long the
+small tree takes, hangs its root on the nearby net of the register tree
+(at most 60 um away) that reaches it in time, and then puts delay buffers
+ahead of the root and of each early pin buffer until each SRAM pin lies within
+8 ps of the mean arrival of the top's registers. In this run the root hangs
+on ``clknet_7_8__f_clk`` (53 um away) and the small tree holds 13 delay
+buffers.
+
+Two mistakes were found on the way. The first measurement of the registers'
+mean was taken with the root hung on the clock port's net, whose driving
+cell then slowed the whole tree by 90 ps, so the SRAMs were tuned 90 ps
+late. The registers are now measured before the root is hung anywhere,
+and the root's own delay is taken from the register tree's root buffer.
+The root first hung on the clock tree's trunk, 284 um away, which slowed
+every register by 55 ps; the source is now limited to nearby nets, and the
+small tree was made faster (BUFx16f root, BUFx12 rows, BUFx8 at the pins)
+so that a nearby net is early enough.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks, SS, derated, finished layout
+     - top-route-5
+     - top-route-6
+   * - 2,735 top registers on ``clk``
+     - 433 to 483 ps
+     - 437 to 478 ps
+   * - 16 tile clock pins
+     - 259 to 279 ps
+     - 259 to 281 ps
+   * - 15 SRAM clock pins
+     - 376 to 533 ps
+     - 446 to 467 ps
+
+The flow's own slack after routing is +46.4 ps of setup and +8.2 ps of hold,
+with 23,266 cells (8.9% SLVT) and no router violation. Global routing left
+15 tracks of overflow, one or two tracks in each of 14 gcells at the
+corners of the channels between the tile columns, where broadcast risers
+meet; the detailed router cleared them.
+
+A sign-off run of the timing checks alone on this layout (top-timing-2:
+``--only slack,clocks,electrical,parasitics,equiv``) passed all five:
+setup +56.5 ps at SS, hold +8.1 ps at FF, clock latency 437 ps, skew 39.4
+ps and port skew 22.8 ps at SS, clock slew 36.1 ps at TT, 19 of 19
+electrical items.
