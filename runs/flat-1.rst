@@ -67,5 +67,9 @@ layout was made again with the same figures.
 The 68 drivers without parasitics are buffers whose outputs drive nothing,
 four in the top and four in each tile (for example ``_12876_`` to
 ``_12879_`` at the top and ``_13746_`` to ``_13749_`` in each tile); with no
-load there is nothing to annotate. They come from synthesis, and are left
-in place as a weakness: they cost area and leakage only.
+load there is nothing to annotate. They are the buffers that drive the
+RTL's tied-low ``scan_out`` placeholders from a tie cell; the scan stitch
+drives those ports from the chains' last flops and leaves the old buffers
+and their tie cell in place, unconnected at the output. They cost area and
+leakage only, and stay as a listed weakness: removing them changes both
+levels' layouts.
