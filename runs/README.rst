@@ -234,5 +234,26 @@ this table give the cause and fix of the runs that changed the design.
      - 
      - report, no verdict
 
+   * - tile-signoff-3
+     - a51353b
+     - tile
+     - clean rebuild, whole sign-off
+     - +65.7
+     - 0
+     - +5.6
+     - 
+     - 0
+     - SIGNOFF PASS, figures as tile-signoff-2
+   * - top-signoff-2
+     - a51353b
+     - top
+     - clean rebuild, whole sign-off
+     - +56.5
+     - 0
+     - +8.1
+     - 
+     - 0
+     - SIGNOFF PASS, row recorded
+
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.

@@ -55,3 +55,55 @@ until then the row stands in ``signoff/pending``.
 The sign-off's clock check counts only the top's own registers, and passed.
 The skew over both levels, measured flat by the project's own check (run
 flat-1), is 157.8 ps against the limit of 100 ps, and stays open.
+
+Clean rebuild and whole sign-off (top-signoff-2)
+------------------------------------------------
+
+A clean clone of commit a51353b, with an empty build folder and an empty
+environment, ran ``make -j2 signoff SIGNOFF_FLAGS=--record``: synthesis of
+both levels, the tile from floorplan to GDS and its views, the whole
+sign-off of the tile (run tile-signoff-3), the top from floorplan to GDS,
+its whole sign-off (run top-signoff-2) and the project's own checks beside
+it. It took 75 minutes on this machine. The tile's netlists, parasitics and
+record figures equal those of tile-signoff-2, and the top's final DEF
+equals that of top-route-6, byte for byte. The last lines of both runs::
+
+   SIGNOFF PASS saf_tile: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS saf_top: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+``lock`` is not applicable in a clone without the locked limits beside it;
+in the working checkout ``--only lock`` passes 2 of 2. ``record`` wrote the
+top's row into ``runs/signoff.csv`` (and the tile's, unchanged) and is not
+compared in a recording run. ``antenna`` is not applicable, since ASAP7
+has no antenna rules.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (top-signoff-2)
+     - Value
+   * - Placed cells, utilization, SLVT share
+     - 23,266, 58.9%, 8.9%
+   * - Setup slack at SS, hold slack at FF, all three modes
+     - +56.5 ps, +8.1 ps
+   * - Clock latency, skew, port skew at SS, clock slew at TT
+     - 437 ps, 39.4 ps, 22.8 ps, 36.1 ps
+   * - Static IR drop, VDD and VSS
+     - 0.81% (5.66 mV), 0.91% (6.40 mV), limit 2.7%
+   * - Power on the workload at TT
+     - 115.8 mW, of which 103.8 mW in the SRAMs
+   * - DRC and LVS
+     - 0 violations on 292 of 1,457 windows; LVS traced with no open or
+       short (ASAP7 has no device-level LVS deck)
+
+The project's own checks in the same rebuild passed: four-state reset
+(RTL and netlists), SLVT share (tile 0.2%, top 8.9%), scan shift through
+every chain of both routed levels, the clock-latency report, and flat
+timing across both levels (skew 41.4 ps at SS, as in flat-2).
+
+Noted by the run: the SRAMs have no layout in the kit and stand as black
+boxes in DRC and LVS, their power and timing views are estimates (typical
+only, derated in the constraints), and the DRC deck draws a sample of the
+die's windows.
