@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the planned 26,000 cells of one tile
-cells = 52000
+# Twice the planned 9,300 cells of one tile at synthesis
+cells = 18600
 
 # 3% per rail in all, 0.3% in the tile and 2.7% in the top
 [limits]
@@ -25,3 +25,9 @@ name = "clk"
 modes = ["capture", "shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze, 80.19 x 53.46 um for 56% utilization
+[[goal]]
+figure = "die_area_um2"
+min = 4244.0
+max = 4287.0

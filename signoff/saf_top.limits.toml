@@ -2,8 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Twice the top's own planned 13,000 cells
-cells = 26000
+# Twice the top's own planned 7,000 cells at synthesis
+cells = 14000
 
 # 3% per rail in all, 0.3% in the tile and 2.7% in the top
 [limits]
@@ -85,3 +85,9 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 64.0
+
+# Outline at RTL freeze, 464.51 x 309.69 um around the tile array
+[[goal]]
+figure = "die_area_um2"
+min = 142400.0
+max = 143854.0
