@@ -84,7 +84,7 @@ proc stitch_scan_chains {flops scan_inputs scan_outputs} {
     set old_net [$output_port getNet]
     $output_port disconnect
     if {$old_net ne "NULL"} {
-      remove_tie_net $old_net
+      remove_dead_net $old_net
     }
     $output_port connect $previous_net
     lappend report [format "%s -> %s: %d flops in %d strips, %.0f um" \
@@ -95,21 +95,42 @@ proc stitch_scan_chains {flops scan_inputs scan_outputs} {
   }
 }
 
-# Remove a net left with only a tie cell driving it
-proc remove_tie_net {net} {
+# Remove a net that nothing reads, with the buffers and tie cells behind it
+# The RTL ties each scan output low through synthesis's tie cell and port
+# buffer, which drive nothing once the port joins its chain.
+proc remove_dead_net {net} {
   foreach term [$net getITerms] {
     if {[$term isInputSignal]} {
-      return
+      return 0
     }
   }
   if {[llength [$net getBTerms]] > 0} {
-    return
+    return 0
   }
+  set drivers {}
   foreach term [$net getITerms] {
     set inst [$term getInst]
-    if {[string match TIE* [[$inst getMaster] getName]]} {
-      odb::dbInst_destroy $inst
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(TIE|BUF|INV|HB)} $master]} {
+      error "scan stitch: [$inst getName] ($master) drives the unread net [$net getName]"
     }
+    lappend drivers $inst
+  }
+  set inputs {}
+  set removed 0
+  foreach inst $drivers {
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [$term getNet] ne "NULL"} {
+        lappend inputs [$term getNet]
+      }
+    }
+    puts "scan stitch: removed [$inst getName] ([[$inst getMaster] getName]), which drove only [$net getName]"
+    odb::dbInst_destroy $inst
+    incr removed
   }
   odb::dbNet_destroy $net
+  foreach input [lsort -unique $inputs] {
+    incr removed [remove_dead_net $input]
+  }
+  return $removed
 }

@@ -22,7 +22,7 @@ endef
 .PHONY: tile-cts tile-route tile-finish tile-final-views tile-backend
 
 tile-cts: tile-place
-	$(call backend_stage,5_cts,$(TILE_BUILD)/4_place.hash $(TILE_COMMON) $(TILE_BACKEND) flow/tile/cts.tcl constraints $(PLACE_HOOK),$(TILE_BUILD)/5_cts.odb,$(TILE_ENV) $(PNR) flow/tile/cts.tcl)
+	$(call backend_stage,5_cts,$(TILE_BUILD)/4_place.hash $(TILE_COMMON) $(TILE_BACKEND) flow/common/scan_reorder.tcl flow/tile/cts.tcl constraints $(PLACE_HOOK),$(TILE_BUILD)/5_cts.odb,$(TILE_ENV) $(PNR) flow/tile/cts.tcl)
 
 tile-route: tile-cts
 	$(call backend_stage,6_route,$(TILE_BUILD)/5_cts.hash $(TILE_COMMON) $(TILE_BACKEND) flow/tile/route.tcl constraints $(PLACE_HOOK),$(TILE_BUILD)/6_groute.odb $(TILE_BUILD)/6_route.odb,$(TILE_ENV) $(PNR) flow/tile/route.tcl)

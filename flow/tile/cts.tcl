@@ -25,6 +25,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -max_skew $clock_max_skew -no_gate_clones
 report_cts
 
+# Re-stitch the scan chains along the built tree, so that each shift hop
+# stays below one clock gate and leaf where it can. Stitched by location
+# alone, nearly every hop crossed between gate branches and took a hold
+# buffer at the fast corner.
+source $::env(FLOW_DIR)/common/scan_reorder.tcl
+reorder_scan_chains $scan_chain_count $scan_gate_penalty
+
 # Time the ports against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
@@ -41,7 +48,11 @@ report_clock_arrivals cts
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-# Nearly every scan hop takes a hold buffer at the fast corner, more than the default share allows
+# Write the layout before hold repair, for the hold repair report
+write_def $build_dir/5_prehold.def
+
+# Repair hold with room for more buffers than the default share, since the
+# ports' paths need many
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 detailed_placement
 check_placement -verbose

@@ -91,7 +91,10 @@ proc spread {count from to} {
 # Order the broadcast by bit, then lane, in ten slices along each long edge
 # Side A (lanes 0 to 31) is on the south edge and side B on the north edge,
 # so slice b holds bit b of all 64 lanes in the same tenth of the length.
-# The settings bus is shared out over the slices.
+# The settings bus is shared out over the slices. The slices keep clear of
+# the corners, where the top's broadcast wiring would otherwise reach the
+# outermost pins through the corners of its channels, which global routing
+# overflowed.
 set edge_cfg(south) {}
 for {set bit 0} {$bit < 30} {incr bit} {
   lappend edge_cfg(south) "cfg_data\[$bit\]"
@@ -106,7 +109,7 @@ for {set bit 30} {$bit < 60} {incr bit} {
 }
 set first_lane(south) 0
 set first_lane(north) 32
-set slice_width [expr {$die_width / 10.0}]
+set slice_width [expr {($die_width - 2 * $long_edge_inset) / 10.0}]
 foreach edge {south north} {
   set names {}
   set targets {}
@@ -122,7 +125,8 @@ foreach edge {south north} {
       }
     }
     lappend names {*}$slice_names
-    lappend targets {*}[spread [llength $slice_names] [expr {$bit * $slice_width}] [expr {($bit + 1) * $slice_width}]]
+    set slice_start [expr {$long_edge_inset + $bit * $slice_width}]
+    lappend targets {*}[spread [llength $slice_names] $slice_start [expr {$slice_start + $slice_width}]]
   }
   place_edge_pins $names $long_edge_layer $edge $targets
 }

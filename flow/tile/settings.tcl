@@ -10,6 +10,7 @@ set tap_master TAPCELL_ASAP7_75t_R
 # pins
 set long_edge_layer M5
 set short_edge_layer M4
+set long_edge_inset 1.2
 
 # power grid
 set supply_pin_layer M6
