@@ -27,7 +27,6 @@ set hold_buffer_percent 40
 
 # routing
 set global_route_adjustment 0.2
-set riser_layer_adjustment 0.4
 
 # finishing
 set filler_cells {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}

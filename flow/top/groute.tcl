@@ -24,14 +24,13 @@ set_dont_use $dont_use_cells
 set_dont_use [get_lib_cells $slvt_cells -filter "is_buffer==1 || is_inverter==1"]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-# Route globally up to M7
+# Route globally up to M7. M7 keeps the common adjustment, since it carries
+# 640 broadcast risers over each tile column, about 60% of its free tracks,
+# and the route hook holds the risers to M6 and M7. A larger reserve on M7
+# left the global router less room than the risers need, so it sent those
+# of the outer pin slices down the channels between the columns, and they
+# overflowed the channel corners where they turned towards their pins.
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
-
-# Leave more of M7 free, the only layer over the tiles, so that the global
-# route spreads the broadcast risers in the channels. At the common setting a
-# quarter of the die asked for more M7 than the detailed router can place,
-# up to 150% over the tile rows, because the risers stand at their pins' pitch.
-set_global_routing_layer_adjustment M7 $riser_layer_adjustment
 puts "route: global route"
 file delete $report_dir/5_congestion.rpt $report_dir/5_congestion_repaired.rpt
 global_route -congestion_report_file $report_dir/5_congestion.rpt -verbose
