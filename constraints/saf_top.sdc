@@ -16,7 +16,9 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Port electricals
 set_load 10 [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+if {![info exists timing_view]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+}
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
