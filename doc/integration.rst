@@ -1,119 +1,238 @@
 Dinghy-SAF integration notes
 ============================
 
-Dinghy-SAF (``saf_top``) is a hard macro in ASAP7 that sits between the
-link receiver from the front-end die and the cable serializer. It takes 64
-lanes of 10-bit samples on its south edge, gives four 14-bit sum lanes on
-its north edge, and is programmed over APB4 on its east edge. It runs at
+Dinghy-SAF (``saf_top``) is an ASAP7 hard macro that sits between the link
+receiver from the front-end die and the cable serializer. It takes 64 lanes
+of 10-bit samples on its south edge and gives four 14-bit sum lanes on its
+north edge, and you program it over APB4 on its east edge. It runs at
 1.0 GHz on ``clk``, which it shares with the receiver and the serializer,
 and its APB port runs on an asynchronous ``pclk`` of 100 MHz. The ports,
 registers and cycle behaviour are specified in *Dinghy-SAF interface*, and
-the floorplan and clocking in *Dinghy-SAF plan*.
+the floorplan and clocking are derived in *Dinghy-SAF plan*.
 
-The tile is signed off. The top is routed and not yet signed off. Figures
-marked "not yet measured" are budgets, and they will be replaced by the
-figures of the top's signed-off run.
+Both levels are signed off. The tile passed in run tile-signoff-3 and the
+top in run top-signoff-2, both from a clean rebuild of commit a51353b.
+Each figure in these notes names the run that made it. The runs are listed
+in the runs table of the repository, and a later layout can move the
+slack and latency figures.
 
 Outline and pins
 ----------------
 
-The first layout is 464.51 x 309.69 um (1.5:1). It follows the tile's
-size, which is derived from its synthesized cell area, so it will move
-with the netlist until the RTL is frozen.
+The die is 464.508 x 309.690 um (143,853.48 um2, 1.5:1). The block routes
+its signals on M2 to M7 and uses M8 and M9 for its own supply straps, so
+no routing layer is free over it. Keep your own wires off the block and
+reach its pins from outside the die edge.
+
+Every signal pin is on the die edge, on M5 along the south and north edges
+and on M4 along the east and west edges. The tables give each edge's pins
+in their order along the edge, with x measured from the west edge and y
+from the south edge.
+
+.. list-table:: South edge, M5, from west to east
+   :header-rows: 1
+
+   * - Pins
+     - Position (x)
+     - Pitch
+   * - ``lane_data[0]`` to ``lane_data[159]``, under tile column 0
+     - 13.308 to 92.988 um
+     - 0.501 um
+   * - ``lane_data[160]`` to ``lane_data[319]``, under column 1
+     - 105.468 to 185.148 um
+     - 0.501 um
+   * - ``lane_frame``, ``lane_valid``, ``clk``, ``rst_n``, in the channel
+       between columns 1 and 2
+     - 186.924, 189.900, 192.876, 195.900 um
+     -
+   * - ``lane_data[320]`` to ``lane_data[479]``, under column 2
+     - 197.628 to 277.308 um
+     - 0.501 um
+   * - ``lane_data[480]`` to ``lane_data[639]``, under column 3
+     - 289.788 to 369.468 um
+     - 0.501 um
+
+.. list-table:: North edge, M5, from west to east
+   :header-rows: 1
+
+   * - Pins
+     - Position (x)
+     - Pitch
+   * - ``sum_data[0]`` to ``sum_data[13]`` (sum lane 0), over column 0
+     - 15.900 to 90.396 um
+     - 5.730 um
+   * - ``sum_data[14]`` to ``sum_data[27]`` (lane 1), over column 1
+     - 108.060 to 182.556 um
+     - 5.730 um
+   * - ``sum_frame``, ``sum_valid``
+     - 188.412, 194.364 um
+     -
+   * - ``sum_data[28]`` to ``sum_data[41]`` (lane 2), over column 2
+     - 200.220 to 274.716 um
+     - 5.730 um
+   * - ``sum_data[42]`` to ``sum_data[55]`` (lane 3), over column 3
+     - 292.380 to 366.876 um
+     - 5.730 um
+
+.. list-table:: East edge, M4, from south to north
+   :header-rows: 1
+
+   * - Pins
+     - Position (y)
+     - Pitch
+   * - ``trig``, ``pclk``, ``presetn``, ``psel``, ``penable``, ``pwrite``,
+       ``pready``, ``pslverr``, ``paddr[0]`` to ``paddr[15]``,
+       ``pstrb[0]`` to ``pstrb[3]``, ``pprot[0]`` to ``pprot[2]``,
+       ``pwdata[0]`` to ``pwdata[31]``, ``prdata[0]`` to ``prdata[31]``
+     - 2.700 to 306.972 um, 95 pins
+     - 3.237 um
+
+.. list-table:: West edge, M4, from south to north
+   :header-rows: 1
+
+   * - Pins
+     - Position (y)
+     - Pitch
+   * - ``scan_en``, ``test_mode``, then ``scan_in[n]`` and ``scan_out[n]``
+       in turn for ``n`` = 64 to 67, beside the south margin
+     - 3.084 to 39.036 um
+     - 3.996 um
+   * - ``scan_in[n]`` and ``scan_out[n]`` in turn for the chains of tiles
+       0, 4, 8 and 12 (``n`` = 0 to 3, 16 to 19, 32 to 35, 48 to 51),
+       beside tile row 0
+     - 41.868 to 93.660 um
+     - 1.680 um
+   * - The same for tiles 1, 5, 9 and 13, beside row 1
+     - 103.260 to 155.052 um
+     - 1.680 um
+   * - The same for tiles 2, 6, 10 and 14, beside row 2
+     - 164.652 to 216.444 um
+     - 1.680 um
+   * - The same for tiles 3, 7, 11 and 15, beside row 3
+     - 226.044 to 277.836 um
+     - 1.680 um
+
+``VDD`` and ``VSS`` are pins on M9. Each is a set of vertical straps 1.6 um
+wide over the whole core height, one strap of each supply every 8.64 um,
+and the two supplies alternate 4.32 um apart.
+
+Clocks
+------
 
 .. list-table::
    :header-rows: 1
 
-   * - Edge
-     - Pins
-   * - South
-     - ``lane_data[639:0]`` in lane order, ``lane_frame``, ``lane_valid``,
-       ``clk``, ``rst_n``
-   * - North
-     - ``sum_data[55:0]``, ``sum_frame``, ``sum_valid``
-   * - East
-     - ``trig``, the APB4 port, ``pclk``, ``presetn``
-   * - West
-     - ``scan_en``, ``test_mode``, ``scan_in[67:0]``, ``scan_out[67:0]``
+   * - Clock
+     - Pin
+     - Period
+     - Domain
+   * - ``clk``
+     - South edge
+     - 1.0 ns in mission mode, 10 ns in scan capture and shift
+     - Link, tiles, event memory, sequencer
+   * - ``pclk``
+     - East edge
+     - 10 ns in every mode
+     - APB port, asynchronous to ``clk``
 
-Signal pins are on M5 (south and north) and M4 (east and west). The block
-routes signals up to M7 and uses M8 and M9 for its own supply straps, so
-no chip routing layer is free over it.
+The block's clock tree runs from the ``clk`` pin through the top's tree to
+each tile's clock pin and on through the tile's own tree, which has one
+clock-gating level. Over every register of both levels the insertion delay
+is 437.0 to 478.4 ps at SS with the 5% late derate, and 266.7 to 306.8 ps
+at FF (run flat-2). The skew over both levels is 41.4 ps at SS and 40.1 ps
+at FF. The limits are 595 ps of insertion delay and 100 ps of skew.
 
-Deliverables
+The receiver and the serializer share ``clk`` with the block and have no
+synchronizers, so you must balance their registers against the block's
+clock latency. The block's port budgets count from the mean clock arrival
+at its own port registers (the link stage for the inputs and the sum stage
+for the outputs). Clock your registers that talk to the block so that they
+see the edge at the time of the ``clk`` pin plus that mean arrival. The
+clock-latency report in the hand-off views gives the arrival at every
+corner, and ``make handoff`` writes it with the other views. In the
+signed-off top the mean arrival at the 759 ``clk`` port registers is
+437.2 ps at SS, 334.9 ps at TT and 276.4 ps at FF, and each of those
+registers lies within 22.8 ps of the mean (run top-signoff-2). The mean
+arrival at the 88 ``pclk`` port registers is 148.0 ps at SS and 92.7 ps at
+FF.
+
+Port budgets
 ------------
 
-.. list-table::
-   :header-rows: 1
+Each budget is the share of the period that the block leaves to your
+logic, counted from the mean clock arrival at the block's port registers.
+Minimum input and output delays are 0.
 
-   * - View
-     - Contents
-     - Status
-   * - GDS
-     - Merged layout of the top with its 16 tiles and 15 SRAMs
-     - Built for both levels. The kit ships no layout of
-       ``fakeram_256x64``, so the SRAMs stay black boxes in it
-   * - LEF
-     - Abstract of ``saf_top`` with pins, obstructions and the M9 supply
-       pins
-     - Written for the tile only
-   * - Liberty
-     - Timing views at SS (0.63 V, 100 C), TT and FF, written one corner
-       per session from constraints without ``set_driving_cell``
-     - Written for the routed tile only
-   * - Netlist
-     - Routed Verilog netlist, with the tile as a module of its own
-     - Written for both levels
-   * - SPEF
-     - Extracted parasitics of the top and of the tile, for flat timing
-       with each tile instance named by its path
-     - Written for both levels
-   * - SDC
-     - One set of constraints per mode: ``func``, ``capture`` and ``shift``
-     - Written for both levels
-   * - Clock-latency report
-     - Derated latency from ``clk`` to the registers, one corner per
-       session, for balancing the receiver's and the serializer's clocks
-     - Written for the tile only
-
-Figures in the Liberty that rest on the SRAMs' typical-only view are
-estimates, because the SRAM timing is only derated by 10%.
-
-Neighbours
-----------
-
-The link receiver and the serializer share ``clk`` with this block and have
-no synchronizers, and there is no backpressure on either side. Their
-registers must therefore be balanced against the block's clock latency.
-The block's port budgets count from the mean clock arrival at its own port
-registers, which you should take from the clock-latency report. In the
-first routed top that arrival is 434 ps at SS and 277 ps at FF, and the
-link stage and sum stage registers each lie within 17 ps.
-
-.. list-table:: What the block expects at its ports
+.. list-table:: Budgets by mode
    :header-rows: 1
 
    * - Ports
-     - Budget
-     - Measured
+     - ``func``
+     - ``capture``
+     - ``shift``
    * - ``lane_data``, ``lane_frame``, ``lane_valid``, ``trig``
-     - Input delay 500 ps (receiver across the die)
-     - Setup +74.4 ps at SS, hold +29.3 ps at FF (run ports-1)
+     - Input delay 500 ps on ``clk``
+     - 500 ps
+     - 500 ps
    * - ``sum_data``, ``sum_frame``, ``sum_valid``
-     - Output delay 400 ps (serializer adjacent)
-     - Setup +243.2 ps at SS, hold +70.9 ps at FF (run ports-1)
-   * - APB4 requests and responses
-     - 4 ns each way on ``pclk``
-     - Inputs: setup +5,309.5 ps at SS, hold +12.5 ps at FF; outputs: setup
-       +5,636.7 ps at SS, hold +68.4 ps at FF (run ports-1)
-   * - ``clk`` insertion delay, derated at SS
-     - 595 ps at most, 540 ps nominal
-     - 437 to 478 ps over both levels at SS (flat timing run flat-2)
-   * - ``clk`` skew over the block
-     - 100 ps at most
-     - 41.4 ps at SS, 40.1 ps at FF over both levels (flat-2)
+     - Output delay 400 ps on ``clk``
+     - 400 ps
+     - 400 ps
+   * - APB requests (``psel``, ``penable``, ``pwrite``, ``paddr``,
+       ``pwdata``, ``pstrb``, ``pprot``)
+     - Input delay 4 ns on ``pclk``
+     - 4 ns
+     - 4 ns
+   * - APB responses (``prdata``, ``pready``, ``pslverr``)
+     - Output delay 4 ns on ``pclk``
+     - 4 ns
+     - 4 ns
+   * - ``scan_in[66:0]``, ``scan_out[66:0]``
+     - 200 ps in and out on ``clk``, not used
+     - 2 ns in and out on ``clk``
+     - 2 ns in and out on ``clk``
+   * - ``scan_in[67]``, ``scan_out[67]``
+     - 2 ns in and out on ``pclk``, not used
+     - 2 ns in and out on ``pclk``
+     - 2 ns in and out on ``pclk``
+   * - ``scan_en``
+     - Held at 0
+     - Held at 0
+     - Input delay 2 ns on ``clk``
+   * - ``test_mode``
+     - Held at 0
+     - Held at 1
+     - Held at 1
+   * - ``rst_n``, ``presetn``
+     - Asynchronous, no budget
+     - No budget
+     - No budget
 
-A stall (``lane_valid`` low) needs no handshake. The block holds its
+The worst slack at the ports of the routed top, timed flat over the routed
+tiles, is given below (run ports-1, in ps). It shows how much of each
+budget the block leaves unused.
+
+.. list-table:: Port slack in ``func``
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS
+     - Hold at FF
+   * - Lanes and ``trig``
+     - +74.4
+     - +29.3
+   * - Sums
+     - +243.2
+     - +70.9
+   * - APB requests
+     - +5,309.5
+     - +12.5
+   * - APB responses
+     - +5,636.7
+     - +68.4
+
+There is no backpressure on either side, and a stall (``lane_valid`` low)
+needs no handshake. The block holds its
 pipeline and makes one output cycle with ``sum_valid`` low for every
 stalled input cycle, so the serializer must take a sum only where
 ``sum_valid`` is high. Latency from a frame start on the lanes to
@@ -123,9 +242,12 @@ calibrated to it.
 Resets
 ------
 
-Each reset is synchronized on both edges by its own clock, so the clocks
-must run while a reset is held. The required lengths come from
-*Dinghy-SAF interface*, Resets.
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain.
+Each passes a two-flop synchronizer of its own clock on both edges, and
+each is also synchronized into the other clock, so both clocks must run
+while a reset is held. In the core, the synchronized ``rst_n`` passes two
+more register stages to reach every tile and margin, four ``clk`` cycles
+in all.
 
 .. list-table::
    :header-rows: 1
@@ -141,11 +263,83 @@ must run while a reset is held. The required lengths come from
      - APB port
      - 4 ``pclk`` cycles and 16 ``clk`` cycles
 
-After ``rst_n`` you must write ``START`` before the first trigger, and
-sums are valid again only once a started event has been triggered and has
-reached the output. ``presetn`` alone leaves the sequence running. APB
-transfers that meet a reset end as the interface specification states,
-with ``pslverr`` while the ``clk`` side is in reset.
+The interface specification defines each reset alone, in the middle of
+traffic, and both together, and puts no order between them. At power-up,
+start both clocks, hold both resets for at least their minimum lengths,
+and then release them. After ``rst_n`` you must write ``START`` before the first
+trigger, and sums are valid again only once a started event has been
+triggered and has reached the output. ``presetn`` alone leaves the
+sequence running. An APB transfer that meets a reset ends as
+*Dinghy-SAF interface*, Resets, states, with ``pslverr`` while the ``clk``
+side is in reset.
+
+Registers
+---------
+
+The address map, the registers and the rules for loads, triggers and
+swaps are in *Dinghy-SAF interface*, Registers and Events and triggers.
+The event memory takes 16 events of 16 rows, written as 32-bit words.
+
+Power
+-----
+
+The supply nets are ``VDD`` and ``VSS`` at 0.7 V. You feed the block from
+bumps on M9, each a 16 um pad over the M9 straps of its supply. There are
+110 ``VDD`` and 109 ``VSS`` bumps:
+
+- over the tiles and margins, a checkerboard at 25 um from (25, 25) um to
+  (350, 300) um, ``VDD`` where the sum of the column and row numbers is
+  even, counted from 0 at (25, 25) um;
+- over each of the three SRAM columns (x = 398.504, 424.232 and
+  449.960 um), one line at 17.5 um from y = 17.5 um to 297.5 um, the
+  supplies taking turns, the first and third column starting with ``VDD``
+  and the middle one with ``VSS``.
+
+The bump list, as the sign-off feeds it (three points 6 um apart on each
+strap of the bump's supply under its pad), is ``signoff/saf_top_power.toml``,
+written by the power-grid script. The static drop limit of 3% per rail is
+shared as 0.3% in the tile and 2.7% in the top. The drop of the chip's grid
+up to the bumps is outside that budget and belongs to your power plan.
+
+Power is given at TT (0.7 V, 25 C) on the sustained workload, in which
+every lane is valid in every cycle. Run power-1 ran the sign-off's power and
+IR checks alone on the signed-off layouts, with the activity of that
+workload's 2,560 valid cycles. Figures that rest on the SRAM's
+typical-only view are estimates.
+
+.. list-table:: Power by part
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Run
+   * - 16 tiles, each at its own sign-off figure
+     - 16 x 4.07 = 65.1 mW
+     - power-1
+   * - The top's own cells
+     - 46.8 mW
+     - power-1
+   * - 15 SRAMs at the specification's figure of 3 mW each
+     - 45.0 mW
+     -
+   * - 15 SRAMs at their view's figure of 2.82 mW each
+     - 42.3 mW
+     - power-1
+   * - Total, SRAMs at 3 mW each
+     - 156.9 mW
+     - power-1
+   * - Total as the top's sign-off counts it (each SRAM at its view's
+       figure with 3 mW added, 5.82 mW)
+     - 199.3 mW
+     - power-1
+
+The tile's IR check used the tile's own 4.07 mW and read 0.176% on ``VDD``
+and 0.189% on ``VSS`` (limit 0.3%). The top's IR check used the top's
+199.3 mW, with each tile loaded at its own run's power and each SRAM at
+5.82 mW, and read 0.913% on ``VDD`` and 0.923% on ``VSS`` (limit 2.7%),
+worst at the broadcast repeaters in the south margin. Both figures are from
+run power-1. Over the whole workload run, most of which fills the event
+memory with the link stalled, the block draws 115.8 mW (run top-signoff-2).
 
 Scan
 ----
@@ -172,39 +366,104 @@ Scan
 
 The block has 68 chains on ``scan_in[67:0]`` and ``scan_out[67:0]``, all on
 the west edge. Chains ``4t`` to ``4t+3`` run through tile ``t``, chains 64
-to 66 through the top's ``clk`` registers, and chain 67 through its
-``pclk`` registers. Each chain shifts on the rising edge of its own clock
-and may invert, because the kit's scan flop has an inverting output. In
-``test_mode`` the reset synchronizers are bypassed, so the resets act
-directly on the registers. At the first placement the longest chain has
-1,186 flops, which take 11.9 us to load at 100 MHz.
+to 66 through the top's ``clk`` registers and chain 67 through its
+``pclk`` registers. No chain crosses between clocks. Each chain shifts on
+the rising edge of its own clock, and you shift both clocks together at
+100 MHz. Every scan flop has an inverting output, so a chain with an odd
+number of flops inverts.
 
-Power
------
+The project's scan shift check counted the chains of the routed block in
+the clean rebuild of run top-signoff-2.
 
-The supply nets are ``VDD`` and ``VSS``. The block is fed from bumps on M9,
-each a 16 um pad over the M9 straps of its supply. Over the tiles and
-margins the bumps form a checkerboard at 25 um, and over each of the three
-SRAM columns in the east strip they stand in a line at 17.5 um with the
-supplies taking turns, because the SRAMs are the densest load. The first
-floorplan has 110 ``VDD`` and 109 ``VSS`` bumps, and the positions are
-written with the power grid for the sign-off's IR-drop analysis.
-
-.. list-table:: Power figures
+.. list-table:: Scan chains
    :header-rows: 1
 
-   * - Figure
-     - Budget
-     - Measured
-   * - Static IR drop per rail, whole block
-     - 3% (0.3% in the tile, 2.7% in the top)
-     - Tile 0.117% at sign-off, top not yet measured
-   * - SRAM power
-     - 3 mW each, 45 mW in all
-     - Assumed, not measured
-   * - Block power at the sustained workload
-     - None stated
-     - Tile 1.03 mW at TT, top not yet measured
+   * - Chains
+     - Clock
+     - Flops
+     - Inverts
+   * - ``4t`` and ``4t+2`` of each tile ``t``
+     - ``clk``
+     - 1,185
+     - Yes
+   * - ``4t+1`` and ``4t+3`` of each tile
+     - ``clk``
+     - 1,186
+     - No
+   * - 64 and 65
+     - ``clk``
+     - 912
+     - No
+   * - 66
+     - ``clk``
+     - 911
+     - Yes
+   * - 67
+     - ``pclk``
+     - 94
+     - No
 
-The chip grid's own drop up to the bumps is outside this budget and is for
-the chip's power plan.
+A full load of the longest chain takes 1,186 shift cycles, 11.86 us at
+100 MHz. ``scan_en`` drives the test pin of every clock gate, so all gates
+are open while the chains shift. In ``shift`` mode ``scan_en`` is not held
+by case analysis but timed as an input of the 10 ns test clock, with a
+budget of 2 ns (20% of the period) like the chains' own inputs, so it may
+change in any test clock cycle, including the one before a capture edge. In ``test_mode`` the reset synchronizers are
+bypassed and the resets act directly on the registers, so hold ``rst_n``
+and ``presetn`` steady while you pulse the clocks.
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views that you integrate from the routed
+layouts of both levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - Merged layout of the top with its 16 tiles. The kit ships no layout
+       of ``fakeram_256x64``, so the 15 SRAMs stay black boxes in it.
+   * - LEF
+     - Abstract of ``saf_top`` with its signal pins, obstructions and the
+       ``VDD`` and ``VSS`` pins on M9
+   * - Liberty
+     - Timing views at SS (0.63 V, 100 C), TT and FF, written one corner
+       per session from constraints without ``set_driving_cell``
+   * - Netlist
+     - Routed Verilog netlist, with the tile as a module of its own
+   * - SPEF
+     - Extracted parasitics of the top and of the tile, for flat timing
+       with each tile instance named by its path
+   * - SDC
+     - One set of constraints per mode: ``func``, ``capture`` and
+       ``shift``
+   * - Clock-latency report
+     - Clock arrival at the port registers and over the block, one corner
+       per session, for balancing the receiver's and the serializer's
+       clocks
+
+Timing figures in the Liberty that rest on the SRAM's typical-only view are
+estimates, because the SRAM timing is only derated by 10% in the
+constraints.
+
+What sign-off did not check
+---------------------------
+
+- The SRAM (``fakeram_256x64``) has no layout in the kit. DRC and LVS take
+  it as a black box with its LEF pins, its timing view is typical only and
+  is derated by 10% in the constraints instead of being timed at SS and FF,
+  and its power comes from that view, so the SRAM power and the drop over
+  the SRAM columns are estimates.
+- The DRC deck ran on a sample of 292 of the top's 1,457 windows
+  (top-signoff-2). The rest of the die was not checked for DRC at the top.
+- The kit has no antenna rules, so no antenna check ran, and no
+  device-level LVS deck, so LVS traced the layout's metal and vias to the
+  cells' pins without extracting devices.
+- The top's sign-off times each tile by its Liberty view. Timing across
+  both levels, with the insertion delay and skew over both, comes from the
+  project's own flat timing check (run flat-2).
+- The drop is static. Glitch power is left out of the power figures, and
+  current density is not judged, because the kit states no current limit.

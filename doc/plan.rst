@@ -713,9 +713,9 @@ their drops add. At the typical corner (0.7 V) that is 21 mV.
      -
      - 1.6 um straps, pitch 8.64 um, fed at the bumps
 
-Each tile instance is loaded at the top with the routed tile's own workload
-power, and the grid over the array is sized from that. Each SRAM is taken
-as 3 mW (the specification's figure), so the 15 SRAMs put 45 mW into the
+The flow's drop estimate loads each tile with a budget of 20 mW, about five
+times its measured power (see Power by part). Each SRAM is taken as 3 mW
+(the specification's figure), so the 15 SRAMs put 45 mW into the
 east strip. Over a macro (16.72 x 42 um, 702 um2) that is 4.3 W/mm2, and
 over the strip (81.7 x 307.5 um) 1.8 W/mm2. The sign-off tool's notes for
 this kit report a drop of 2.7% at 1.6 W/mm2 with each rail's bumps 50 um
@@ -735,16 +735,96 @@ over the full height, and the bumps over them are closer.
      - One line of bumps at 17.5 um, the supplies taking turns
      - 35 um
 
-The tile's sign-off reads a static drop of 0.117% against its share of
-0.3%, at 1.03 mW of workload power at TT.
-
 Each bump is a 16 um pad, fed at the M9 straps of its supply under the pad.
-The first floorplan has 110 ``VDD`` and 109 ``VSS`` bumps. An estimate on
-the placed top, with every tile and SRAM loaded at its budgeted power, reads
-a worst drop of 5.4 mV (0.77%) on ``VDD`` and 4.5 mV (0.65%) on ``VSS``,
-both inside tiles near the middle of the array. That is an estimate for the
-grid, and the sign-off figure, from the workload's own power, is not yet
-measured.
+The first floorplan has 110 ``VDD`` and 109 ``VSS`` bumps. The flow's
+estimate on the placed top (``make top-ir``), with every tile at 20 mW and
+every SRAM at 3 mW, 378 mW in all, reads a worst drop of 8.28 mV (1.18%) on
+``VDD`` and 5.70 mV (0.81%) on ``VSS``, both in the east SRAM column
+(run power-1).
+
+Power by part
+~~~~~~~~~~~~~
+
+Power is taken at TT (0.7 V, 25 C) in the ``func`` mode, on the final
+netlists with extracted parasitics, with the activity of the sustained
+workload. That is the testbench's workload run, which fills the event
+memory over APB and then runs 160 frames (2,560 cycles) with every lane
+valid in every cycle and six transmits back to back. Filling the memory
+takes 86.9 us of the run's 89.7 us, with the link stalled, so the sign-off
+takes its activity from the 2,560 valid cycles alone (86,925 to 89,485 ns
+of the run). Each level's power check runs the same testbench and case, and
+the tile's is measured on the first of the 16 tile instances, in place in
+the top.
+
+The top's sign-off cannot see the tiles' power through their timing views,
+which carry none, so it adds to each tile instance the figure of the tile's
+own sign-off run. It takes each SRAM's power from the SRAM's Liberty view
+(1.345 pJ at each clock edge and 0.129 mW of leakage, 2.82 mW at 1 GHz) and
+adds the 3 mW of the specification on top, so each SRAM counts as 5.82 mW.
+That is the figure that the top's IR check loads each SRAM with, and it is
+the safer of the two.
+
+.. list-table:: Power by part on the sustained workload
+   :header-rows: 1
+
+   * - Part
+     - Power
+     - Run
+   * - 16 tiles at 4.07 mW each
+     - 65.1 mW
+     - power-1
+   * - The top's own cells
+     - 46.8 mW
+     - power-1
+   * - 15 SRAMs at the specification's 3 mW each
+     - 45.0 mW
+     -
+   * - 15 SRAMs at their view's 2.82 mW each
+     - 42.3 mW
+     - power-1
+   * - Total with the SRAMs at 3 mW each
+     - 156.9 mW
+     - power-1
+   * - Total as the top's sign-off counts it, SRAMs at 5.82 mW each
+     - 199.3 mW
+     - power-1
+
+Averaged over the whole workload run instead, as the sign-off first
+measured it, a tile draws 1.03 mW (tile-signoff-3) and the top 115.8 mW
+(top-signoff-2), of which 16.6 mW is the tiles, 11.9 mW the top's own cells
+and 87.3 mW the SRAMs at 5.82 mW each.
+
+.. list-table:: Static drop and the power that each IR check used
+   :header-rows: 1
+
+   * - Check
+     - Power used
+     - Drop on ``VDD``, ``VSS``
+     - Limit
+     - Run
+   * - Tile
+     - The tile's 4.07 mW
+     - 0.176% (1.23 mV), 0.189% (1.32 mV)
+     - 0.3%
+     - power-1
+   * - Top
+     - The top's 199.3 mW, with each tile at 4.07 mW and each SRAM at 5.82 mW
+     - 0.913% (6.39 mV), 0.923% (6.46 mV)
+     - 2.7%
+     - power-1
+   * - Tile, whole run
+     - 1.03 mW
+     - 0.114% (0.80 mV), 0.117% (0.82 mV)
+     - 0.3%
+     - tile-signoff-3
+   * - Top, whole run
+     - 115.8 mW
+     - 0.808% (5.66 mV), 0.914% (6.40 mV)
+     - 2.7%
+     - top-signoff-2
+
+The SRAM power rests on the SRAM's typical-only view, so the SRAM figures,
+the totals and the top's drop are estimates.
 
 Scan
 ----

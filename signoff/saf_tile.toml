@@ -61,6 +61,15 @@ name = "scan_out*"
 output_pct = [0, 20]
 against = "mean"
 
+# Activity of the sustained workload
+# The workload run spends 86.9 us loading the event memory over APB with the
+# link stalled. Take the activity from its measured window alone, the 2,560
+# cycles in which every lane is valid, so that power is that of full traffic.
+[power]
+workload = "test=workload"
+from_ns = 86925
+to_ns = 89485
+
 # Event memory, in the bench that tests the tile in place
 [[macro]]
 name = "fakeram_256x64"

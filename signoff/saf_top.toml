@@ -59,6 +59,15 @@ name = ["prdata*", "pready", "pslverr"]
 modes = ["capture", "shift"]
 output_ns = [0.0, 4.0]
 
+# Activity of the sustained workload
+# The workload run spends 86.9 us loading the event memory over APB with the
+# link stalled. Take the activity from its measured window alone, the 2,560
+# cycles in which every lane is valid, as the tile's sign-off does.
+[power]
+workload = "test=workload"
+from_ns = 86925
+to_ns = 89485
+
 # Event memory
 [[macro]]
 name = "fakeram_256x64"
