@@ -27,11 +27,14 @@ include tools/tools.mk
 -include flow/top/top.mk
 -include flow/tile/backend.mk
 include checks/checks.mk
+-include flow/handoff/handoff.mk
+include checks/hold_report.mk
+include checks/flat_reports.mk
 
 TEST_TARGETS += equiv-tile-placed check-reset-x check-scan-tile checks-test
 
 .PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top equiv-tile-placed early-tile early-top
-.PHONY: signoff signoff-tile signoff-top signoff-checks
+.PHONY: signoff signoff-tile signoff-top signoff-checks handoff
 
 test:
 	bash checks/test_suite.sh $(TEST_TARGETS)

@@ -255,5 +255,48 @@ this table give the cause and fix of the runs that changed the design.
      - 0
      - SIGNOFF PASS, row recorded
 
+   * - power-1
+     - 5942ceb, with uncommitted changes
+     - tile
+     - sign-off, power and IR only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 4.07 mW in the valid window, drop 0.189%
+   * - power-1
+     - 5942ceb, with uncommitted changes
+     - top
+     - sign-off, power and IR only
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 199.3 mW in the valid window, drop 0.923%
+
+   * - enable-path-1
+     - 075ea53, with uncommitted changes
+     - both
+     - routed, enable path report
+     - +140.3
+     - 
+     - +88.5
+     - 
+     - 
+     - 1,171 gate enables, report
+
+   * - scan-paths-1
+     - 075ea53, with uncommitted changes
+     - both
+     - routed, scan path report, shift mode
+     - +6,911.7
+     - 
+     - +38.8
+     - 
+     - 
+     - 80,385 SE pins, 128 tile scan pins, report
+
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.

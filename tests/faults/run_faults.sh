@@ -54,6 +54,10 @@ expect_fail flat_missing_spef "FAIL, missing input .*no_such_tile.spef" \
   tclsh checks/flat_timing_check.tcl --out "$out/flat_missing" --tile-netlist build/tile/4_place.v \
   --top-netlist build/synth/saf_top/synth.v --tile-spef "$out/no_such_tile.spef" --top-spef none
 
+# Enable path report without the top's netlist
+expect_fail enable_missing_netlist "FAIL, missing input .*no_such_netlist.v" \
+  tclsh checks/enable_path_report.tcl --out "$out/enable_missing" --top-netlist "$out/no_such_netlist.v"
+
 # Clock latency of a tile with one flop left unclocked, and without its netlist
 tclsh tests/faults/netlist_fault.tcl clock build/tile/4_place.v "$out/latency_clock/4_place.v"
 expect_fail latency_unclocked "SS registers: [0-9]+ pins with a clock arrival, [1-9][0-9]* without" \
