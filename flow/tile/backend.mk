@@ -38,3 +38,9 @@ tile-final-views: tile-finish
 	$(call backend_stage,final_views_ff,$(TILE_FINAL_VIEW_INPUTS),$(TILE_BUILD)/views/saf_tile_ff.lib,$(TILE_ENV) CORNER=FF $(PNR) flow/tile/final_views.tcl)
 
 tile-backend: tile-final-views
+
+# Picture of the routed tile, fill left out
+TILE_FINAL_PICTURE := doc/images/saf_tile_final.png
+.PHONY: tile-final-picture
+tile-final-picture: tile-finish
+	$(call backend_stage,final_picture,$(TILE_BUILD)/7_final.hash flow/common/picture.py,$(TILE_FINAL_PICTURE),python3 flow/common/picture.py --def $(TILE_BUILD)/7_final.def $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --out $(TILE_FINAL_PICTURE) --width 640)

@@ -64,6 +64,11 @@ if {[file exists $report_dir/5_congestion_final.rpt]} {
   close $channel
 }
 puts "route: $overflow tracks of overflow left, see $report_dir/5_congestion_final.rpt"
+
+# Stop on overflow, which would leave the detailed router to clear it
+if {$overflow > 0} {
+  error "route: global routing ends with $overflow tracks of overflow"
+}
 estimate_parasitics -global_routing
 puts "route: timing on global routes, after repair"
 report_top_clock route
