@@ -29,6 +29,7 @@ LEVELS = {
         "pin_layers": {"S": "M5", "N": "M5", "W": "M4", "E": "M4"},
         "split_both_edges": r"cfg_",
         "broadcast_slices": 10,
+        "broadcast_corner_um": 1.2,
         "macros": [],
         "scan_chains": 4,
         "chain_balance": 1,
@@ -297,7 +298,9 @@ def check_slices(report, expect, design):
     if not count:
         return
     die = design["die"]
-    slice_width = (die[2] - die[0]) / count
+    corner = round(expect.get("broadcast_corner_um", 0) * design["dbu"])
+    first = die[0] + corner
+    slice_width = (die[2] - die[0] - 2 * corner) / count
     outside = []
     for bit in range(640):
         name = f"bcast_in[{bit}]"
@@ -306,10 +309,11 @@ def check_slices(report, expect, design):
             continue
         x = pin_centre(design["pins"][name])[0]
         sample_bit = bit % 10
-        if not (die[0] + sample_bit * slice_width <= x <= die[0] + (sample_bit + 1) * slice_width):
+        if not (first + sample_bit * slice_width <= x <= first + (sample_bit + 1) * slice_width):
             outside.append(f"{name} at x {x / design['dbu']:.2f}")
     report.check("broadcast slices", not outside,
-                 "; ".join(outside[:6]) or f"bit b of all 64 lanes in tenth b of both long edges")
+                 "; ".join(outside[:6]) or f"bit b of all 64 lanes in tenth b of both long edges, "
+                 f"{corner / design['dbu']:.1f} um clear of the corners")
 
 
 def check_keepouts(report, design, sizes):
