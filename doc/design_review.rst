@@ -191,3 +191,94 @@ its plus-argument, as the sign-off bench check names it.
        raises no request until the ``clk`` side is idle.
      - ``test=resets`` (``presetn`` while an access waits behind a load,
        then an access in the first cycle after it).
+
+Hand-off review
+---------------
+
+The signed-off layouts were read again as a chip team reads a block at
+hand-off. Rows H0 to H6 are its findings. Each was fixed at its cause in
+the layout, the constraints or the records, with the RTL left as frozen.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - H0
+     - The locked cell bounds still rested on the first size estimate
+       (26,000 cells a tile), and nothing held the outlines that the RTL
+       freeze fixed.
+     - Low
+     - The limits bound the cells by the corrected planned size (9,300 a
+       tile and 7,000 of the top's own at synthesis) and hold each outline
+       as a goal on ``die_area_um2``. The README states the new bounds.
+     - Sign-off ``lock``, ``size`` and ``goals`` at both levels (runs
+       tile-signoff-4 and top-signoff-3).
+   * - H1
+     - The routed tile carried 4,430 hold buffers for 4,742 flops, with
+       hold at FF +5.6 ps. The scan stitch ordered flops by location, so
+       nearly every shift hop ran between two clock-gate branches, where
+       sign-off gives back little of the skew.
+     - High
+     - The chains are re-stitched after the clock tree by clock gate, leaf
+       and location, with their ports and lengths kept. The tile routes
+       with 719 hold buffers.
+     - ``make report-hold-repair`` (run hold-1), the scan shift check on
+       the routed levels, sign-off ``slack`` (tile-signoff-4).
+   * - H2
+     - Case analysis held ``scan_en`` in every mode, so its tree was never
+       timed. The tile's views were written from the mission constraints
+       and carried no arcs of its scan inputs, so the top timed its test
+       modes without the paths into the tiles' ``scan_in`` and
+       ``scan_en``. The layout flow dropped every setup check from
+       ``scan_en``.
+     - High
+     - Shift mode leaves ``scan_en`` free at both levels, so it is timed at
+       the 10 ns test clock. The tile's views are written with
+       ``scan_en`` free and carry the scan arcs. The flow bounds
+       ``scan_en`` by the 10 ns shift clock in place of the false path.
+     - Sign-off ``slack`` in shift mode at both levels, and
+       ``make report-scan-paths`` (run scan-paths-1).
+   * - H3
+     - Each level kept a tie cell and four buffers that drove the RTL's
+       tied-low scan outputs, which drove nothing after the scan stitch
+       (68 drivers without parasitics in flat-1).
+     - Medium
+     - The scan stitch removes the cells behind each scan output that it
+       takes over.
+     - The flat timing check (run flat-3), which reads every driver with
+       parasitics.
+   * - H4
+     - Global routing of the top ended with 15 tracks of overflow at the
+       corners of the channels, which only the detailed router cleared.
+       The 0.4 reserve on M7 left the global router less room over the
+       tile columns than the 640 risers need, so the risers of the outer
+       pin slices ran down the channels and turned at their corners.
+     - Medium
+     - M7 keeps the common adjustment, and the risers are held to M6 and
+       M7. The broadcast pins keep 1.2 um clear of the tile corners. The
+       global route stage stops on any overflow.
+     - Top global route stage (run top-route-7: no overflow).
+   * - H5
+     - The top's power was read as 103.8 mW of SRAMs, and the tile's
+       1.03 mW was not traced to its activity. It came from the whole
+       workload run, most of which loads the event memory with the link
+       stalled.
+     - Medium
+     - Both levels take the activity of the sustained workload's window,
+       the 2,560 cycles in which every lane is valid. The plan's power
+       section gives power by part and which figure each IR check used.
+     - Sign-off ``power`` and ``ir`` at both levels (runs power-1,
+       tile-signoff-4 and top-signoff-3).
+   * - H6
+     - The README had no row for the enable path and showed more than one
+       picture.
+     - Low
+     - The README gives the enable path's routed slack beside the
+       insertion delay and opens with one picture of the finished top.
+       The other pictures are in the plan.
+     - ``make report-enable-path`` (run enable-path-1).

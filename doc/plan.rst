@@ -365,8 +365,28 @@ slice. The settings pins are shared out over the slices. On the south edge
 pitch) a pin, from which the tracks under the tile's M5 straps are kept
 clear.
 
+.. figure:: images/saf_tile_placed.png
+   :width: 480
+   :alt: The placed tile, registers coloured by module
+
+   The placed tile. Registers are coloured by module (ingress blue, middle
+   orange, egress green, settings purple, accumulator red, control yellow),
+   other logic grey, pins red.
+
+.. figure:: images/saf_tile_final.png
+   :width: 480
+   :alt: The routed tile without fill
+
+   The routed tile without fill, clock buffers in white.
+
 Top
 ~~~
+
+.. figure:: images/saf_top_placed.png
+   :width: 480
+   :alt: The placed top, with its 16 tiles in four columns and the SRAMs in the east strip
+
+   The placed top, tiles in blue and SRAMs in purple.
 
 The top places the tiles in 4 columns and 4 rows. Column ``c`` holds tiles
 ``4c`` to ``4c+3``, row 0 at the south, and rows 1 and 3 are mirrored about
