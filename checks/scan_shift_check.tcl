@@ -62,7 +62,7 @@ proc chain_terminals {modules index net} {
         lappend terminals [list flop $instance $inverted]
       } elseif {[regexp {^(BUF|HB)} $master] && $pin eq "A" && [dict exists $instance_pins Y]} {
         lappend queue [list [dict get $instance_pins Y] $inverted [expr {$depth + 1}]]
-      } elseif {[regexp {^INV} $master] && $pin eq "A" && [dict exists $instance_pins Y]} {
+      } elseif {[regexp {^(INV|CKINV)} $master] && $pin eq "A" && [dict exists $instance_pins Y]} {
         lappend queue [list [dict get $instance_pins Y] [expr {!$inverted}] [expr {$depth + 1}]]
       } elseif {[dict exists $modules $master] && [regexp {^scan_in\[[0-9]+\]$} $pin]} {
         lappend terminals [list block $instance $pin $inverted]
