@@ -17,16 +17,16 @@ saf_tile,wire_length_um,101668
 saf_top,bench_latency_cycles,43
 saf_top,bench_samples_per_cycle,64
 saf_top,bench_sums_per_cycle,4
-saf_top,cell_area_um2,4126.75
+saf_top,cell_area_um2,4381.32
 saf_top,core_area_um2,142186
 saf_top,die_area_um2,143853
-saf_top,excepted_endpoints,1454
-saf_top,exceptions,12
-saf_top,hold_slack_ns,0.008096
+saf_top,excepted_endpoints,1642
+saf_top,exceptions,11
+saf_top,hold_slack_ns,0.006888
 saf_top,max_delays_ns,11
 saf_top,period_ns,1
-saf_top,power_mw,115.776
-saf_top,setup_slack_ns,0.056513
+saf_top,power_mw,201.515
+saf_top,setup_slack_ns,0.039413
 saf_top,synth_cells,6980
-saf_top,timed_endpoints,56944
-saf_top,wire_length_um,1.61801e+06
+saf_top,timed_endpoints,59793
+saf_top,wire_length_um,1.59931e+06
