@@ -10,8 +10,8 @@ and its APB port runs on an asynchronous ``pclk`` of 100 MHz. The ports,
 registers and cycle behaviour are specified in *Dinghy-SAF interface*, and
 the floorplan and clocking are derived in *Dinghy-SAF plan*.
 
-Both levels are signed off. The tile passed in run tile-signoff-3 and the
-top in run top-signoff-2, both from a clean rebuild of commit a51353b.
+Both levels are signed off. The tile and the top passed the release run
+of the sign-off (run release-1.0), from a clean rebuild of commit 9c83179.
 Each figure in these notes names the run that made it. The runs are listed
 in the runs table of the repository, and a later layout can move the
 slack and latency figures.
@@ -138,9 +138,9 @@ Clocks
 The block's clock tree runs from the ``clk`` pin through the top's tree to
 each tile's clock pin and on through the tile's own tree, which has one
 clock-gating level. Over every register of both levels the insertion delay
-is 437.0 to 478.4 ps at SS with the 5% late derate, and 266.7 to 306.8 ps
-at FF (run flat-2). The skew over both levels is 41.4 ps at SS and 40.1 ps
-at FF. The limits are 595 ps of insertion delay and 100 ps of skew.
+is 458.3 to 496.0 ps at SS with the 5% late derate, and 277.9 to 314.3 ps
+at FF (run release-1.0, flat timing check). The skew over both levels is
+37.7 ps at SS and 36.4 ps at FF. The limits are 595 ps of insertion delay and 100 ps of skew.
 
 The receiver and the serializer share ``clk`` with the block and have no
 synchronizers, so you must balance their registers against the block's
@@ -151,10 +151,12 @@ see the edge at the time of the ``clk`` pin plus that mean arrival. The
 clock-latency report in the hand-off views gives the arrival at every
 corner, and ``make handoff`` writes it with the other views. In the
 signed-off top the mean arrival at the 759 ``clk`` port registers is
-437.2 ps at SS, 334.9 ps at TT and 276.4 ps at FF, and each of those
-registers lies within 22.8 ps of the mean (run top-signoff-2). The mean
-arrival at the 88 ``pclk`` port registers is 148.0 ps at SS and 92.7 ps at
-FF.
+449.4 ps at SS, 345.4 ps at TT and 285.5 ps at FF, and each of those
+registers lies within 14.7 ps of the mean (run top-signoff-3). The mean
+arrival at the 88 ``pclk`` port registers is 169.6 ps at SS and 107.6 ps at
+FF. These figures count the sign-off's driving cell on the clock pins; the
+clock-latency report of the hand-off views counts none and reads about
+10 ps less.
 
 Port budgets
 ------------
@@ -209,7 +211,7 @@ Minimum input and output delays are 0.
      - No budget
 
 The worst slack at the ports of the routed top, timed flat over the routed
-tiles, is given below (run ports-1, in ps). It shows how much of each
+tiles, is given below (run release-1.0, in ps). It shows how much of each
 budget the block leaves unused.
 
 .. list-table:: Port slack in ``func``
@@ -219,17 +221,17 @@ budget the block leaves unused.
      - Setup at SS
      - Hold at FF
    * - Lanes and ``trig``
-     - +74.4
-     - +29.3
+     - +90.7
+     - +9.5
    * - Sums
-     - +243.2
-     - +70.9
+     - +246.1
+     - +65.3
    * - APB requests
-     - +5,309.5
-     - +12.5
+     - +5,432.5
+     - +10.3
    * - APB responses
-     - +5,636.7
-     - +68.4
+     - +5,662.0
+     - +58.5
 
 There is no backpressure on either side, and a stall (``lane_valid`` low)
 needs no handshake. The block holds its
@@ -302,9 +304,9 @@ shared as 0.3% in the tile and 2.7% in the top. The drop of the chip's grid
 up to the bumps is outside that budget and belongs to your power plan.
 
 Power is given at TT (0.7 V, 25 C) on the sustained workload, in which
-every lane is valid in every cycle. Run power-1 ran the sign-off's power and
-IR checks alone on the signed-off layouts, with the activity of that
-workload's 2,560 valid cycles. Figures that rest on the SRAM's
+every lane is valid in every cycle. The sign-off's power and IR checks
+take the activity of that workload's 2,560 valid cycles (run power-1 first,
+then every sign-off run; the figures below are from top-signoff-3). Figures that rest on the SRAM's
 typical-only view are estimates.
 
 .. list-table:: Power by part
@@ -314,11 +316,11 @@ typical-only view are estimates.
      - Power
      - Run
    * - 16 tiles, each at its own sign-off figure
-     - 16 x 4.07 = 65.1 mW
-     - power-1
+     - 16 x 4.06 = 64.9 mW
+     - top-signoff-3
    * - The top's own cells
-     - 46.8 mW
-     - power-1
+     - 49.3 mW
+     - top-signoff-3
    * - 15 SRAMs at the specification's figure of 3 mW each
      - 45.0 mW
      -
@@ -326,20 +328,20 @@ typical-only view are estimates.
      - 42.3 mW
      - power-1
    * - Total, SRAMs at 3 mW each
-     - 156.9 mW
-     - power-1
+     - 159.2 mW
+     - top-signoff-3
    * - Total as the top's sign-off counts it (each SRAM at its view's
        figure with 3 mW added, 5.82 mW)
-     - 199.3 mW
-     - power-1
+     - 201.5 mW
+     - top-signoff-3
 
-The tile's IR check used the tile's own 4.07 mW and read 0.176% on ``VDD``
-and 0.189% on ``VSS`` (limit 0.3%). The top's IR check used the top's
-199.3 mW, with each tile loaded at its own run's power and each SRAM at
-5.82 mW, and read 0.913% on ``VDD`` and 0.923% on ``VSS`` (limit 2.7%),
-worst at the broadcast repeaters in the south margin. Both figures are from
-run power-1. Over the whole workload run, most of which fills the event
-memory with the link stalled, the block draws 115.8 mW (run top-signoff-2).
+The tile's IR check used the tile's own 4.06 mW and read 0.159% on ``VDD``
+and 0.165% on ``VSS`` (limit 0.3%, run tile-signoff-4). The top's IR check
+used the top's 201.5 mW, with each tile loaded at its own run's power and
+each SRAM at 5.82 mW, and read 0.907% on ``VDD`` and 0.921% on ``VSS``
+(limit 2.7%, run top-signoff-3), worst in the south margin. Over the whole
+workload run, most of which fills the event memory with the link stalled,
+the block drew 115.8 mW in the layout of run top-signoff-2.
 
 Scan
 ----
@@ -373,7 +375,7 @@ the rising edge of its own clock, and you shift both clocks together at
 number of flops inverts.
 
 The project's scan shift check counted the chains of the routed block in
-the clean rebuild of run top-signoff-2.
+the clean rebuild of run release-1.0.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -458,12 +460,12 @@ What sign-off did not check
   and its power comes from that view, so the SRAM power and the drop over
   the SRAM columns are estimates.
 - The DRC deck ran on a sample of 292 of the top's 1,457 windows
-  (top-signoff-2). The rest of the die was not checked for DRC at the top.
+  (top-signoff-3). The rest of the die was not checked for DRC at the top.
 - The kit has no antenna rules, so no antenna check ran, and no
   device-level LVS deck, so LVS traced the layout's metal and vias to the
   cells' pins without extracting devices.
 - The top's sign-off times each tile by its Liberty view. Timing across
   both levels, with the insertion delay and skew over both, comes from the
-  project's own flat timing check (run flat-2).
+  project's own flat timing check (run release-1.0).
 - The drop is static. Glitch power is left out of the power figures, and
   current density is not judged, because the kit states no current limit.

@@ -790,28 +790,29 @@ the safer of the two.
    * - Part
      - Power
      - Run
-   * - 16 tiles at 4.07 mW each
-     - 65.1 mW
-     - power-1
+   * - 16 tiles at 4.06 mW each
+     - 64.9 mW
+     - tile-signoff-4
    * - The top's own cells
-     - 46.8 mW
-     - power-1
+     - 49.3 mW
+     - top-signoff-3
    * - 15 SRAMs at the specification's 3 mW each
      - 45.0 mW
      -
    * - 15 SRAMs at their view's 2.82 mW each
      - 42.3 mW
-     - power-1
+     - top-signoff-3
    * - Total with the SRAMs at 3 mW each
-     - 156.9 mW
-     - power-1
+     - 159.2 mW
+     - top-signoff-3
    * - Total as the top's sign-off counts it, SRAMs at 5.82 mW each
-     - 199.3 mW
-     - power-1
+     - 201.5 mW
+     - top-signoff-3
 
-Averaged over the whole workload run instead, as the sign-off first
-measured it, a tile draws 1.03 mW (tile-signoff-3) and the top 115.8 mW
-(top-signoff-2), of which 16.6 mW is the tiles, 11.9 mW the top's own cells
+Run power-1 first measured the valid window on the earlier layouts (tile
+4.07 mW, top 199.3 mW). Averaged over the whole workload run instead, as
+the sign-off first measured it, a tile drew 1.03 mW (tile-signoff-3) and the
+top 115.8 mW (top-signoff-2), of which 16.6 mW is the tiles, 11.9 mW the top's own cells
 and 87.3 mW the SRAMs at 5.82 mW each.
 
 .. list-table:: Static drop and the power that each IR check used
@@ -823,15 +824,15 @@ and 87.3 mW the SRAMs at 5.82 mW each.
      - Limit
      - Run
    * - Tile
-     - The tile's 4.07 mW
-     - 0.176% (1.23 mV), 0.189% (1.32 mV)
+     - The tile's 4.06 mW
+     - 0.159% (1.11 mV), 0.165% (1.16 mV)
      - 0.3%
-     - power-1
+     - tile-signoff-4
    * - Top
-     - The top's 199.3 mW, with each tile at 4.07 mW and each SRAM at 5.82 mW
-     - 0.913% (6.39 mV), 0.923% (6.46 mV)
+     - The top's 201.5 mW, with each tile at 4.06 mW and each SRAM at 5.82 mW
+     - 0.907% (6.35 mV), 0.921% (6.45 mV)
      - 2.7%
-     - power-1
+     - top-signoff-3
    * - Tile, whole run
      - 1.03 mW
      - 0.114% (0.80 mV), 0.117% (0.82 mV)
@@ -850,8 +851,13 @@ Scan
 ----
 
 Scan uses SDFH flops, swapped in after the floorplan and stitched by
-location after the first global placement. Chains never cross clock
-domains. The top brings all 68 chains out on the west edge. Clock gates
+location after the first global placement. In the tile the chains are
+stitched again once the clock tree is built, in the order of clock gate,
+leaf buffer and location, with each chain's ports and length kept, so that
+a shift hop rarely crosses between two gate branches and needs no hold
+buffer (``runs/hold-1.rst``). Chains never cross clock domains. In shift
+mode ``scan_en`` is timed at the 10 ns test clock with a budget of a fifth
+of the period, like the scan ports. The top brings all 68 chains out on the west edge. Clock gates
 take ``scan_en`` on their test pin, and ``test_mode`` bypasses the reset
 synchronizers. The first stage of every synchronizer is stitched ahead of
 another flop, so that no chain ends on it.
@@ -885,26 +891,28 @@ Sizing
      - Plan figure
      - First synthesis
    * - Tile
-     - 26,000 cells
+     - 26,000 cells, corrected to 9,300 at RTL freeze
      - 9,308 cells, 4,742 of them registers, 1,982.7 um2
    * - Top, own cells
-     - 13,000 cells (link stage 642 flops, trunks 640 flops, repeaters)
+     - 13,000 cells (link stage 642 flops, trunks 640 flops, repeaters),
+       corrected to 7,000 at RTL freeze
      - 6,708 cells, 2,829 of them registers
    * - Total
      - 16 x 26,000 + 13,000 = 429,000 cells
      - 16 x 9,308 + 6,708 = 155,636 cells, before repair buffers
    * - Routed tile
      -
-     - 16,011 cells (70.9% of the core) after the clock tree, repair and
-       routing, signed off
+     - 12,255 cells (64% of the core) after the clock tree, the scan
+       re-order, repair and routing, 719 of them hold buffers (16,011 and
+       4,430 before the re-order)
    * - Routed top, own cells
      -
-     - 22,842 cells (16,925 at placement: 7,079 from synthesis, 5,120
-       broadcast repeaters and 4,726 repair buffers)
+     - 25,452 cells: 6,980 from synthesis, 5,120 broadcast repeaters and
+       the rest repair and hold buffers
    * - SLVT cells
      - At most 25% of cells
-     - Routed tile 0.2% (34 of 16,011 cells), routed top 9.4% (2,147 of
-       22,842 cells)
+     - Routed tile 0.2% (20 of 12,255 cells), routed top 7.8% (1,994 of
+       25,452 cells)
 
 The tile came out at about a third of the estimate. The flops are as
 planned, but the logic beside them is about 4,460 cells against 20,900,
@@ -912,7 +920,7 @@ because the 64:1 selects map into few wide AND-OR cells (AO332, OR4 and
 OR5 on the worst path at placement). ``SELECTS`` stays at 4, since 3 would
 move further from the estimate. The planned size is
 corrected to the synthesized count, and the design is neither padded nor
-cut. Routed, the block holds 16 x 16,011 + 22,842 = 279,018 cells. The
+cut. Routed, the block holds 16 x 12,255 + 25,452 = 221,532 cells. The
 records of these runs are in runs/.
 
 RTL freeze

@@ -202,6 +202,26 @@ this table give the cause and fix of the runs that changed the design.
      - 15 tracks, cleared
      - 0
      - 23,266 cells, 8.9% SLVT
+   * - hold-1
+     - 5942ceb, with uncommitted changes
+     - tile
+     - routed, hold repair report, scratch copy
+     - +34.9
+     - 0
+     - +7.2
+     - 
+     - 0
+     - 12,288 cells, 713 hold buffers (4,430 before)
+   * - top-route-7
+     - 020a024
+     - top
+     - routed, GDS
+     - +36.6
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 25,452 cells, 7.8% SLVT
    * - flat-2
      - 878554f
      - both
@@ -297,6 +317,47 @@ this table give the cause and fix of the runs that changed the design.
      - 
      - 
      - 80,385 SE pins, 128 tile scan pins, report
+
+   * - tile-signoff-4
+     - f97cffc, working build, with ``--record``
+     - tile
+     - whole sign-off, ``SIGNOFF PASS`` (27 checks)
+     - +34.2
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 12,255 cells, 4.056 mW, drop 0.165%
+   * - top-signoff-3
+     - 9a1d9f3, working build, with ``--record``
+     - top
+     - whole sign-off, ``SIGNOFF PASS`` (29 checks)
+     - +39.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 25,452 cells, 201.5 mW, drop 0.921%
+   * - flat-3
+     - 9a1d9f3, working build
+     - both
+     - routed, flat timing and the other own checks, PASS
+     - +28.1
+     - 0
+     - +7.2
+     - 
+     - 
+     - latency 458.3 to 496.0 ps, skew 37.7 ps, 0 drivers without parasitics
+   * - release-1.0
+     - 9c83179, clean clone
+     - both
+     - release sign-off, own checks, hand-off views and reports
+     - +28.1 flat
+     - 0
+     - +7.2 flat
+     - 0
+     - 0
+     - ``runs/release-1.0.rst``
 
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.

@@ -243,3 +243,110 @@ A sign-off run of the timing checks alone on this layout (top-timing-2:
 setup +56.5 ps at SS, hold +8.1 ps at FF, clock latency 437 ps, skew 39.4
 ps and port skew 22.8 ps at SS, clock slew 36.1 ps at TT, 19 of 19
 electrical items.
+
+-----------------------------
+
+Run top-route-7 (commit 020a024, layout equal to that of f97cffc) rebuilt the
+top on the tile with re-stitched scan chains, and removed the global route's
+overflow at its cause.
+
+Global routing of top-route-6 ended with 15 tracks of overflow in 14 gcells,
+each at a corner where a channel between tile columns meets a channel between
+tile rows. Every hot gcell listed broadcast risers of the neighbouring column
+among its nets, mostly the middle risers of the north bits, whose pins lie in
+the west slices of the tile edge. In the routed layout such a riser left the
+tile column 30 um before its pins, ran down the column channel on M7 and came
+back along the row channel on M6, so its last turn crossed the corner. The
+flow held back 40% of M7 for the global router, which left it about 66 M7
+tracks over each 7.8 um pin slice against 64 risers there, and straps take
+more. The risers of the outer slices then spilled into the channels.
+
+The global route was tried on one clock tree with other settings before the
+fix was chosen:
+
+.. list-table:: Overflow after the global route stage, tracks
+   :header-rows: 1
+
+   * - M7 adjustment
+     - Other layers
+     - Risers
+     - Overflow
+     - Setup on global routes, ps
+   * - 0.4
+     - 0.2
+     - free
+     - 14
+     - -121
+   * - 0.35, 0.3, 0.25
+     - 0.2
+     - free
+     - 15, 3, 11
+     - -69, -15, -28
+   * - 0.2
+     - 0.2
+     - free
+     - 1 to 8
+     - +18 to -65
+   * - 0.1, 0.0
+     - 0.2
+     - free
+     - 4, 4
+     - -56, -26
+   * - 0.2
+     - 0.15, 0.1
+     - free
+     - 2, 1
+     - -36, -1
+   * - 0.2
+     - 0.2
+     - M7
+     - 1
+     - +33
+   * - 0.2
+     - 0.2
+     - M6 to M7
+     - 0
+     - +24
+
+Capacity alone did not remove the corners: with the whole of M7 free some
+risers still took the channels, because the global router may lay a riser on
+M3 or M5 in a channel as well as on M7 over the tiles. Held to M6 and M7, the
+risers can only run over or beside their column and reach their pins on M6,
+so none turns at a corner. The flow now keeps M7 at the common adjustment,
+holds the risers to M6 and M7 (``tools/pnr_top_route_hook.tcl``), keeps the
+tile's broadcast pins 1.2 um clear of its corners, and stops the global
+route stage if any overflow is left.
+
+.. list-table:: top-route-6 and top-route-7
+   :header-rows: 1
+
+   * - Figure
+     - top-route-6
+     - top-route-7
+   * - Global route overflow
+     - 15 tracks in 14 gcells
+     - 0
+   * - Detailed routing, first pass
+     - 757 s, 203 violations left for the repair rounds
+     - 232 s, 0 violations
+   * - Cells, SLVT share
+     - 23,266, 8.9%
+     - 25,452, 7.8%
+   * - Hold buffers
+     - 2,738
+     - 3,851
+   * - Flow slack after routing, setup and hold
+     - +46.4 ps, +8.2 ps
+     - +36.6 ps, +7.2 ps
+   * - Top registers on ``clk``, SS, derated
+     - 437 to 478 ps
+     - 458 to 488 ps
+   * - Tile clock pins
+     - 259 to 281 ps
+     - 275 to 300 ps
+
+The top carries 1,113 more hold buffers than top-route-6. The hold report
+puts 2,998 of its 3,851 on paths from input ports (``runs/hold-1.rst``).
+The tiles' views now carry hold arcs on ``scan_in`` and ``scan_en``, which
+the top repairs, but the report does not separate those paths from the
+others, so the share of the increase that they explain was not measured.
