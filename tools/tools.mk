@@ -14,3 +14,6 @@ PNR = laypnr -no_init -exit
 # Simulation
 SIM = poppy sim
 SIM_VERILATE = poppy verilate
+
+# Registers that a functional ECO changes, by equivalence of the two syntheses
+ECO_COMPARE = python3 tools/eco_compare.py --threads $(SYNTH_THREADS)
