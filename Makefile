@@ -28,6 +28,7 @@ include tools/tools.mk
 -include flow/tile/backend.mk
 include checks/checks.mk
 -include flow/handoff/handoff.mk
+include flow/eco/eco.mk
 include checks/hold_report.mk
 include checks/flat_reports.mk
 

@@ -1,0 +1,105 @@
+# Functional ECO on the released top
+
+# ECO names the change on the command line (make handoff ECO=eco1); the
+# ECO's own targets default to the first one
+ECO ?=
+ECO_NAME := $(or $(ECO),eco1)
+ECO_BUILD := build/$(ECO_NAME)
+ECO_SRC := $(ECO_BUILD)/src
+ECO_SYNTH := $(ECO_BUILD)/synth/saf_top
+ECO_DESIGN := designs/saf_top_$(ECO_NAME).json
+ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+
+.PHONY: eco-sources eco-synth eco-equiv-synth
+
+# Apply the ECO's patches to a copy of the released sources
+eco-sources:
+	@mkdir -p $(ECO_BUILD)
+	@$(STAGE) $(ECO_BUILD)/sources.hash "rtl tb model tests/cases eco/$(ECO_NAME)" "$(ECO_SRC)/rtl" \
+	  sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ \
+	  && for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 --no-backup-if-mismatch -d $(ECO_SRC) < $$patch || exit 1; done'
+
+ECO_SOURCES = $(shell tclsh flow/design_files.tcl $(ECO_DESIGN))
+
+# Synthesize the patched top as the released top was
+eco-synth: eco-sources
+	@mkdir -p $(ECO_SYNTH)
+	@$(STAGE) $(ECO_SYNTH)/synth.hash "$(ECO_DESIGN) $(ECO_SRC)/rtl constraints tools/synth.tcl" "$(ECO_SYNTH)/synth.v $(ECO_SYNTH)/ref.v" \
+	  sh -c '$(SYNTH) -top saf_top -out $(ECO_SYNTH) -sdc constraints/saf_top_func.sdc -reset rst_n -reset presetn -clock clk -clock pclk \
+	  -blackbox saf_tile -liberty $(LIB_DIR)/fakeram_256x64.lib -- $(ECO_SOURCES) > $(ECO_SYNTH)/synth.log 2>&1' \
+	  || { tail -40 $(ECO_SYNTH)/synth.log; echo "eco-synth failed, see $(ECO_SYNTH)/synth.log"; exit 1; }
+	@grep -E '^(synth:|cells|registers|area|worst slack|total negative)|FLOW-04[0-2]' $(ECO_SYNTH)/synth.log
+	tclsh flow/cell_report.tcl $(ECO_SYNTH)/synth.v $(ECO_SYNTH)/counts.rpt
+
+# Prove the patched synthesis equal to the patched RTL
+eco-equiv-synth: eco-synth
+	@$(STAGE) $(ECO_SYNTH)/equiv.hash "$(ECO_SYNTH)/synth.v $(ECO_SYNTH)/ref.v $(ECO_SYNTH)/equiv.yaml" "$(ECO_SYNTH)/equiv.json" \
+	  sh -c 'cd $$(realpath $(dir $(ECO_SYNTH))) && $(EQUIV) $(notdir $(ECO_SYNTH))/equiv.yaml > $(notdir $(ECO_SYNTH))/equiv.out 2>&1' \
+	  || { tail -20 $(ECO_SYNTH)/equiv.out; echo "eco-equiv-synth failed, see $(ECO_SYNTH)/equiv.out"; exit 1; }
+	@grep -h Verdict $(ECO_SYNTH)/equiv.out
+
+# Layout stages on the released routed top, each saving its database
+ECO_TOP := $(ECO_BUILD)/top
+ECO_LOGS := $(ECO_TOP)/logs
+ECO_ENV = $(TOP_BACKEND_ENV) BUILD_DIR=$(CURDIR)/$(ECO_TOP) RELEASED_DIR=$(CURDIR)/$(TOP_BUILD) ECO_PREFIX=$(ECO_NAME)
+ECO_FLOW := $(TOP_BACKEND) flow/eco/settings.tcl
+ECO_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(TOP_TILE_VIEWS)/saf_tile.lef
+
+# $(1) stage name, $(2) inputs, $(3) outputs, $(4) command
+define eco_stage
+	@mkdir -p $(ECO_LOGS)
+	@$(STAGE) $(ECO_TOP)/$(1).hash "$(2)" "$(3)" $(4) > $(ECO_LOGS)/$(1).new 2>&1 \
+	  || { mv $(ECO_LOGS)/$(1).new $(ECO_LOGS)/$(1).log; tail -40 $(ECO_LOGS)/$(1).log; echo "eco: $(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; }
+	@if grep -q '^stage $(1): up to date' $(ECO_LOGS)/$(1).new; then cat $(ECO_LOGS)/$(1).new; rm $(ECO_LOGS)/$(1).new; \
+	  else mv $(ECO_LOGS)/$(1).new $(ECO_LOGS)/$(1).log; \
+	  grep -E '^(stage|eco|finish|gds|tns|wns|worst|Design area)|GRT-0(096|101)|DRT-9[0-9]+.*violations' $(ECO_LOGS)/$(1).log || true; fi
+endef
+
+.PHONY: eco-start eco-compare eco-diff eco-patch eco-repair eco-route eco-finish eco-layout eco-frozen eco-frozen-list
+
+eco-start: top-route
+	$(call eco_stage,0_start,$(TOP_BUILD)/5_route.odb flow/eco/start.tcl,$(ECO_TOP)/0_start.v $(ECO_TOP)/0_start.def,$(ECO_ENV) $(PNR) flow/eco/start.tcl)
+
+# Registers whose next state the patch changes, and the new ones
+eco-compare: eco-synth synth-top
+	$(call eco_stage,1_compare,$(TOP_SYNTH)/synth.v $(ECO_SYNTH)/synth.v $(ECO_SYNTH)/ref.v.boxes tools/eco_compare.py,$(ECO_BUILD)/compare/changed.txt,\
+	  $(ECO_COMPARE) --released $(TOP_SYNTH)/synth.v --patched $(ECO_SYNTH)/synth.v --boxes $(ECO_SYNTH)/ref.v.boxes \
+	  --job-from $(ECO_SYNTH)/equiv.yaml --dir $(ECO_BUILD)/compare --out $(ECO_BUILD)/compare/changed.txt)
+
+# The cones of those registers in the patched netlist, less what the routed top has
+eco-diff: eco-start eco-compare
+	$(call eco_stage,1_edits,$(ECO_SYNTH)/synth.v $(ECO_TOP)/0_start.v $(ECO_BUILD)/compare/changed.txt flow/eco/netlist_diff.py,$(ECO_TOP)/1_edits.tcl,\
+	  python3 flow/eco/netlist_diff.py --patched $(ECO_SYNTH)/synth.v --routed $(ECO_TOP)/0_start.v $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	  --changed $(ECO_BUILD)/compare/changed.txt --prefix $(ECO_NAME) --out $(ECO_TOP)/1_edits.tcl --report $(ECO_TOP)/1_edits.rpt)
+
+eco-patch: eco-diff
+	$(call eco_stage,2_patch,$(TOP_BUILD)/5_route.odb $(ECO_TOP)/1_edits.tcl $(ECO_FLOW) flow/common/scan_reorder.tcl flow/eco/patch.tcl $(ROUTE_HOOK),$(ECO_TOP)/2_patch.odb,$(ECO_ENV) $(PNR) flow/eco/patch.tcl)
+
+# The frozen check's exceptions, which the sign-off configuration includes
+ECO_FROZEN := signoff/saf_top_$(ECO_NAME).frozen.toml
+eco-frozen-list: eco-patch
+	$(call eco_stage,frozen,$(ECO_TOP)/reports/2_patch.rpt $(ECO_TOP)/1_edits.tcl flow/eco/frozen_except.py,$(ECO_TOP)/frozen.toml,\
+	  python3 flow/eco/frozen_except.py --report $(ECO_TOP)/reports/2_patch.rpt --new-registers $(ECO_TOP)/1_edits.tcl --out $(ECO_TOP)/frozen.toml)
+
+# Renew the committed copy after a change to the patch
+eco-frozen: eco-frozen-list
+	cp $(ECO_TOP)/frozen.toml $(ECO_FROZEN)
+
+eco-repair: eco-patch
+	$(call eco_stage,3_repair,$(ECO_TOP)/2_patch.hash $(ECO_FLOW) flow/eco/repair.tcl $(ROUTE_HOOK),$(ECO_TOP)/3_repair.odb,$(ECO_ENV) $(PNR) flow/eco/repair.tcl)
+
+eco-route: eco-repair
+	$(call eco_stage,5_route,$(ECO_TOP)/3_repair.hash $(ECO_FLOW) flow/eco/route.tcl $(ROUTE_HOOK),$(ECO_TOP)/5_route.odb,$(ECO_ENV) $(PNR) flow/eco/route.tcl)
+
+# Fill, extract and merge as the released top was
+eco-finish: eco-route eco-frozen-list
+	@cmp -s $(ECO_TOP)/frozen.toml $(ECO_FROZEN) \
+	  || { echo "eco: $(ECO_FROZEN) differs from the patch's report, run make eco-frozen"; exit 1; }
+	$(call eco_stage,6_final,$(ECO_TOP)/5_route.hash $(TOP_BACKEND) flow/top/finish.tcl $(FINISH_HOOK),$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef,$(ECO_ENV) FINISH_HOOK=$(CURDIR)/$(FINISH_HOOK) $(PNR) flow/top/finish.tcl)
+	$(call eco_stage,6_gds,$(ECO_TOP)/6_final.hash $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/saf_tile.lef flow/top/gds.py,$(ECO_TOP)/6_final.gds,$(PYTHON_EXE) flow/top/gds.py --def $(ECO_TOP)/6_final.def \
+	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(foreach lef,$(TOP_KIT_LEF) $(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile.lef,--lef $(lef)) \
+	  $(foreach gds,$(TOP_KIT_GDS),--gds $(gds)) --block $(CURDIR)/$(TOP_TILE_GDS) --black-box fakeram_256x64 --top saf_top --out $(ECO_TOP)/6_final.gds)
+	@for view in def v spef gds; do ln -sfn 6_final.$$view $(ECO_TOP)/final.$$view; done
+
+eco-layout: eco-finish
