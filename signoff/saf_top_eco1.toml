@@ -71,11 +71,8 @@ name = ["prdata*", "pready", "pslverr"]
 modes = ["capture", "shift"]
 output_ns = [0.0, 4.0]
 
-# Activity of the sustained workload
-# The workload run spends 86.9 us loading the event memory over APB with the
-# link stalled. Take the activity from its measured window alone, the 2,560
-# cycles in which every lane is valid, as the tile's sign-off does. The run
-# prints the window's ends as figures.
+# Activity of the sustained workload, from its measured window alone, the
+# 2,560 cycles in which every lane is valid, whose ends the run prints
 [power]
 workload = "test=workload"
 from_ns = "window_start_ns"
@@ -143,14 +140,14 @@ reason = "the APB port ignores address bits 1 and 0 and the protection type, as 
 
 # The patch's own targets on the frozen figures. The patched synthesis's
 # cones of the changed and new registers, less the released nets that they
-# share, are 354 cells, and repair adds none (see the ECO's run record).
+# share, are 100 cells, and repair adds none (see the ECO's run record).
 [[goal]]
 figure = "cells_added"
-max = 354
+max = 100
 
 [[goal]]
 figure = "cells_removed"
-max = 52
+max = 43
 
 [[goal]]
 figure = "cells_moved"

@@ -45,6 +45,7 @@ ECO_ENV = $(TOP_BACKEND_ENV) BUILD_DIR=$(CURDIR)/$(ECO_TOP) RELEASED_DIR=$(CURDI
 ECO_FLOW := $(TOP_BACKEND) flow/eco/settings.tcl
 ECO_LEFS := $(foreach vt,L R SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(TOP_TILE_VIEWS)/saf_tile.lef
+ECO_LIBS := $(foreach group,AO INVBUF OA SIMPLE,$(foreach vt,LVT SLVT RVT,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))))
 
 # $(1) stage name, $(2) inputs, $(3) outputs, $(4) command
 define eco_stage
@@ -69,8 +70,8 @@ eco-compare: eco-synth synth-top
 
 # The cones of those registers in the patched netlist, less what the routed top has
 eco-diff: eco-start eco-compare
-	$(call eco_stage,1_edits,$(ECO_SYNTH)/synth.v $(ECO_TOP)/0_start.v $(ECO_BUILD)/compare/changed.txt flow/eco/netlist_diff.py,$(ECO_TOP)/1_edits.tcl,\
-	  python3 flow/eco/netlist_diff.py --patched $(ECO_SYNTH)/synth.v --routed $(ECO_TOP)/0_start.v $(foreach lef,$(ECO_LEFS),--lef $(lef)) \
+	$(call eco_stage,1_edits,$(ECO_SYNTH)/synth.v $(ECO_TOP)/0_start.v $(ECO_BUILD)/compare/changed.txt flow/eco/netlist_diff.py $(ECO_LIBS),$(ECO_TOP)/1_edits.tcl,\
+	  python3 flow/eco/netlist_diff.py --patched $(ECO_SYNTH)/synth.v --routed $(ECO_TOP)/0_start.v $(foreach lef,$(ECO_LEFS),--lef $(lef)) $(foreach lib,$(ECO_LIBS),--lib $(lib)) \
 	  --changed $(ECO_BUILD)/compare/changed.txt --prefix $(ECO_NAME) --out $(ECO_TOP)/1_edits.tcl --report $(ECO_TOP)/1_edits.rpt)
 
 eco-patch: eco-diff

@@ -7,6 +7,9 @@ routed database as a Tcl list.
 """
 
 import argparse
+import gzip
+import hashlib
+import random
 import re
 import sys
 from collections import defaultdict
@@ -180,11 +183,120 @@ class Signatures:
         return memo
 
 
+def read_functions(paths):
+    """Output functions of the library's cells, by cell function and pin"""
+    functions = {}
+    for path in paths:
+        opener = gzip.open if path.endswith('.gz') else open
+        with opener(path, 'rt') as library:
+            cell = pin = None
+            for line in library:
+                match = re.match(r'\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+                if match:
+                    cell, pin = match.group(1), None
+                    continue
+                match = re.match(r'\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)', line)
+                if match:
+                    pin = match.group(1)
+                    continue
+                match = re.match(r'\s*function\s*:\s*"([^"]*)"', line)
+                if match and cell and pin:
+                    expression = match.group(1)
+                    if re.search(r"[^A-Za-z0-9_!*+^()\s]", expression):
+                        raise SystemExit(f'eco: cannot read the function of {cell}/{pin}: {expression}')
+                    python = re.sub(r'([A-Za-z_][A-Za-z0-9_]*)', r"v['\1']", expression)
+                    python = python.replace('!', '~').replace('*', '&').replace('+', '|')
+                    functions[(cell_function(cell), pin)] = (expression, eval('lambda v: ' + python))
+    return functions
+
+
+class Simulation:
+    """Values of a netlist's nets under one assignment of its leaves"""
+
+    def __init__(self, netlist, functions, leaf_value, mask):
+        self.netlist = netlist
+        self.functions = functions
+        self.leaf_value = leaf_value
+        self.mask = mask
+        self.memo = {}
+
+    def leaf(self, net):
+        """The name of the leaf that drives a net, or None behind a gate"""
+        if net in self.netlist.inputs:
+            return ('port', net)
+        driver = self.netlist.driver.get(net)
+        if driver is None:
+            return ('undriven', net)
+        name, pin = driver
+        master = self.netlist.instances[name][0]
+        function = cell_function(master)
+        if SEQUENTIAL.match(function) or not master.endswith(('_L', '_R', '_SL')):
+            return ('leaf', name, pin)
+        return None
+
+    def value(self, net):
+        if net in self.memo:
+            return self.memo[net]
+        leaf = self.leaf(net)
+        if leaf is not None:
+            result = self.leaf_value(leaf) & self.mask
+        else:
+            name, pin = self.netlist.driver[net]
+            master, pins = self.netlist.instances[name]
+            key = (cell_function(master), pin)
+            if key not in self.functions:
+                raise SystemExit(f'eco: no function for {master}/{pin}')
+            inputs = {p: self.value(n) for p, n in pins.items() if self.netlist.driver.get(n) != (name, p)}
+            result = self.functions[key][1](inputs) & self.mask
+        self.memo[net] = result
+        return result
+
+    def support(self, net, limit, memo):
+        """The leaves behind a net, or None past the limit"""
+        if net in memo:
+            return memo[net]
+        leaf = self.leaf(net)
+        if leaf is not None:
+            result = frozenset([leaf])
+        else:
+            memo[net] = None
+            name, pin = self.netlist.driver[net]
+            pins = self.netlist.instances[name][1]
+            result = frozenset()
+            for p, n in pins.items():
+                if self.netlist.driver.get(n) == (name, p):
+                    continue
+                inner = self.support(n, limit, memo)
+                if inner is None:
+                    result = None
+                    break
+                result = result | inner
+                if len(result) > limit:
+                    result = None
+                    break
+        memo[net] = result
+        return result
+
+
+def truth_tables(variables):
+    """Exhaustive patterns of each variable over 2**variables bits"""
+    size = 1 << variables
+    full = (1 << size) - 1
+    patterns = []
+    for index in range(variables):
+        width = 1 << index
+        block = ((1 << width) - 1) << width
+        patterns.append(block * full // ((1 << (2 * width)) - 1))
+    return patterns, full
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--patched', required=True, help='synthesis of the patched RTL')
     parser.add_argument('--routed', required=True, help='netlist of the released routed top')
     parser.add_argument('--lef', action='append', required=True)
+    parser.add_argument('--lib', action='append', required=True, help='Liberty files, for the cell functions')
+    parser.add_argument('--exact-limit', type=int, default=20, help='leaves up to which a shared net is proved by all patterns')
     parser.add_argument('--changed', required=True, help='registers that the equivalence checker found changed or new')
     parser.add_argument('--prefix', required=True, help='name prefix of new cells and nets')
     parser.add_argument('--out', required=True, help='Tcl file of edits')
@@ -212,6 +324,47 @@ def main():
     for net, value in sorted(routed_signature.items(), key=lambda item: (preference(item[0]), item[0])):
         if preference(net) < 4:
             routed_net_of.setdefault(value, net)
+
+    # Nets of equal function: random values at the leaves, the same for a
+    # leaf of either netlist, give candidates, and every pattern of their
+    # leaves proves them before a routed net stands in for a patched one
+    functions = read_functions(args.lib)
+    width = 4096
+    mask = (1 << width) - 1
+
+    def random_leaf(leaf):
+        seed = int.from_bytes(hashlib.sha256(repr(leaf).encode()).digest()[:8], 'big')
+        return random.Random(seed).getrandbits(width)
+
+    routed_simulation = Simulation(routed, functions, random_leaf, mask)
+    patched_simulation = Simulation(patched, functions, random_leaf, mask)
+    routed_by_value = {}
+    for net in sorted(set(routed.driver) | set(routed.inputs), key=lambda n: (preference(n), n)):
+        if preference(net) < 4:
+            routed_by_value.setdefault(routed_simulation.value(net), net)
+    routed_support_memo = {}
+    patched_support_memo = {}
+    proved = {'equal': 0, 'unequal': 0, 'too wide': 0}
+
+    def functional_match(net):
+        candidate = routed_by_value.get(patched_simulation.value(net))
+        if candidate is None:
+            return None
+        patched_support = patched_simulation.support(net, args.exact_limit, patched_support_memo)
+        routed_support = routed_simulation.support(candidate, args.exact_limit, routed_support_memo)
+        if patched_support is None or routed_support is None or len(patched_support | routed_support) > args.exact_limit:
+            proved['too wide'] += 1
+            return None
+        leaves = sorted(patched_support | routed_support)
+        patterns, full = truth_tables(len(leaves))
+        assignment = dict(zip(leaves, patterns))
+        exact_patched = Simulation(patched, functions, lambda leaf: assignment[leaf], full)
+        exact_routed = Simulation(routed, functions, lambda leaf: assignment[leaf], full)
+        if exact_patched.value(net) != exact_routed.value(candidate):
+            proved['unequal'] += 1
+            return None
+        proved['equal'] += 1
+        return candidate
 
     # Sinks that the patch changes: those that the equivalence checker found
     # to differ, and every sink whose cone reads a new register
@@ -276,6 +429,11 @@ def main():
         if value in routed_net_of:
             net_map[net] = routed_net_of[value]
             return net_map[net]
+        if patched.driver.get(net) and patched.driver[net][0] not in new_registers:
+            match = functional_match(net)
+            if match is not None:
+                net_map[net] = match
+                return match
         driver = patched.driver.get(net)
         if driver is None:
             raise SystemExit(f'eco: {net} of the patched netlist has no driver and no routed equal')
@@ -370,6 +528,8 @@ def main():
             report.write(f'  {master} {count}\n')
         reused = sum(1 for net, mapped in net_map.items() if not mapped.startswith(args.prefix + '_net_'))
         report.write(f'routed nets reused as cone inputs: {reused}\nnew nets: {len(nets)}\n')
+        report.write(f'shared nets proved by all patterns of their leaves: {proved["equal"]}; '
+                     f'candidates refuted: {proved["unequal"]}; past {args.exact_limit} leaves, not tried: {proved["too wide"]}\n')
     print(f'eco: {len(new_registers)} new registers, {len(connections)} changed sinks, '
           f'{len(cells)} cells to copy, {len(nets)} new nets')
     print(f'eco: wrote {args.out} and {args.report}')

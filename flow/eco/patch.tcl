@@ -277,9 +277,13 @@ foreach {iterm clock} $clock_pins {
     [expr {$best_distance / double($dbu)}]]
 }
 
-# Give the new flops the scan enable of the nearest released flop, and
-# splice them into the chain of their clock whose flop lies nearest, in a
-# walk from that flop
+# Give the new flops the scan enable of a released flop beside them, and
+# splice them into a chain of their clock. The hop before and after them
+# should stay on their clock leaf, since a flop behind a clock gate is
+# clocked earlier and its hop into the new flops misses hold. So the anchor
+# is, by preference, a flop on their leaf whose chain successor shares it,
+# then any flop on that leaf, then any flop, each time the nearest.
+set target_leaf [lindex [clock_source [lindex $new_registers 0]] 1]
 set chains {}
 foreach chain [dict get $scan_chains clk] {
   lassign [trace_scan_chain "scan_in\[$chain\]" "scan_out\[$chain\]"] head flops tail
@@ -288,20 +292,26 @@ foreach chain [dict get $scan_chains clk] {
 set anchor ""
 set anchor_chain ""
 dict for {chain flops} $chains {
-  foreach flop [lrange $flops 0 end-1] {
-    lassign [pin_point [$flop findITerm QN]] x y
+  foreach flop [lrange $flops 0 end-1] successor [lrange $flops 1 end] {
+    set rank 2
+    if {[lindex [clock_source $flop] 1] eq $target_leaf} {
+      set rank [expr {[lindex [clock_source $successor] 1] eq $target_leaf ? 0 : 1}]
+    }
+    lassign [center $flop] x y
     set sum 0
     foreach register $new_registers {
-      lassign [pin_point [$register findITerm QN]] new_x new_y
+      lassign [center $register] new_x new_y
       incr sum [expr {abs($x - $new_x) + abs($y - $new_y)}]
     }
-    if {$anchor eq "" || $sum < $anchor_sum} {
+    if {$anchor eq "" || $rank < $anchor_rank || ($rank == $anchor_rank && $sum < $anchor_sum)} {
       set anchor $flop
       set anchor_chain $chain
+      set anchor_rank $rank
       set anchor_sum $sum
     }
   }
 }
+puts "eco: chain anchor [$anchor getName] of rank $anchor_rank on leaf buffer $target_leaf"
 foreach register $new_registers {
   [$register findITerm SE] connect [[$anchor findITerm SE] getNet]
 }

@@ -30,30 +30,38 @@ set block [ord::get_db_block]
 set added {}
 set channel [open $report_dir/2_patch.rpt]
 foreach line [split [read $channel] \n] {
-  if {[lindex $line 0] eq "added"} {
-    dict set added [lindex $line 1] 1
+  if {[regexp {^added (\S+) } $line -> name]} {
+    dict set added $name 1
   }
 }
 close $channel
 set patch_pins {}
+set patch_ends {}
 foreach inst [$block getInsts] {
   if {[dict exists $added [$inst getName]]} {
     foreach iterm [$inst getITerms] {
       if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
         lappend patch_pins [sta::db_to_sta_pin $iterm]
+        if {[regexp {^SDF} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+          lappend patch_ends [sta::db_to_sta_pin $iterm]
+        }
       }
     }
   }
 }
 proc report_patch_paths {label} {
-  global patch_pins
-  puts "eco: $label, worst paths through the patch"
+  global patch_pins patch_ends
+  puts "eco: $label, worst paths through the patch and into its flops"
   foreach corner {SS FF} {
-    report_checks -through $patch_pins -path_delay max -corner $corner -format end -group_path_count 5
-    report_checks -through $patch_pins -path_delay min -corner $corner -format end -group_path_count 5
+    foreach kind {max min} {
+      report_checks -through $patch_pins -path_delay $kind -corner $corner -format end -group_path_count 5
+      report_checks -to $patch_ends -path_delay $kind -corner $corner -format end -group_path_count 5
+    }
   }
-  report_checks -through $patch_pins -path_delay max -format full_clock_expanded
-  report_checks -through $patch_pins -path_delay min -format full_clock_expanded
+  foreach kind {max min} {
+    report_checks -through $patch_pins -path_delay $kind -format full_clock_expanded
+    report_checks -to $patch_ends -path_delay $kind -format full_clock_expanded
+  }
 }
 
 # Time the patch on global routes, the released wires included
@@ -65,12 +73,19 @@ report_worst_slack -min
 # Repair only where the patch misses, with every released cell untouched:
 # buffers may go on released nets, but no released cell is sized or moved
 proc patch_slack {kind corner} {
-  global patch_pins
-  set paths [find_timing_paths -through $patch_pins -path_delay $kind -corner $corner]
-  if {![llength $paths]} {
-    error "eco: no $kind path through the patch at $corner"
+  global patch_pins patch_ends
+  set slack ""
+  foreach paths [list [find_timing_paths -through $patch_pins -path_delay $kind -corner $corner] \
+                   [find_timing_paths -to $patch_ends -path_delay $kind -corner $corner]] {
+    if {![llength $paths]} {
+      error "eco: no $kind path through the patch or into its flops at $corner"
+    }
+    set path_slack [get_property [lindex $paths 0] slack]
+    if {$slack eq "" || $path_slack < $slack} {
+      set slack $path_slack
+    }
   }
-  get_property [lindex $paths 0] slack
+  return $slack
 }
 set setup [expr {min([patch_slack max SS], [patch_slack max FF])}]
 set hold [expr {min([patch_slack min SS], [patch_slack min FF])}]
