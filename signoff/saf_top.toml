@@ -62,11 +62,12 @@ output_ns = [0.0, 4.0]
 # Activity of the sustained workload
 # The workload run spends 86.9 us loading the event memory over APB with the
 # link stalled. Take the activity from its measured window alone, the 2,560
-# cycles in which every lane is valid, as the tile's sign-off does.
+# cycles in which every lane is valid, as the tile's sign-off does. The run
+# prints the window's ends as figures.
 [power]
 workload = "test=workload"
-from_ns = 86925
-to_ns = 89485
+from_ns = "window_start_ns"
+to_ns = "window_end_ns"
 
 # Event memory
 [[macro]]

@@ -159,6 +159,8 @@ module saf_top_tb;
   int window_end = -1;
   int window_cycles = 0;
   int window_valid = 0;
+  realtime window_start_ns = -1.0;
+  realtime window_end_ns = -1.0;
   int first_sum_cycle = -1;
   int sum_cycles = 0;
   int latency_max = 0;
@@ -202,6 +204,8 @@ module saf_top_tb;
     @(negedge clk);
     cycle++;
     check_outputs();
+    if (cycle == window_start) window_start_ns = $realtime;
+    if (cycle == window_end) window_end_ns = $realtime;
     if (measuring) begin
       window_cycles++;
     end
@@ -629,6 +633,14 @@ module saf_top_tb;
       int output_cycles;
       if (window_cycles > 0) begin
         $display("FIGURE samples_per_cycle %0.2f", 64.0 * window_valid / window_cycles);
+      end
+
+      // Give the window's ends for the power activity
+      if (window_start_ns >= 0.0 && window_end_ns > window_start_ns) begin
+        $display("FIGURE window_start_ns %0.3f", window_start_ns);
+        $display("FIGURE window_end_ns %0.3f", window_end_ns);
+      end else begin
+        fail("the measured window has no end");
       end
       output_cycles = window_end + 2 - first_sum_cycle;
       if (first_sum_cycle >= 0 && output_cycles > 0) begin
