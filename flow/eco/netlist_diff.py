@@ -489,6 +489,24 @@ def main():
             continue
         connections.append((name, pin, map_net(net)))
 
+    # Count the cones whole, down to registers, blocks and ports, for the report
+    cone = set()
+    pending = [net for _, _, net in changed]
+    for name in new_registers:
+        pending += [n for p, n in patched.instances[name][1].items() if p != 'CLK' and patched.driver.get(n) != (name, p)]
+    seen = set()
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = patched.driver.get(net)
+        if driver is None or patched_simulation.leaf(net) is not None:
+            continue
+        cone.add(driver[0])
+        pins = patched.instances[driver[0]][1]
+        pending += [n for p, n in pins.items() if patched.driver.get(n) != (driver[0], p)]
+
     # Write the edits
     def quote(text):
         return '{' + text + '}'
@@ -520,6 +538,7 @@ def main():
         report.write(f'changed sinks: {len(sinks)}\n')
         for name, pin in sinks:
             report.write(f'  {name}/{pin}\n')
+        report.write(f'cells in the whole cones of those sinks in the patched netlist: {len(cone) + len(new_registers)}\n')
         report.write(f'cells copied from the patched netlist: {len(cells)}\n')
         functions = defaultdict(int)
         for entry in cells:

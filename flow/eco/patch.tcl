@@ -282,17 +282,62 @@ foreach {iterm clock} $clock_pins {
 # should stay on their clock leaf, since a flop behind a clock gate is
 # clocked earlier and its hop into the new flops misses hold. So the anchor
 # is, by preference, a flop on their leaf whose chain successor shares it,
-# then any flop on that leaf, then any flop, each time the nearest.
+# then any flop on that leaf, then any flop, each time the nearest, and it
+# drives its successor's scan input with no cell between them.
 set target_leaf [lindex [clock_source [lindex $new_registers 0]] 1]
+# A hop may pass through buffers and through the synthesis's own inverters
+proc chain_flops {chain} {
+  set block [ord::get_db_block]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set flops {}
+  while {1} {
+    set next ""
+    set hops [list $net]
+    while {$next eq "" && [llength $hops]} {
+      set hops [lassign $hops hop]
+      foreach term [$hop getITerms] {
+        if {![$term isInputSignal]} {
+          continue
+        }
+        set inst [$term getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDF* $master] && [[$term getMTerm] getName] eq "SI"} {
+          set next $inst
+          break
+        }
+        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+          lappend hops [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    if {$next eq ""} {
+      return $flops
+    }
+    if {[llength $flops] > 100000} {
+      error "eco: chain $chain does not end"
+    }
+    lappend flops $next
+    set net [[$next findITerm QN] getNet]
+  }
+}
 set chains {}
 foreach chain [dict get $scan_chains clk] {
-  lassign [trace_scan_chain "scan_in\[$chain\]" "scan_out\[$chain\]"] head flops tail
-  dict set chains $chain $flops
+  dict set chains $chain [chain_flops $chain]
+  puts "eco: chain $chain holds [llength [dict get $chains $chain]] flops"
 }
 set anchor ""
 set anchor_chain ""
 dict for {chain flops} $chains {
   foreach flop [lrange $flops 0 end-1] successor [lrange $flops 1 end] {
+    set direct 0
+    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+      if {[$iterm getInst] eq $successor && [[$iterm getMTerm] getName] eq "SI"} {
+        set direct 1
+      }
+    }
+    if {!$direct} {
+      continue
+    }
     set rank 2
     if {[lindex [clock_source $flop] 1] eq $target_leaf} {
       set rank [expr {[lindex [clock_source $successor] 1] eq $target_leaf ? 0 : 1}]
