@@ -282,3 +282,59 @@ the layout, the constraints or the records, with the RTL left as frozen.
        insertion delay and opens with one picture of the finished top.
        The other pictures are in the plan.
      - ``make report-enable-path`` (run enable-path-1).
+
+Release 1.1 change
+------------------
+
+Release 1.1 adds the ``REFUSED`` register (*Dinghy-SAF interface*,
+Registers) as an ECO on the released layout. The change was worked through
+the same way, case by case where a count meets another request. Rows E1 to
+E5 are those cases. Each is settled in the specification and covered by the
+testbench run ``test=refused``, which the ECO's patch adds, and which fails
+on the release 1.0 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Rule
+     - Covered by
+   * - E1
+     - A trigger is refused in the cycle in which a clearing write takes
+       effect. If the clear wins, a lost transmit is never counted.
+     - High
+     - The count reads 1 afterwards, as ``OVERRUN`` stays set when a
+       ``STATUS`` write meets the trigger that sets it.
+     - ``test=refused``, with the trigger at every offset from 1 to 64
+       cycles into the write, checked against the ``STATUS`` rule at the
+       same offsets.
+   * - E2
+     - A trigger arrives while ``rst_n`` is asserted.
+     - Medium
+     - It counts nothing, as it sets no ``OVERRUN``.
+     - ``test=refused`` (``rst_n`` alone in mid-count, then an access in
+       the first cycle after the reset ends).
+   * - E3
+     - ``presetn`` is asserted alone while triggers are being refused.
+     - Medium
+     - The count lies in the ``clk`` domain and keeps its value. Only
+       ``rst_n`` and a clearing write clear it.
+     - ``test=refused`` (``presetn`` alone in mid-count, then an access in
+       the first cycle after it).
+   * - E4
+     - More than 255 triggers are refused before software reads.
+     - Low
+     - The count stays at 255.
+     - ``test=refused`` (254, 255 and over 300 more refusals).
+   * - E5
+     - A write to ``0x8010`` has ``pstrb[0]`` low, or goes to a neighbouring
+       address.
+     - Low
+     - A write with ``pstrb[0]`` low changes nothing and answers without
+       error. ``0x8014`` and the other unlisted addresses still answer with
+       ``pslverr``.
+     - ``test=refused`` (writes with ``pstrb[0]`` low, address aliases
+       and neighbours).

@@ -296,10 +296,12 @@ Address map
      - ``STATUS``
    * - ``0x800C``
      - ``EVENT``
+   * - ``0x8010``
+     - ``REFUSED``, added in release 1.1
 
 Address bits 1 and 0 are ignored. Words 30 and 31 of a row, and every
 other address at or above ``0x8000``, answer with ``pslverr`` and have no
-effect.
+effect. In release 1.0 this includes ``0x8010``.
 
 .. list-table:: Registers
    :header-rows: 1
@@ -374,6 +376,12 @@ effect.
      - RO
      - 0
      - The active bank holds a loaded event
+   * - ``REFUSED`` (release 1.1)
+     - ``[7:0]``
+     - RO, write clears
+     - 0
+     - Number of triggers refused since ``rst_n`` or since the last
+       clearing write, saturating at 255
 
 ``ACTIVE`` and ``SHADOW`` are exchanged when the swapped frame enters the
 tiles, so ``SHADOW`` shows the old active event until the next load
@@ -382,6 +390,13 @@ register bits read as zero and ignore writes, and a write to ``EVENT`` or
 to a read-only bit of ``STATUS`` is ignored without error. Every register
 field lies in byte 0, so a register write with ``pstrb[0]`` low changes
 nothing, starts nothing, and answers without error.
+
+``REFUSED`` tells software how many transmits were lost, where ``OVERRUN``
+only says that at least one was. Every trigger that sets ``OVERRUN`` adds
+one, including a trigger refused while ``OVERRUN`` is already set, and the
+count stops at 255. A write to ``0x8010`` with ``pstrb[0]`` high clears the
+count, whatever the data. ``rst_n`` clears it, and ``presetn`` alone does
+not. ``OVERRUN`` is unchanged by the register.
 
 APB transfers
 ~~~~~~~~~~~~~
@@ -417,7 +432,10 @@ Where requests meet
    * - Trigger in a stalled cycle
      - Accepted or refused as in any other cycle.
    * - Trigger while ``rst_n`` is asserted
-     - Ignored; ``OVERRUN`` stays clear.
+     - Ignored; ``OVERRUN`` stays clear and ``REFUSED`` counts nothing.
+   * - Refused trigger in the cycle in which a clearing write to
+       ``REFUSED`` takes effect (release 1.1)
+     - ``REFUSED`` reads 1 afterwards.
    * - Two triggers in one cycle window
      - Each cycle with ``trig`` high is one trigger; the second is refused.
    * - ``START`` write during a load or swap
