@@ -2,6 +2,8 @@ name,figure,value
 saf_tile,bench_latency_cycles,43
 saf_tile,bench_samples_per_cycle,64
 saf_tile,bench_sums_per_cycle,4
+saf_tile,bench_window_end_ns,89485
+saf_tile,bench_window_start_ns,86925
 saf_tile,cell_area_um2,2631.24
 saf_tile,core_area_um2,4143.78
 saf_tile,die_area_um2,4286.96
@@ -17,6 +19,8 @@ saf_tile,wire_length_um,101668
 saf_top,bench_latency_cycles,43
 saf_top,bench_samples_per_cycle,64
 saf_top,bench_sums_per_cycle,4
+saf_top,bench_window_end_ns,89485
+saf_top,bench_window_start_ns,86925
 saf_top,cell_area_um2,4381.32
 saf_top,core_area_um2,142186
 saf_top,die_area_um2,143853
