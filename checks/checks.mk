@@ -6,16 +6,24 @@ CHECKS_BUILD := build/checks
 CHECK_SEED := 1
 CHECK_TOOL = tclsh checks
 
+# Routed top of the release, or of an ECO (make check-flat-timing ECO=eco1).
+# An ECO's top is built in build/ECO/top over the released tile, and the
+# checks of it write to folders of their own beside the released ones.
+ECO ?=
+FINAL_TOP_BUILD := $(if $(ECO),build/$(ECO)/top,build/top)
+FINAL_SUFFIX := $(if $(ECO),-$(ECO))
+FINAL_CHECKS := $(CHECKS_BUILD)$(FINAL_SUFFIX)
+
 # Netlists and layouts that the checks read
 TILE_SYNTH_NETLIST := build/synth/saf_tile/synth.v
 TOP_SYNTH_NETLIST := build/synth/saf_top/synth.v
 TILE_PLACED_NETLIST := build/tile/4_place.v
 SLVT_INPUTS := $(TILE_SYNTH_NETLIST) $(TOP_SYNTH_NETLIST) build/tile/4_place.def build/top/3_place.def
-SLVT_FINAL_INPUTS := build/tile/7_final.def build/top/6_final.def
+SLVT_FINAL_INPUTS := build/tile/7_final.def $(FINAL_TOP_BUILD)/6_final.def
 
 # Routed netlists and parasitics of both levels
-FLAT_TOP_NETLIST := build/top/6_final.v
-FLAT_TOP_SPEF := build/top/6_final.spef
+FLAT_TOP_NETLIST := $(FINAL_TOP_BUILD)/6_final.v
+FLAT_TOP_SPEF := $(FINAL_TOP_BUILD)/6_final.spef
 FLAT_TILE_NETLIST := build/tile/7_final.v
 FLAT_TILE_SPEF := build/tile/7_final.spef
 FLAT_STA := sta -no_splash -threads 2 -exit
@@ -42,7 +50,7 @@ check-reset-x-placed: $(PLACED_VIEWS)/saf_top.v tile-place
 	  --top $(PLACED_VIEWS)/saf_top.v --tile $(TILE_PLACED_NETLIST)
 
 check-reset-x-final:
-	$(CHECK_TOOL)/reset_x_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/reset_x/final \
+	$(CHECK_TOOL)/reset_x_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(FINAL_CHECKS)/reset_x/final \
 	  --top $(FLAT_TOP_NETLIST) --tile $(FLAT_TILE_NETLIST)
 
 # SLVT share of every synthesized and placed level
@@ -64,15 +72,15 @@ check-scan-top-placed: $(PLACED_VIEWS)/saf_top.v tile-place
 
 # Shift through every chain of the routed tile, and of the routed top through it
 check-scan-final:
-	$(CHECK_TOOL)/scan_shift_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/scan_shift/tile_final \
+	$(CHECK_TOOL)/scan_shift_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(FINAL_CHECKS)/scan_shift/tile_final \
 	  --netlists $(FLAT_TILE_NETLIST) --top saf_tile
-	$(CHECK_TOOL)/scan_shift_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/scan_shift/top_final \
+	$(CHECK_TOOL)/scan_shift_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(FINAL_CHECKS)/scan_shift/top_final \
 	  --netlists "$(FLAT_TOP_NETLIST) $(FLAT_TILE_NETLIST)" --top saf_top
 
 # Flat timing of both routed levels, each with its own parasitics
 
 check-flat-timing:
-	$(CHECK_TOOL)/flat_timing_check.tcl --sta "$(FLAT_STA)" --out $(CHECKS_BUILD)/flat_timing/final \
+	$(CHECK_TOOL)/flat_timing_check.tcl --sta "$(FLAT_STA)" --out $(FINAL_CHECKS)/flat_timing/final \
 	  --top-netlist $(FLAT_TOP_NETLIST) --top-spef $(FLAT_TOP_SPEF) \
 	  --tile-netlist $(FLAT_TILE_NETLIST) --tile-spef $(FLAT_TILE_SPEF)
 
@@ -91,11 +99,12 @@ check-flat-timing-placed: $(PLACED_VIEWS)/saf_tile.v $(PLACED_VIEWS)/saf_top.v
 	  --top-netlist $(PLACED_VIEWS)/saf_top.v --top-spef $(PLACED_VIEWS)/saf_top.spef \
 	  --tile-netlist $(PLACED_VIEWS)/saf_tile.v --tile-spef $(PLACED_VIEWS)/saf_tile.spef
 
-# Clock insertion delay of the routed tile at SS, TT and FF, for balancing the top
+# Clock insertion delay of the routed tile at SS, TT and FF, for balancing the top.
+# An ECO leaves the tile as released, so with ECO set this reads the same tile.
 check-clock-latency:
-	$(CHECK_TOOL)/clock_latency_report.tcl --sta "$(FLAT_STA)" --out $(CHECKS_BUILD)/clock_latency/final \
+	$(CHECK_TOOL)/clock_latency_report.tcl --sta "$(FLAT_STA)" --out $(FINAL_CHECKS)/clock_latency/final \
 	  --netlist $(FLAT_TILE_NETLIST) --spef $(FLAT_TILE_SPEF) \
-	  --report $(CHECKS_BUILD)/clock_latency/final/saf_tile_clock_latency.rpt
+	  --report $(FINAL_CHECKS)/clock_latency/final/saf_tile_clock_latency.rpt
 
 check-clock-latency-placed: $(PLACED_VIEWS)/saf_tile.v
 	$(CHECK_TOOL)/clock_latency_report.tcl --sta "$(FLAT_STA)" --out $(CHECKS_BUILD)/clock_latency/placed \
@@ -110,11 +119,11 @@ checks-test: tile-place
 # the routed tiles, at SS and FF (a report, without a verdict)
 .PHONY: report-port-slack
 report-port-slack:
-	@mkdir -p $(CHECKS_BUILD)/port_slack
+	@mkdir -p $(FINAL_CHECKS)/port_slack
 	for corner in SS FF; do \
 	  PORT_CORNER=$$corner PORT_TOP_NETLIST=$(FLAT_TOP_NETLIST) PORT_TOP_SPEF=$(FLAT_TOP_SPEF) \
 	  PORT_TILE_NETLIST=$(FLAT_TILE_NETLIST) PORT_TILE_SPEF=$(FLAT_TILE_SPEF) PORT_SDC=constraints/saf_top_func.sdc \
-	  PORT_REPORT=$(CHECKS_BUILD)/port_slack/$$corner.rpt $(FLAT_STA) checks/port_slack_report.tcl \
-	    > $(CHECKS_BUILD)/port_slack/$$corner.log 2>&1 || { tail -5 $(CHECKS_BUILD)/port_slack/$$corner.log; exit 1; }; \
-	  grep '^port_slack' $(CHECKS_BUILD)/port_slack/$$corner.log; \
+	  PORT_REPORT=$(FINAL_CHECKS)/port_slack/$$corner.rpt $(FLAT_STA) checks/port_slack_report.tcl \
+	    > $(FINAL_CHECKS)/port_slack/$$corner.log 2>&1 || { tail -5 $(FINAL_CHECKS)/port_slack/$$corner.log; exit 1; }; \
+	  grep '^port_slack' $(FINAL_CHECKS)/port_slack/$$corner.log; \
 	done

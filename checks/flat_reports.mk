@@ -1,8 +1,8 @@
 # Flat timing reports over both routed levels
 
-FLAT_REPORTS := build/flat_reports
+FLAT_REPORTS := build/flat_reports$(FINAL_SUFFIX)
 FLAT_REPORT_STA := sta -no_splash -threads 4 -exit
-FLAT_TOP_DEF := build/top/6_final.def
+FLAT_TOP_DEF := $(FINAL_TOP_BUILD)/6_final.def
 FLAT_TILE_DEF := build/tile/7_final.def
 TILE_VIEWS := build/tile/views
 

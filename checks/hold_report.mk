@@ -1,14 +1,14 @@
 # Hold repair report
 
-HOLD_REPORT_DIR ?= build/checks/hold_repair
+HOLD_REPORT_DIR ?= $(FINAL_CHECKS)/hold_repair
 HOLD_REPORT_TOOL ?= openroad -no_splash -threads 2 -exit
 HOLD_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # Routed layouts, and the tile's clock tree before hold repair
 HOLD_TILE_DEF ?= build/tile/7_final.def
 HOLD_TILE_SPEF ?= build/tile/7_final.spef
-HOLD_TOP_DEF ?= build/top/6_final.def
-HOLD_TOP_SPEF ?= build/top/6_final.spef
+HOLD_TOP_DEF ?= $(FINAL_TOP_BUILD)/6_final.def
+HOLD_TOP_SPEF ?= $(FINAL_TOP_BUILD)/6_final.spef
 HOLD_TILE_VIEWS ?= build/tile/views
 HOLD_PREREPAIR_DEF ?= build/tile/5_prehold.def
 
@@ -36,7 +36,10 @@ report-hold-repair:
 	  HOLD_LEFS="$(HOLD_PLATFORM)/lef/fakeram_256x64.lef $(HOLD_TILE_VIEWS)/saf_tile.lef" \
 	  HOLD_LIBS="$(HOLD_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(HOLD_TILE_VIEWS)/saf_tile_ff.lib")
 
-# Hold slack of the tile's clock tree before hold repair, with wires estimated from placement
+# Hold slack of the tile's clock tree before hold repair, with wires estimated from placement.
+# The top writes no layout between its clock tree and its hold repair, so
+# only the tile is reported. An ECO leaves the tile as released, so with ECO
+# set this is the released tile's report again, in the ECO's folder.
 report-hold-prerepair:
 	$(call hold_report,tile_prerepair,tile before hold repair ($(HOLD_PREREPAIR_DEF)),HOLD_DEF=$(HOLD_PREREPAIR_DEF) \
 	  HOLD_SELECT=margin HOLD_SDC=constraints/saf_tile_flow.sdc HOLD_GROUPS='$(HOLD_TILE_GROUPS)')

@@ -1,7 +1,12 @@
 # Hand-off views
 
-HANDOFF := build/handoff
-HANDOFF_TEST := build/handoff_test
+# The views of the released top, or of an ECO's top (make handoff ECO=eco1)
+# in folders of their own. An ECO's top is built in build/ECO/top on the
+# released tile, whose views it shares.
+ECO ?=
+HANDOFF_RELEASE := 1.0
+HANDOFF := build/handoff$(if $(ECO),-$(ECO))
+HANDOFF_TEST := build/handoff_test$(if $(ECO),-$(ECO))
 HANDOFF_WORK := $(HANDOFF_TEST)/work
 HANDOFF_THREADS := 4
 HANDOFF_CORNERS := ss tt ff
@@ -12,15 +17,19 @@ HANDOFF_OPENROAD := openroad -no_splash -threads 2 -exit
 
 # The stages that write the routed levels and the tile's views. Leave this
 # empty (make handoff HANDOFF_INPUTS=) to write the views from the routed
-# levels as they stand.
-HANDOFF_INPUTS ?= top-finish tile-final-views
+# levels as they stand. An ECO's top is finished by the ECO's own flow on
+# the released tile.
+HANDOFF_INPUTS ?= $(if $(ECO),handoff-eco-top,top-finish tile-final-views)
 
 handoff_upper = $(shell echo $(1) | tr a-z A-Z)
-TOP_FINAL := $(TOP_BUILD)/6_final
+HANDOFF_TOP_BUILD := $(if $(ECO),build/$(ECO)/top,$(TOP_BUILD))
+TOP_FINAL := $(HANDOFF_TOP_BUILD)/6_final
 TILE_FINAL := $(TILE_BUILD)/7_final
+HANDOFF_SOURCE := $(if $(ECO),ECO $(ECO) on release $(HANDOFF_RELEASE),release $(HANDOFF_RELEASE))
 HANDOFF_CONSTRAINTS := $(wildcard constraints/*.sdc)
-HANDOFF_VIEW_ENV = env FLOW_DIR=$(CURDIR)/flow TOP_BUILD_DIR=$(CURDIR)/$(TOP_BUILD) THREADS=$(HANDOFF_THREADS) \
-  TILE_VIEWS=$(CURDIR)/$(TOP_TILE_VIEWS) TOP_VIEW_SDC=$(CURDIR)/constraints/saf_top_flow.sdc VIEW_HOOK=$(CURDIR)/$(VIEW_HOOK)
+HANDOFF_VIEW_ENV = env FLOW_DIR=$(CURDIR)/flow TOP_BUILD_DIR=$(CURDIR)/$(HANDOFF_TOP_BUILD) THREADS=$(HANDOFF_THREADS) \
+  TILE_VIEWS=$(CURDIR)/$(TOP_TILE_VIEWS) TOP_VIEW_SDC=$(CURDIR)/constraints/saf_top_flow.sdc VIEW_HOOK=$(CURDIR)/$(VIEW_HOOK) \
+  VIEW_SOURCE="$(HANDOFF_SOURCE)"
 HANDOFF_SDC_ENV = env FLOW_DIR=$(CURDIR)/flow THREADS=$(HANDOFF_THREADS) CONSTRAINTS_DIR=$(CURDIR)/constraints \
   TILE_LIB=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_ss.lib TILE_LIB_FF=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_ff.lib
 
@@ -33,12 +42,19 @@ HANDOFF_FILES := $(HANDOFF)/saf_top.gds $(HANDOFF)/saf_top.lef $(HANDOFF)/saf_to
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/saf_tile_$(mode).sdc) \
   $(HANDOFF)/saf_tile_clock_latency.rpt
 
-.PHONY: handoff handoff-files check-handoff check-handoff-faults
+.PHONY: handoff handoff-files handoff-eco-top check-handoff check-handoff-faults
 
 handoff: $(HANDOFF_INPUTS)
 	@$(MAKE) --no-print-directory handoff-files
 
 handoff-files: $(HANDOFF)/README.rst
+
+# Finish the ECO's top by its own flow, on the released tile
+handoff-eco-top: eco-finish tile-final-views
+	@test -n "$(ECO)" || { echo "handoff: no ECO named (make handoff ECO=NAME)"; exit 1; }
+	@for view in odb def v spef gds; do test -f $(TOP_FINAL).$$view \
+	  || { echo "handoff: $(TOP_FINAL).$$view is missing, finish the top of ECO $(ECO) first"; exit 1; }; done
+	@echo "handoff: top of ECO $(ECO) from $(HANDOFF_TOP_BUILD), tile from $(TILE_BUILD), views into $(HANDOFF)"
 
 # Run one step with its log in the work folder, and show its progress lines
 # $(1) log name, $(2) command
@@ -92,10 +108,10 @@ $(HANDOFF)/saf_top.lef: $(HANDOFF_WORK)/saf_top_abstract.lef $(HANDOFF_POWER) fl
 
 # Constraints of each mode, resolved on the routed levels
 $(HANDOFF)/saf_top_%.sdc: $(TOP_FINAL).odb $(TOP_FINAL).spef $(HANDOFF_CONSTRAINTS) flow/handoff/mode_sdc.tcl flow/top/corners.tcl
-	$(call handoff_step,sdc_top_$*,$(HANDOFF_SDC_ENV) LEVEL=saf_top MODE=$* OUT_FILE=$(CURDIR)/$@ \
+	$(call handoff_step,sdc_top_$*,$(HANDOFF_SDC_ENV) LEVEL=saf_top MODE=$* OUT_FILE=$(CURDIR)/$@ DB_SOURCE="$(HANDOFF_SOURCE)" \
 	  DB_FILE=$(CURDIR)/$(TOP_FINAL).odb SPEF_FILE=$(CURDIR)/$(TOP_FINAL).spef $(PNR) flow/handoff/mode_sdc.tcl)
 $(HANDOFF)/saf_tile_%.sdc: $(TILE_FINAL).odb $(TILE_FINAL).spef $(HANDOFF_CONSTRAINTS) flow/handoff/mode_sdc.tcl flow/tile/corners.tcl
-	$(call handoff_step,sdc_tile_$*,$(HANDOFF_SDC_ENV) LEVEL=saf_tile MODE=$* OUT_FILE=$(CURDIR)/$@ \
+	$(call handoff_step,sdc_tile_$*,$(HANDOFF_SDC_ENV) LEVEL=saf_tile MODE=$* OUT_FILE=$(CURDIR)/$@ DB_SOURCE="release $(HANDOFF_RELEASE)" \
 	  DB_FILE=$(CURDIR)/$(TILE_FINAL).odb SPEF_FILE=$(CURDIR)/$(TILE_FINAL).spef $(PNR) flow/handoff/mode_sdc.tcl)
 
 # Clock latency of both levels at every corner, the top flat over its tiles
@@ -109,9 +125,9 @@ $(HANDOFF)/saf_tile_clock_latency.rpt: $(HANDOFF)/saf_tile.v $(HANDOFF)/saf_tile
 	$(call handoff_step,tile_clock_latency,tclsh checks/clock_latency_report.tcl --sta "$(HANDOFF_STA)" \
 	  --out $(HANDOFF_WORK)/tile_clock_latency --report $@ --netlist $(HANDOFF)/saf_tile.v --spef $(HANDOFF)/saf_tile_ss.spef)
 
-# List every file, with what it holds
+# List every file, with what it holds and the layouts that it came from
 $(HANDOFF)/README.rst: $(HANDOFF_FILES) flow/handoff/readme.tcl
-	$(call handoff_step,readme,tclsh flow/handoff/readme.tcl $(HANDOFF))
+	$(call handoff_step,readme,tclsh flow/handoff/readme.tcl $(HANDOFF) $(TOP_FINAL).odb $(TILE_FINAL).odb $(HANDOFF_RELEASE) $(ECO))
 
 # Read the views back in fresh sessions and hold them to flat timing
 check-handoff: handoff-files

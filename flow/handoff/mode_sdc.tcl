@@ -36,7 +36,7 @@ write_sdc $raw_file
 set periods [lmap clock [all_clocks] { format "%s %.0f ps" [get_name $clock] [get_property $clock period] }]
 set header [list "# $level constraints, $mode mode ([dict get $mode_states $level,$mode], [join $periods {, }])" \
   "# Written by flow/handoff/mode_sdc.tcl from [file tail $sdc_file] and the files it sources, read on the routed" \
-  "# database with the clock tree built. Times are in ps and loads in fF."]
+  "# database of $::env(DB_SOURCE) ([file tail $::env(DB_FILE)]) with the clock tree built. Times are in ps and loads in fF."]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set means [lmap corner {SS FF} { format "%.1f ps at %s" [mean_clock_arrival $name $corner] $corner }]

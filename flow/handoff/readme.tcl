@@ -1,7 +1,7 @@
 # Hand-off README
-# Usage: tclsh flow/handoff/readme.tcl HANDOFF_DIR
+# Usage: tclsh flow/handoff/readme.tcl HANDOFF_DIR TOP_DB TILE_DB RELEASE [ECO]
 
-set handoff [lindex $argv 0]
+lassign $argv handoff top_db tile_db release eco
 set corners {ss tt ff}
 set modes {func capture shift}
 
@@ -19,6 +19,46 @@ proc read_text {file} {
   close $channel
   return $text
 }
+
+# Name the layouts that the views came from
+foreach database [list $top_db $tile_db] {
+  if {![file isfile $database]} {
+    fail "missing layout $database"
+  }
+}
+if {$release eq ""} {
+  fail "no release named"
+}
+proc digest {file} {
+  return [lindex [exec sha256sum $file] 0]
+}
+proc wrap {text} {
+  set lines {}
+  set line ""
+  foreach word $text {
+    if {$line ne "" && [string length "$line $word"] > 78} {
+      lappend lines $line
+      set line $word
+    } else {
+      set line [string trim "$line $word"]
+    }
+  }
+  lappend lines $line
+  return [join $lines \n]
+}
+if {$eco eq ""} {
+  set top_source "release $release"
+  set origin "These views are written by ``make handoff`` from the routed top and the\
+    routed tile of release $release."
+} else {
+  set top_source "ECO $eco on release $release"
+  set origin "These views are written by ``make handoff ECO=$eco`` from the routed top of\
+    the ECO ``$eco``, which was made on the routed top of release $release, and from\
+    the routed tile of release $release, which the ECO leaves as it was."
+}
+set origin [wrap $origin]
+set sources [list [list saf_top $top_source $top_db] [list saf_tile "release $release" $tile_db]]
+puts "readme: saf_top from $top_db ($top_source), saf_tile from $tile_db"
 
 # Take the outline, the supply ports and each corner's conditions from the views
 if {![regexp {SIZE\s+(\S+)\s+BY\s+(\S+)} [read_text $handoff/saf_top.lef] -> width height]} {
@@ -84,9 +124,21 @@ set text [subst {Dinghy-SAF hand-off views
 
 \`\`saf_top\`\` is the Dinghy-SAF block, an ASAP7 hard macro of $width x $height um
 that holds 16 hardened tiles (\`\`saf_tile\`\`) and 15 SRAMs (\`\`fakeram_256x64\`\`).
-These views are written by \`\`make handoff\`\` from the routed top and the routed
-tile. The tile's views stand beside the top's for reference, because the top's
+$origin
+The tile's views stand beside the top's for reference, because the top's
 netlist instantiates the tile as a module of its own.
+
+.. list-table:: Layouts that the views were written from
+   :header-rows: 1
+
+   * - Level
+     - Source
+     - Database
+     - SHA-256
+[join [lmap source $sources {
+  lassign $source level label database
+  format "   * - %s\n     - %s\n     - \`\`%s\`\`\n     - \`\`%s\`\`" $level $label $database [digest $database]
+}] \n]
 
 Timing views
 ------------

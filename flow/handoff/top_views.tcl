@@ -22,7 +22,7 @@ if {[info exists ::env(VIEW_HOOK)]} {
   source $::env(VIEW_HOOK)
 }
 read_spef $build_dir/6_final.spef
-puts "views: 6_final, corner $corner, flow parasitics"
+puts "views: 6_final of $::env(VIEW_SOURCE) in $build_dir, corner $corner, flow parasitics"
 report_clock_latency
 
 # Write the timing view
@@ -34,7 +34,7 @@ write_timing_model -library_name saf_top_$suffix $lib_file
 set channel [open $lib_file]
 set text [read $channel]
 close $channel
-set coverage "saf_top at $corner from [file tail $::env(TOP_VIEW_SDC)] without port drivers: func mode arcs with\
+set coverage "saf_top of $::env(VIEW_SOURCE) at $corner from [file tail $::env(TOP_VIEW_SDC)] without port drivers: func mode arcs with\
   test_mode low and scan_en free, so the scan ports' arcs of the shift mode are included. The capture\
   mode's reset bypass (test_mode high) is not covered. The arcs carry the 5% on-chip derate."
 if {![regsub {comment : "";} $text "comment : \"$coverage\";" text]} {
