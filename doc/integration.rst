@@ -16,6 +16,22 @@ Each figure in these notes names the run that made it. The runs are listed
 in the runs table of the repository, and a later layout can move the
 slack and latency figures.
 
+Release 1.1
+-----------
+
+Release 1.1 adds one register, ``REFUSED`` at ``0x8010``, which counts the
+triggers that were refused since ``rst_n`` or since software last cleared it
+(*Dinghy-SAF interface*, Registers). It was made as an ECO on the release 1.0
+layout, so nothing else changes for the chip. The outline, every pin and its
+place, the supply bumps and the timing budgets stay as in release 1.0, and
+the tiles are the same. Software that never touches ``0x8010`` sees no
+difference, apart from a read of it answering without ``pslverr``.
+
+The eight flip-flops of the count sit on scan chain 66, which grows from 911
+to 919 flops and still inverts. A full load of the longest chain still takes
+1,186 shift cycles. ``make handoff ECO=eco1`` builds the views of release 1.1
+into a folder of their own, in the same form as those of release 1.0.
+
 Outline and pins
 ----------------
 
@@ -398,7 +414,7 @@ the clean rebuild of run release-1.0.
      - No
    * - 66
      - ``clk``
-     - 911
+     - 911 (919 in release 1.1)
      - Yes
    * - 67
      - ``pclk``
