@@ -358,6 +358,27 @@ this table give the cause and fix of the runs that changed the design.
      - 0
      - 0
      - ``runs/release-1.0.rst``
+   * - eco1
+     - 4c4dc82
+     - top, ECO 1
+     - ECO on the routed top, sign-off with ``--record``
+     - +39.4
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 25,509 cells, 100 added and 43 removed; ``runs/eco1.rst``
+   * - release-1.1
+     - 3b0d9dd, clean clone
+     - tile, top, ECO 1
+     - release sign-off of all three configurations, own checks on both
+       tops, hand-off views of both
+     - +28.1 flat
+     - 0
+     - +7.2 flat
+     - 0
+     - 0
+     - ``runs/release-1.1.rst``
 
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.
