@@ -37,8 +37,11 @@ TEST_TARGETS += equiv-tile-placed check-reset-x check-scan-tile checks-test
 .PHONY: test validate bench-tile bench-top bench-top-eco synth-tile synth-top equiv-tile equiv-top equiv-tile-placed early-tile early-top
 .PHONY: signoff signoff-tile signoff-top signoff-eco signoff-checks signoff-checks-eco handoff
 
+# The three bench targets run side by side with the rest
+TEST_PARALLEL := bench-tile bench-top bench-top-eco
+
 test:
-	bash checks/test_suite.sh $(TEST_TARGETS)
+	TEST_PARALLEL="$(TEST_PARALLEL)" bash checks/test_suite.sh $(TEST_TARGETS)
 
 validate:
 	signoff validate signoff/saf_tile.toml
