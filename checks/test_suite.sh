@@ -38,14 +38,18 @@ report() {
 }
 
 # Start the side-by-side targets, each with its share of the cores
-declare -A pids starts
+declare -A pids
 if [ "${#parallel[@]}" -gt 0 ]; then
   cores=$(( $(nproc) / ${#parallel[@]} ))
   [ "$cores" -ge 1 ] || cores=1
   for target in "${parallel[@]}"; do
     echo "=== $target (in the background, $cores cores)"
-    starts[$target]=$SECONDS
-    make --no-print-directory "$target" SIGNOFF_CORES=$cores >"build/test/$target.log" 2>&1 &
+    rm -f "build/test/$target.status"
+    (
+      start=$(date +%s)
+      make --no-print-directory "$target" SIGNOFF_CORES=$cores >"build/test/$target.log" 2>&1
+      echo "$? $(( $(date +%s) - start ))" >"build/test/$target.status"
+    ) &
     pids[$target]=$!
   done
 fi
@@ -61,8 +65,13 @@ done
 # Collect the side-by-side targets
 for target in "${parallel[@]}"; do
   wait "${pids[$target]}"
-  status=$?
-  report "$target" "$status" $((SECONDS - starts[$target]))
+  # A target whose status line is missing did not finish: it fails
+  if read -r status seconds <"build/test/$target.status" 2>/dev/null; then
+    report "$target" "$status" "$seconds"
+  else
+    echo "no status from $target" >>"build/test/$target.log"
+    report "$target" 1 "?"
+  fi
 done
 
 if [ "$failed" -gt 0 ]; then
