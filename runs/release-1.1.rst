@@ -94,3 +94,11 @@ an undecided verdict of the equivalence checker, as it must: the eight new
 count flops have no partner in the released netlist. The stage takes
 only the list of differing registers from it; the sign-off's equivalence
 checks of the ECO netlist against the patched synthesis and RTL passed.
+
+Landing runs (``.ci/run`` on a clean clone, with an empty environment but
+``PATH`` and an empty ``HOME``): at commit 2f46daf, with the targets one
+after another, 20 of 20 passed in 1,354 s (22.6 min), over the 20-minute
+aim, the three bench targets taking 868 s of it. From commit c97ae80 the
+bench targets run side by side with the rest; at commit 3449374, 20 of 20
+passed in 515 s (8.6 min), the bench targets taking 249, 381 and 398 s
+beside the others, with the same coverage and mutant results.
