@@ -7,7 +7,8 @@ SIGNOFF_FLAGS=--release``: the tile, the released top and the ECO 1 top
 were laid out again from committed files, then each configuration was
 signed off with the release bars, and the own checks ran on both tops.
 The hand-off steps ran in the same clone while the last sign-off was still
-running. Later commits change only records and documents.
+running. Later commits change only records, documents and the order in which
+``make test`` runs its targets.
 
 .. list-table:: Steps and times
    :header-rows: 1
