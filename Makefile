@@ -20,7 +20,7 @@ TILE_PLACED := build/synth/saf_tile_placed
 TOP_SYNTH := build/synth/saf_top
 
 # Targets that CI runs, added to by the layout makefiles
-TEST_TARGETS := validate bench-tile bench-top bench-top-eco synth-tile synth-top equiv-tile equiv-top early-tile early-top
+TEST_TARGETS := validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top early-tile early-top
 
 include tools/tools.mk
 -include flow/tile/tile.mk
@@ -34,11 +34,11 @@ include checks/flat_reports.mk
 
 TEST_TARGETS += equiv-tile-placed check-reset-x check-scan-tile checks-test
 
-.PHONY: test validate bench-tile bench-top bench-top-eco synth-tile synth-top equiv-tile equiv-top equiv-tile-placed early-tile early-top
-.PHONY: signoff signoff-tile signoff-top signoff-eco signoff-checks signoff-checks-eco handoff
+.PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top equiv-tile-placed early-tile early-top
+.PHONY: signoff signoff-tile signoff-top signoff-checks handoff
 
-# The three bench targets run side by side with the rest
-TEST_PARALLEL := bench-tile bench-top bench-top-eco
+# The two bench targets run side by side with the rest
+TEST_PARALLEL := bench-tile bench-top
 
 test:
 	TEST_PARALLEL="$(TEST_PARALLEL)" bash checks/test_suite.sh $(TEST_TARGETS)
@@ -46,17 +46,12 @@ test:
 validate:
 	signoff validate signoff/saf_tile.toml
 	signoff validate signoff/saf_top.toml
-	signoff validate signoff/saf_top_eco1.toml
 
 bench-tile:
 	signoff run signoff/saf_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_tile
 
 bench-top:
 	signoff run signoff/saf_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_top
-
-# The ECO's patched RTL and testbench, on a copy of the released sources
-bench-top-eco: eco-sources
-	signoff run signoff/saf_top_$(ECO_NAME).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_top_$(ECO_NAME)
 
 # Synthesize each level, then count its cells
 synth-tile:
@@ -110,7 +105,7 @@ early-top: synth-top
 # the figures. The project's own checks read only the routed levels, so
 # make -j2 runs them beside the top's sign-off.
 SIGNOFF_FLAGS ?=
-signoff: signoff-tile signoff-top signoff-eco signoff-checks signoff-checks-eco
+signoff: signoff-tile signoff-top signoff-checks
 
 signoff-tile: tile-layout tile-final-views
 	signoff run signoff/saf_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/tile/signoff-full
@@ -118,13 +113,6 @@ signoff-tile: tile-layout tile-final-views
 signoff-top: signoff-tile top-layout top-finish
 	signoff run signoff/saf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# Sign off the ECO's top, on the same tile
-signoff-eco: signoff-tile eco-finish
-	signoff run signoff/saf_top_$(ECO_NAME).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# Run the project's own checks on both routed levels, and on the ECO's top
+# Run the project's own checks on both routed levels
 signoff-checks: tile-finish tile-final-views top-finish
 	$(MAKE) check-reset-x-final check-slvt-final check-scan-final check-flat-timing check-clock-latency
-
-signoff-checks-eco: tile-finish tile-final-views eco-finish
-	$(MAKE) ECO=$(ECO_NAME) check-reset-x-final check-slvt-final check-scan-final check-flat-timing check-clock-latency

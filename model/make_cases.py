@@ -8,8 +8,8 @@ import sys
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from saf_model import (
-    EVENT_ADDRESS, EVENT_COUNT_ADDRESS, FRAME_ERROR, OVERRUN, START_ADDRESS,
-    STATUS_ADDRESS, random_event, sweep_event)
+    EVENT_ADDRESS, EVENT_COUNT_ADDRESS, FRAME_ERROR, OVERRUN, REFUSED_ADDRESS,
+    START_ADDRESS, STATUS_ADDRESS, random_event, sweep_event)
 from saf_program import Program, event_writes, memory_address, read, write, write_case
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -366,7 +366,139 @@ def reset_lengths():
     return program
 
 
-RUNS = [workload, reset_idle, stalls, apb_access, resets, swaps, reset_lengths]
+def refused_read(**options):
+    return read(REFUSED_ADDRESS, **options)
+
+
+def triggers(program, count, valid=0):
+    """Triggers in a row, then stalls until the last one is decided."""
+    for _ in range(count):
+        program.cycle(valid, 0, 1)
+    program.stall(4)
+
+
+def refused():
+    program = Program("refused", 8)
+    program.stall(8)
+
+    # Count stalled and valid triggers before any load, alone and in a row
+    program.label("counting")
+    program.apb([refused_read(), status_read()])
+    triggers(program, 1)
+    triggers(program, 1, valid=1)
+    triggers(program, 5)
+    triggers(program, 3, valid=1)
+    program.apb([refused_read(), status_read(), refused_read()])
+
+    # Load an event: the accepted trigger adds nothing, the one next cycle and
+    # those while the swap waits for a frame each add one
+    program.apb([write(START_ADDRESS, 0)])
+    program.stall(300)
+    program.apb([status_read(), refused_read()])
+    triggers(program, 2)
+    program.apb([status_read(), refused_read()])
+    triggers(program, 3, valid=1)
+    program.apb([refused_read()])
+
+    # Take the count from 14 to 254 and on to saturation, then clear it and
+    # count again from there
+    program.label("saturation")
+    triggers(program, 240)
+    program.apb([refused_read()])
+    triggers(program, 1)
+    program.apb([refused_read()])
+    triggers(program, 2)
+    program.apb([refused_read()])
+    triggers(program, 300)
+    program.apb([refused_read(), refused_read(), write(REFUSED_ADDRESS, 0x12345678), refused_read()])
+    triggers(program, 1)
+    program.apb([refused_read()])
+
+    # Clear by any data with pstrb[0] high
+    program.label("clearing")
+    triggers(program, 6)
+    program.apb([refused_read(), write(REFUSED_ADDRESS, 0), refused_read()])
+    triggers(program, 2)
+    program.apb([refused_read(), write(REFUSED_ADDRESS, 0xFFFFFFFF), refused_read()])
+    triggers(program, 9)
+    program.apb([write(REFUSED_ADDRESS, 0xFFFFFF00, strobe=0x1), refused_read()])
+    triggers(program, 4, valid=1)
+    program.apb([refused_read(), status_read()])
+
+    # Writes with pstrb[0] low, and writes elsewhere, change nothing
+    program.label("strobes")
+    accesses = [write(REFUSED_ADDRESS, 0xFFFFFFFF, strobe=strobe) for strobe in (0xE, 0x0, 0x2, 0x4, 0x8)]
+    accesses += [refused_read(), write(STATUS_ADDRESS, 0xFFFFFFFF), write(EVENT_ADDRESS, 0),
+                 write(EVENT_COUNT_ADDRESS, 16), write(memory_address(0, 4), 0), refused_read(), status_read()]
+    program.apb(accesses)
+
+    # Address bits 1 and 0 are ignored; every address one bit away answers with an error
+    program.label("addresses")
+    accesses = [refused_read()] + [read(REFUSED_ADDRESS + offset) for offset in (1, 2, 3)]
+    neighbours = [REFUSED_ADDRESS ^ (1 << bit) for bit in range(2, 15)]
+    for address in [address for address in neighbours if address != EVENT_COUNT_ADDRESS] + [0x801C, 0x8020, 0xFFF0]:
+        accesses += [read(address), write(address, 0)]
+    accesses += [write(REFUSED_ADDRESS + 3, 0, strobe=0x2), refused_read(), write(REFUSED_ADDRESS + 2, 0, strobe=0x1),
+                 refused_read()]
+    program.apb(accesses)
+
+    # Meet a clearing write with a refused trigger in each clk cycle of its
+    # transfer. The cycle in which a write takes effect is not specified, so
+    # each is paired with a STATUS write that clears OVERRUN, with the trigger
+    # at the same offset. A trigger refused in the cycle of the write leaves
+    # OVERRUN set and REFUSED at one, so the two reads must agree at every
+    # offset, given that both register writes take effect alike.
+    program.label("meeting")
+    for offset in range(1, 65):
+        triggers(program, 1)
+        status_clear = write(STATUS_ADDRESS, OVERRUN, trigger=offset)
+        status_check = status_read(loose=True)
+        refused_clear = write(REFUSED_ADDRESS, 0, trigger=offset)
+        refused_check = refused_read(loose=True)
+        program.apb([status_clear, status_check, refused_clear, refused_check])
+        program.agree(status_check, 1, refused_check, 0)
+
+    # rst_n alone amid triggers, some of them while it is asserted
+    program.label("clk_reset")
+    program.apb([write(REFUSED_ADDRESS, 0)])
+    triggers(program, 7)
+    program.apb([refused_read()])
+    triggers(program, 3)
+    program.link_reset(100, traffic=True)
+    program.stall(16)
+    program.apb([refused_read(), status_read()])
+    triggers(program, 5)
+    program.apb([refused_read()])
+
+    # rst_n alone between transfers, and a read in the first cycle after it
+    program.apb([refused_read(reset="r"), refused_read(delay=12)])
+    triggers(program, 4)
+    program.apb([refused_read(delay=12), refused_read(reset="r", reset_at=1), refused_read(delay=12)])
+
+    # presetn alone amid triggers, and while a read waits
+    program.label("apb_reset")
+    triggers(program, 6)
+    group = program.go([read(EVENT_COUNT_ADDRESS, reset="p")])
+    for _ in range(40):
+        program.stall(1, trig=1)
+        program.stall(1)
+    program.stall(4)
+    program.wait(group)
+    program.apb([refused_read(), refused_read(reset="p", reset_at=2), refused_read()])
+
+    # presetn alone between transfers, and an access in the first cycle after it
+    program.apb([refused_read(reset="p"), write(REFUSED_ADDRESS, 0, reset="p"), refused_read()])
+    triggers(program, 3)
+    program.apb([refused_read(reset="p"), refused_read()])
+
+    # Both resets together, then a read in the first cycle after
+    program.apb([refused_read(reset="b"), refused_read(delay=12), status_read()])
+    triggers(program, 2)
+    program.apb([refused_read(), status_read()])
+    return program
+
+
+RUNS = [workload, reset_idle, stalls, apb_access, resets, swaps, reset_lengths, refused]
 
 
 def main():

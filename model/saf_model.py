@@ -18,6 +18,9 @@ EVENT_COUNT_ADDRESS = 0x8000
 START_ADDRESS = 0x8004
 STATUS_ADDRESS = 0x8008
 EVENT_ADDRESS = 0x800C
+REFUSED_ADDRESS = 0x8010
+
+REFUSED_LIMIT = 255
 
 READY = 1 << 0
 OVERRUN = 1 << 1
@@ -187,6 +190,7 @@ class Block:
         self.start = 0
         self.ready = False
         self.overrun = False
+        self.refused = 0
         self.frame_error = False
         self.locked = False
         self.slot = 0
@@ -218,6 +222,7 @@ class Block:
             self.swap_from = self.now + 1
         else:
             self.overrun = True
+            self.refused = min(self.refused + 1, REFUSED_LIMIT)
 
     def advance(self, frame, samples):
         index = self.valid_count
@@ -391,6 +396,14 @@ class Block:
         if address == EVENT_ADDRESS:
             if not write:
                 return 0, self.event_register(), 0xFFFFFFFF
+            return 0, 0, 0
+
+        if address == REFUSED_ADDRESS:
+            if not write:
+                return 0, self.refused, 0xFFFFFFFF
+            # A trigger refused in the cycle of the clearing write counts after it
+            if strobe & 1:
+                self.refused = 0
             return 0, 0, 0
 
         return 1, 0, 0

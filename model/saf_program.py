@@ -15,7 +15,7 @@ SERVED_AFTER_RESET = 9
 
 class Access:
     def __init__(self, write, address, data=0, strobe=0xF, delay=0, reset=None,
-                 reset_at=-1, reset_phase=0, loose=False):
+                 reset_at=-1, reset_phase=0, loose=False, trigger=None):
         self.write = write
         self.address = address
         self.data = data
@@ -25,6 +25,7 @@ class Access:
         self.reset_at = reset_at
         self.reset_phase = reset_phase
         self.loose = loose
+        self.trigger = trigger
         self.group = None
 
 
@@ -58,6 +59,9 @@ class Program:
         self.items = []
         self.groups = {}
         self.last_group = 0
+        self.labels = {}
+        self.label_next = None
+        self.agreements = []
         self.samples = [0] * LANES
 
     # link stream
@@ -104,9 +108,20 @@ class Program:
         self.items.append(("clock", period_ns))
 
     # APB groups
+    def label(self, name):
+        """Name the part of the run that starts with the next group."""
+        self.label_next = name
+
+    def agree(self, first, first_bit, second, second_bit):
+        """Two reads whose bits may each take either value, but must match."""
+        self.agreements.append((first, first_bit, second, second_bit))
+
     def go(self, accesses):
         self.last_group += 1
         group = self.last_group
+        if self.label_next is not None:
+            self.labels[group] = self.label_next
+            self.label_next = None
         for access in accesses:
             access.group = group
         self.groups[group] = list(accesses)
@@ -205,6 +220,28 @@ class Runner:
                     raise TimingAmbiguity("load never ends")
 
     def take(self, access):
+        block = self.block
+
+        # A trigger that the APB script raises during the transfer lands
+        # before the transfer takes effect at one bound and after it at the other
+        if access.trigger is not None:
+            if access.reset is not None:
+                raise TimingAmbiguity("a transfer with a trigger may not also reset")
+            if block.trig_q:
+                raise TimingAmbiguity("a trigger of the link is still undecided when the transfer starts")
+            if not self.timing.early:
+                self.pulse_trigger()
+            self.take_plain(access)
+            if self.timing.early:
+                self.pulse_trigger()
+            return
+        self.take_plain(access)
+
+    def pulse_trigger(self):
+        self.block.cycle(0, 0, 1, None)
+        self.block.cycle(0, 0, 0, None)
+
+    def take_plain(self, access):
         block = self.block
         code = ANSWER_OKAY
         alternative = None
@@ -310,6 +347,17 @@ def expect(program):
             mask &= ~differs
         answers.append((access, code_early, data_early, mask, alt_early))
 
+    # Hold each agreement at both bounds
+    for first, first_bit, second, second_bit in program.agreements:
+        for runner in (early, late):
+            code_first, data_first, _, _ = runner.results[id(first)]
+            code_second, data_second, _, _ = runner.results[id(second)]
+            if first.write or second.write or code_first != ANSWER_OKAY or code_second != ANSWER_OKAY:
+                raise TimingAmbiguity("%s: an agreement needs two reads that answer without error" % program.name)
+            if (data_first >> first_bit) & 1 != (data_second >> second_bit) & 1:
+                raise TimingAmbiguity("%s: reads of 0x%04x and 0x%04x disagree at the %s bound"
+                                      % (program.name, first.address, second.address, runner.timing.name))
+
     return records_early, answers, early, late
 
 
@@ -345,14 +393,23 @@ def write_case(program, folder):
     with open("%s/%s.apb" % (folder, program.name), "w") as out:
         out.write(HEADER)
         group = None
-        for access, code, data, mask, alternative in answers:
+        number = {id(answer[0]): index for index, answer in enumerate(answers)}
+        for index, (access, code, data, mask, alternative) in enumerate(answers):
             if access.group != group:
                 group = access.group
+                if group in program.labels:
+                    out.write("n %s\n" % program.labels[group])
                 out.write("g %d\n" % group)
+            if access.trigger is not None:
+                out.write("t %d\n" % access.trigger)
             out.write("o %d %04x %08x %x %d %s %d %d %d %08x %08x %08x\n" % (
                 int(access.write), access.address, access.data, access.strobe, access.delay,
                 access.reset or "n", access.reset_at, access.reset_phase,
                 code, data & 0xFFFFFFFF, mask & 0xFFFFFFFF, alternative & 0xFFFFFFFF))
+            last = index + 1 == len(answers) or answers[index + 1][0].group != group
+            for first, first_bit, second, second_bit in program.agreements:
+                if last and second.group == group:
+                    out.write("a %d %d %d %d\n" % (number[id(first)], first_bit, number[id(second)], second_bit))
         out.write("x\n")
 
     valid_sums = sum(record[0] for record in records)

@@ -34,21 +34,3 @@ saf_top,setup_slack_ns,0.039413
 saf_top,synth_cells,6980
 saf_top,timed_endpoints,59793
 saf_top,wire_length_um,1.59931e+06
-saf_top_eco1,bench_latency_cycles,43
-saf_top_eco1,bench_samples_per_cycle,64
-saf_top_eco1,bench_sums_per_cycle,4
-saf_top_eco1,bench_window_end_ns,89485
-saf_top_eco1,bench_window_start_ns,86925
-saf_top_eco1,cell_area_um2,4389.48
-saf_top_eco1,core_area_um2,142186
-saf_top_eco1,die_area_um2,143853
-saf_top_eco1,excepted_endpoints,1674
-saf_top_eco1,exceptions,11
-saf_top_eco1,hold_slack_ns,0.006888
-saf_top_eco1,max_delays_ns,11
-saf_top_eco1,period_ns,1
-saf_top_eco1,power_mw,201.53
-saf_top_eco1,setup_slack_ns,0.039413
-saf_top_eco1,synth_cells,7022
-saf_top_eco1,timed_endpoints,59849
-saf_top_eco1,wire_length_um,1.60048e+06

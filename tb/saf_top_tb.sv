@@ -10,6 +10,9 @@ module saf_top_tb;
   localparam int TRANSFER_LIMIT = 500;
   localparam real WATCHDOG_NS = 1.0e6;
 
+  // Cases of the patched design, read from the project's root
+  localparam string CASES = "build/eco1/src/tests/cases/";
+
   // answers expected of a transfer
   localparam int ANSWER_OKAY = 0;
   localparam int ANSWER_ERROR = 1;
@@ -29,6 +32,7 @@ module saf_top_tb;
   logic         lane_frame = 1'b0;
   logic         lane_valid = 1'b0;
   logic         trig = 1'b0;
+  logic         trig_apb = 1'b0;
   logic [55:0]  sum_data;
   logic         sum_frame;
   logic         sum_valid;
@@ -58,7 +62,7 @@ module saf_top_tb;
     .lane_data  (lane_data),
     .lane_frame (lane_frame),
     .lane_valid (lane_valid),
-    .trig       (trig),
+    .trig       (trig | trig_apb),
     .sum_data   (sum_data),
     .sum_frame  (sum_frame),
     .sum_valid  (sum_valid),
@@ -85,6 +89,8 @@ module saf_top_tb;
   real   period_ns = 1.0;
   real   run_period_ns = 1.0;
   int    errors = 0;
+  string case_name = "";
+  int    case_errors [string];
 
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
@@ -118,6 +124,7 @@ module saf_top_tb;
 
   function automatic void fail(string message);
     errors++;
+    if (case_name != "") case_errors[case_name]++;
     if (errors <= 30) begin
       $display("ERROR at %0.1f ns: %s", $realtime, message);
     end
@@ -333,9 +340,9 @@ module saf_top_tb;
     #0.002;
 
     // open the run's files
-    path = {"tests/cases/", test_name, ".link"};
+    path = {CASES, test_name, ".link"};
     link_file = $fopen(path, "r");
-    expect_file = $fopen({"tests/cases/", test_name, ".expect"}, "r");
+    expect_file = $fopen({CASES, test_name, ".expect"}, "r");
     if (link_file == 0 || expect_file == 0) begin
       $display("ERROR cannot open the files of run %s", test_name);
       $display("BENCH FAIL %s", test_name);
@@ -438,6 +445,8 @@ module saf_top_tb;
 
 
   realtime presetn_release_time = -1.0;
+  bit trigger_busy = 1'b0;
+  logic [31:0] read_data_of [int];
 
   // Start the next transfer on a pclk falling edge
   task automatic align_to_pclk();
@@ -465,7 +474,7 @@ module saf_top_tb;
   task automatic transfer(bit write, logic [15:0] address, logic [31:0] data, logic [3:0] strobe,
                           string reset_kind, int reset_at, int reset_phase,
                           int answer, logic [31:0] read_data, logic [31:0] mask, logic [31:0] other,
-                          output bit abandoned);
+                          int trigger_offset, output bit abandoned);
     int waited;
     bit reset_started;
     abandoned = 1'b0;
@@ -494,6 +503,21 @@ module saf_top_tb;
         end
       join_none
       reset_started = 1'b1;
+    end
+
+    // Raise trig for one clk cycle, a given number of clk cycles into the transfer
+    if (trigger_offset > 0) begin
+      trigger_busy = 1'b1;
+      fork
+        begin
+          repeat (trigger_offset) @(negedge clk);
+          trig_apb = 1'b1;
+          @(negedge clk);
+          trig_apb = 1'b0;
+          repeat (2) @(negedge clk);
+          trigger_busy = 1'b0;
+        end
+      join_none
     end
 
     // access phase
@@ -525,6 +549,7 @@ module saf_top_tb;
       penable = 1'b0;
     end else begin
       apb_checked++;
+      if (!write && pslverr === 1'b0) read_data_of[transfers] = prdata;
       if (answer == ANSWER_OKAY && pslverr !== 1'b0) begin
         fail($sformatf("transfer %0d %s %04h: pslverr %b, expected 0", transfers, write ? "write" : "read", address, pslverr));
       end else if (answer == ANSWER_ERROR && pslverr !== 1'b1) begin
@@ -539,6 +564,12 @@ module saf_top_tb;
       @(negedge pclk);
       psel = 1'b0;
       penable = 1'b0;
+    end
+
+    // Let the trigger be decided before the next transfer
+    if (trigger_busy) begin
+      wait (!trigger_busy);
+      @(negedge pclk);
     end
 
     // Let a reset that started in the transfer run to its end
@@ -567,9 +598,15 @@ module saf_top_tb;
     logic [31:0] other;
     int group;
     bit abandoned;
+    int trigger_offset;
+    int first;
+    int first_bit;
+    int second;
+    int second_bit;
 
     #0.002;
-    apb_file = $fopen({"tests/cases/", test_name, ".apb"}, "r");
+    trigger_offset = 0;
+    apb_file = $fopen({CASES, test_name, ".apb"}, "r");
     if (apb_file == 0) begin
       $display("ERROR cannot open the APB script of run %s", test_name);
       $display("BENCH FAIL %s", test_name);
@@ -586,6 +623,30 @@ module saf_top_tb;
       end
       if (line.len() == 0 || line[0] == "#") continue;
       if (line[0] == "x") break;
+      if (line[0] == "n") begin
+        code = $sscanf(line, "n %s", case_name);
+        if (code != 1) fail($sformatf("unreadable APB line: %s", line));
+        $display("run %s: case %s from cycle %0d", test_name, case_name, cycle);
+        continue;
+      end
+      if (line[0] == "t") begin
+        code = $sscanf(line, "t %d", trigger_offset);
+        if (code != 1) fail($sformatf("unreadable APB line: %s", line));
+        continue;
+      end
+      if (line[0] == "a") begin
+        code = $sscanf(line, "a %d %d %d %d", first, first_bit, second, second_bit);
+        if (code != 4) begin
+          fail($sformatf("unreadable APB line: %s", line));
+        end else if (!read_data_of.exists(first) || !read_data_of.exists(second)) begin
+          fail($sformatf("transfers %0d and %0d: no read data to compare", first, second));
+        end else if (read_data_of[first][first_bit] !== read_data_of[second][second_bit]) begin
+          fail($sformatf("transfer %0d bit %0d is %b and transfer %0d bit %0d is %b, expected equal",
+                         first, first_bit, read_data_of[first][first_bit],
+                         second, second_bit, read_data_of[second][second_bit]));
+        end
+        continue;
+      end
       if (line[0] == "g") begin
         code = $sscanf(line, "g %d", group);
         if (code != 1) fail($sformatf("unreadable APB line: %s", line));
@@ -601,7 +662,8 @@ module saf_top_tb;
       end
       repeat (delay) @(negedge pclk);
       transfer(write != 0, address, data, strobe, reset_kind, reset_at, reset_phase,
-               answer, read_data, mask, other, abandoned);
+               answer, read_data, mask, other, trigger_offset, abandoned);
+      trigger_offset = 0;
     end
     apb_done = 1 << 30;
   end
@@ -656,6 +718,9 @@ module saf_top_tb;
     end
     if (outputs_checked == 0) begin
       fail("no output cycle was checked");
+    end
+    foreach (case_errors[name]) begin
+      $display("run %s: case %s failed %0d checks", test_name, name, case_errors[name]);
     end
     if (errors == 0) begin
       $display("BENCH PASS");

@@ -1,19 +1,26 @@
 # Functional ECO on the released top
 
-# ECO names the change on the command line (make handoff ECO=eco1); the
-# ECO's own targets default to the first one
+# ECO names the change on the command line (make eco-finish ECO=NAME): its
+# patches in eco/NAME, its design file designs/saf_top_NAME.json and its
+# sign-off configuration signoff/saf_top_NAME.toml. The stages work on the
+# routed top of the current release. ECO 1 was folded into the sources of
+# release 2.0, and no ECO is open.
 ECO ?=
-ECO_NAME := $(or $(ECO),eco1)
+ECO_NAME := $(ECO)
 ECO_BUILD := build/$(ECO_NAME)
 ECO_SRC := $(ECO_BUILD)/src
 ECO_SYNTH := $(ECO_BUILD)/synth/saf_top
 ECO_DESIGN := designs/saf_top_$(ECO_NAME).json
 ECO_PATCHES = $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
 
-.PHONY: eco-sources eco-synth eco-equiv-synth
+.PHONY: eco-named eco-sources eco-synth eco-equiv-synth
+
+eco-named:
+	@test -n "$(ECO_NAME)" || { echo "eco: no ECO named (make eco-finish ECO=NAME)"; exit 1; }
+	@test -d eco/$(ECO_NAME) -a -f $(ECO_DESIGN) || { echo "eco: eco/$(ECO_NAME) or $(ECO_DESIGN) is missing"; exit 1; }
 
 # Apply the ECO's patches to a copy of the released sources
-eco-sources:
+eco-sources: eco-named
 	@mkdir -p $(ECO_BUILD)
 	@$(STAGE) $(ECO_BUILD)/sources.hash "rtl tb model tests/cases eco/$(ECO_NAME)" "$(ECO_SRC)/rtl" \
 	  sh -c 'rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests && cp -r rtl tb model $(ECO_SRC)/ && cp -r tests/cases $(ECO_SRC)/tests/ \
@@ -59,7 +66,7 @@ endef
 
 .PHONY: eco-start eco-compare eco-diff eco-patch eco-repair eco-route eco-finish eco-layout eco-frozen eco-frozen-list
 
-eco-start: top-route
+eco-start: eco-named top-route
 	$(call eco_stage,0_start,$(TOP_BUILD)/5_route.odb flow/eco/start.tcl,$(ECO_TOP)/0_start.v $(ECO_TOP)/0_start.def,$(ECO_ENV) $(PNR) flow/eco/start.tcl)
 
 # Registers whose next state the patch changes, and the new ones

@@ -1,158 +1,0 @@
-# Dinghy-SAF top sign-off, ECO 1 on the released routed top
-include = ["signoff/saf_top.limits.toml", "signoff/saf_top_power.toml", "signoff/saf_top_eco1.frozen.toml"]
-design = "designs/saf_top_eco1.json"
-
-# The tile's whole sign-off run, which the levels check reads
-[vars]
-tile_report = "build/tile/signoff-full/report.json"
-
-# The patched RTL's synthesis, and the released top with the patch
-[files]
-synth = "build/eco1/synth/saf_top/synth.v"
-def = "build/eco1/top/6_final.def"
-gds = "build/eco1/top/6_final.gds"
-
-# Every released cell keeps its place, and the ports, pins and outline stay
-[frozen]
-start = "build/eco1/top/0_start.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-reason = "ECO 1 adds the REFUSED register to the released routed top. The exceptions, which make writes from the patch's report, are the gates of the old cones of access_error and access_read_data[7:0] that nothing reads any more, and the eight flops of the count, each hung on the nearest leaf of the clk tree that no clock gate serves"
-
-# The exceptions above, as the patch stage wrote them
-[[rebuilt]]
-committed = "signoff/saf_top_eco1.frozen.toml"
-built = "build/eco1/top/frozen.toml"
-
-# Modes, mission first
-[[mode]]
-name = "func"
-sdc = ["constraints/saf_top_func.sdc"]
-
-[[mode]]
-name = "capture"
-sdc = ["constraints/saf_top_capture.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/saf_top_shift.sdc"]
-
-# Port drivers and loads, and the scan ports' budgets
-[[timing.port]]
-name = "*"
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = ["scan_in*", "scan_en", "test_mode"]
-input_pct = [0, 20]
-
-[[timing.port]]
-name = "scan_out*"
-output_pct = [0, 20]
-
-# Functional ports in the test modes, at their mission-mode budgets
-[[timing.port]]
-name = ["lane_*", "trig"]
-modes = ["capture", "shift"]
-input_ns = [0.0, 0.5]
-
-[[timing.port]]
-name = "sum_*"
-modes = ["capture", "shift"]
-output_ns = [0.0, 0.4]
-
-[[timing.port]]
-name = ["psel", "penable", "pwrite", "paddr*", "pwdata*", "pstrb*", "pprot*"]
-modes = ["capture", "shift"]
-input_ns = [0.0, 4.0]
-
-[[timing.port]]
-name = ["prdata*", "pready", "pslverr"]
-modes = ["capture", "shift"]
-output_ns = [0.0, 4.0]
-
-# Activity of the sustained workload, from its measured window alone, the
-# 2,560 cycles in which every lane is valid, whose ends the run prints
-[power]
-workload = "test=workload"
-from_ns = "window_start_ns"
-to_ns = "window_end_ns"
-
-# Event memory
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/fakeram_256x64.sv"]
-
-# Hardened tile, with the views of its routed layout
-[[macro]]
-name = "saf_tile"
-lef = "build/tile/views/saf_tile.lef"
-gds = "build/tile/7_final.gds"
-report = "$tile_report"
-lib = { slow = "build/tile/views/saf_tile_ss.lib", typical = "build/tile/views/saf_tile_tt.lib", fast = "build/tile/views/saf_tile_ff.lib" }
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the layout swaps in the scan flip-flops and stitches the chains after the first placement"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "presetn"]
-modes = ["func"]
-reason = "each reset reaches the registers of a clock only through that clock's two-flop synchronizer"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["capture", "shift"]
-reason = "test_mode bypasses the reset synchronizers, and the tester holds both resets still while it pulses the clocks"
-
-# APB handshake
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_bridge.request"]
-reason = "request, a level that the pclk side holds until the answer, into the clk side's two-flop synchronizer"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_target.acknowledge", "u_target.busy"]
-reason = "acknowledge and busy, levels of the clk side's handshake state, into the pclk side's two-flop synchronizers"
-
-# Words that the handshake qualifies
-[[crossing]]
-scheme = "qualified"
-from = ["u_bridge.request_write", "u_bridge.request_address", "u_bridge.request_write_data", "u_bridge.request_strobes"]
-reason = "the command is written at the edge at which request rises and held until the answer, and the clk side takes it only after the synchronized request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_target.response_error", "u_target.response_read_data"]
-reason = "the answer is written at the edge at which acknowledge rises and held while it is high, and the pclk side takes it only after the synchronized acknowledge"
-
-# Inputs that the specification ignores
-[[allow]]
-what = "unread_input"
-names = ["paddr[0]", "paddr[1]", "pprot"]
-reason = "the APB port ignores address bits 1 and 0 and the protection type, as the interface specification states"
-
-# The patch's own targets on the frozen figures. The patched synthesis's
-# cones of the changed and new registers, less the released nets that they
-# share, are 100 cells, and repair adds none (see the ECO's run record).
-[[goal]]
-figure = "cells_added"
-max = 100
-
-[[goal]]
-figure = "cells_removed"
-max = 43
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
