@@ -51,7 +51,8 @@
       "+test=registers",
       "+test=resets",
       "+test=swaps",
-      "+test=reset_lengths"
+      "+test=reset_lengths",
+      "+test=refused"
     ]
   },
   "spec": "doc/interface.rst",
