@@ -23,11 +23,21 @@ module saf_event_memory
   logic [SRAM_DATA_BITS-1:0] selected_word;
   logic [SRAM_DATA_BITS-1:0] merged_word;
   logic                      row_clk;
+  logic [SRAMS-1:0]          sram_clk;
 
   // Memories
+  // Each macro is clocked only in the cycles in which it is enabled,
+  // because its clock pin draws its full charge on every edge.
   for (genvar k = 0; k < SRAMS; k++) begin : g_sram
+    saf_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (sram_enable[k]),
+      .test_enable (scan_en),
+      .gated_clk   (sram_clk[k])
+    );
+
     saf_sram u_sram (
-      .clk        (clk),
+      .clk        (sram_clk[k]),
       .enable     (sram_enable[k]),
       .write      (sram_write),
       .address    (sram_address),
@@ -81,5 +91,35 @@ module saf_event_memory
       write_data <= merged_word;
     end
   end
+
+  // Check the memory clocks
+  // Outside shift, macro k sees exactly one clock edge in a cycle whose
+  // enable is high and none in any other cycle.
+`ifndef SYNTHESIS
+  logic [SRAMS-1:0] enable_at_edge;
+  logic             scan_at_edge;
+  int unsigned      sram_edges [SRAMS];
+
+  always @(posedge clk) begin
+    enable_at_edge <= sram_enable;
+    scan_at_edge <= scan_en;
+  end
+
+  for (genvar k = 0; k < SRAMS; k++) begin : g_clock_check
+    initial sram_edges[k] = 0;
+
+    always @(posedge sram_clk[k]) begin
+      sram_edges[k] = sram_edges[k] + 1;
+    end
+
+    always @(negedge clk) begin
+      if (scan_at_edge === 1'b0 && !$isunknown(enable_at_edge[k])) begin
+        sram_clock_when_enabled: assert (sram_edges[k] == 32'(enable_at_edge[k]))
+          else $error("memory %0d: %0d clock edges in a cycle with enable %b", k, sram_edges[k], enable_at_edge[k]);
+      end
+      sram_edges[k] = 0;
+    end
+  end
+`endif
 
 endmodule
