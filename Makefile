@@ -110,7 +110,7 @@ signoff: signoff-tile signoff-top signoff-checks
 signoff-tile: tile-layout tile-final-views
 	signoff run signoff/saf_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/tile/signoff-full
 
-signoff-top: signoff-tile top-layout top-finish
+signoff-top: signoff-tile top-layout top-finish top-start
 	signoff run signoff/saf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Run the project's own checks on both routed levels

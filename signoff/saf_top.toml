@@ -11,6 +11,13 @@ synth = "build/synth/saf_top/synth.v"
 def = "build/top/6_final.def"
 gds = "build/top/6_final.gds"
 
+# Release 1.1's ports, pins and outline, as make top-start writes them from
+# the committed pin table
+[frozen]
+start = "build/top/0_start.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "Release 2.0 keeps the ports, pins, pin order and outline of release 1.1, so that the chip's floorplan takes it without change."
+
 # Modes, mission first
 [[mode]]
 name = "func"

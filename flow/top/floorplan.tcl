@@ -253,5 +253,84 @@ if {$unplaced > 0} {
   error "floorplan: $unplaced ports not placed"
 }
 
+# Read the frozen pin table. The supply pins are left out, because the
+# power grid stage makes them.
+set channel [open $::env(PIN_TABLE)]
+set columns {}
+set frozen_pins {}
+while {[gets $channel line] >= 0} {
+  set fields [split $line \t]
+  switch -- [lindex $fields 0] {
+    die { set frozen_die [lrange $fields 1 end] }
+    core { set frozen_core [lrange $fields 1 end] }
+    units { set frozen_units [lindex $fields 1] }
+    pin { set columns $fields }
+    default {
+      if {[string match "#*" $line] || ![llength $columns]} continue
+      set row {}
+      foreach column $columns value $fields {
+        dict set row $column $value
+      }
+      if {[dict get $row use] eq "SIGNAL"} {
+        dict lappend frozen_pins [dict get $row pin] $row
+      }
+    }
+  }
+}
+close $channel
+if {$frozen_units != $dbu} {
+  error "floorplan: the pin table is in $frozen_units units per micron, the design in $dbu"
+}
+
+# Compare the die and the core with the table
+set differences 0
+foreach area {die core} box [list [$block getDieArea] [$block getCoreArea]] frozen_box [list $frozen_die $frozen_core] {
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {$corners ne $frozen_box} {
+    puts "floorplan: $area $corners differs from the pin table's $frozen_box"
+    incr differences
+  }
+}
+
+# Compare every signal port's direction and shapes with the table
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {![dict exists $frozen_pins $name]} {
+    puts "floorplan: port $name is not in the pin table"
+    incr differences
+    continue
+  }
+  set shapes {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend shapes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set frozen_shapes {}
+  foreach row [dict get $frozen_pins $name] {
+    dict with row {
+      if {$orientation ne "N"} {
+        error "floorplan: pin table orientation $orientation of $name is not handled"
+      }
+      lappend frozen_shapes [list $layer [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]]
+    }
+  }
+  set frozen_direction [dict get [lindex [dict get $frozen_pins $name] 0] direction]
+  if {[lsort $shapes] ne [lsort $frozen_shapes] || [$bterm getIoType] ne $frozen_direction} {
+    puts "floorplan: port $name [$bterm getIoType] $shapes differs from the pin table's $frozen_direction $frozen_shapes"
+    incr differences
+  }
+  dict unset frozen_pins $name
+}
+foreach name [dict keys $frozen_pins] {
+  puts "floorplan: pin table port $name is not in the design"
+  incr differences
+}
+if {$differences > 0} {
+  error "floorplan: $differences differences from the frozen pin table"
+}
+puts "floorplan: die, core and [llength [$block getBTerms]] ports equal the frozen pin table"
+
 write_db $build_dir/1_floorplan.odb
 puts "floorplan: wrote $build_dir/1_floorplan.odb"

@@ -33,10 +33,23 @@ define top_stage
 	  grep -E '^(stage|floorplan|scan|pdn|place|legal|ir|picture|cts|route|finish|gds|tns|wns|worst|Design area)|GRT-0(096|101)|DRT-9[0-9]+.*violations' $(TOP_LOGS)/$(1).log || true; fi
 endef
 
-.PHONY: top-floorplan top-pdn top-place top-ir top-picture top-check top-early top-layout
+.PHONY: top-start top-pin-table top-floorplan top-pdn top-place top-ir top-picture top-check top-early top-layout
 
+# Release 1.1's ports, pins and outline, which the top keeps
+TOP_PIN_TABLE := flow/top/release_1_1_pins.tsv
+
+# Write the frozen check's start from the pin table alone
+top-start:
+	$(call top_stage,0_start,$(TOP_PIN_TABLE) flow/top/pin_table.py,$(TOP_BUILD)/0_start.def,python3 flow/top/pin_table.py start --table $(TOP_PIN_TABLE) --out $(TOP_BUILD)/0_start.def)
+
+# Renew the pin table from a routed top, named by PIN_TABLE_DEF and PIN_TABLE_RELEASE
+top-pin-table:
+	python3 flow/top/pin_table.py table --def $(PIN_TABLE_DEF) --release $(PIN_TABLE_RELEASE) \
+	  --macro saf_tile --macro fakeram_256x64 --out $(TOP_PIN_TABLE)
+
+# The floorplan fails where a pin, the die or the core differs from the pin table
 top-floorplan: $(TOP_TILE_VIEWS_TARGET) $(if $(filter build/synth/saf_top/synth.v,$(TOP_NETLIST)),synth-top)
-	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/platform_lef.tcl flow/top/floorplan.tcl constraints,$(TOP_BUILD)/1_floorplan.odb,$(TOP_ENV) $(PNR) flow/top/floorplan.tcl)
+	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/platform_lef.tcl flow/top/floorplan.tcl $(TOP_PIN_TABLE) constraints,$(TOP_BUILD)/1_floorplan.odb,$(TOP_ENV) PIN_TABLE=$(CURDIR)/$(TOP_PIN_TABLE) $(PNR) flow/top/floorplan.tcl)
 
 top-pdn: top-floorplan
 	$(call top_stage,2_pdn,$(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) flow/common/scan_swap.tcl flow/top/pdn.tcl,$(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/bumps_VDD.vsrc $(TOP_BUILD)/bumps_VSS.vsrc,$(TOP_ENV) $(PNR) flow/top/pdn.tcl)
