@@ -81,3 +81,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the layout swaps in the scan flip-flops and stitches the chains after the first placement"
+
+# Release 2.0 goals
+[[goal]]
+figure = "power_mw"
+max = 4.10

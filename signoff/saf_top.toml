@@ -135,3 +135,8 @@ reason = "the answer is written at the edge at which acknowledge rises and held 
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "pprot"]
 reason = "the APB port ignores address bits 1 and 0 and the protection type, as the interface specification states"
+
+# Release 2.0 goals
+[[goal]]
+figure = "power_mw"
+max = 170
