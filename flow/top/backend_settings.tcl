@@ -7,14 +7,17 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16
 set clock_max_skew 20
 set sram_master fakeram_256x64
 set sram_clock_pin clk
-set sram_clock_buffer BUFx8_ASAP7_75t_L
+set sram_gate_pattern ICG*
+set sram_gate_cell ICGx4_ASAP7_75t_L
 set sram_row_buffer BUFx12_ASAP7_75t_L
 set sram_root_buffer BUFx16f_ASAP7_75t_L
 set sram_pad_buffer BUFx2_ASAP7_75t_L
 # estimated delay of a clock wire, in ps/um, to choose the SRAM tree's source
 set sram_wire_delay 0.2
-# the farthest that the SRAM tree's source net may lie from its root, in um
-set sram_source_distance 60
+# the farthest that the SRAM tree's source net may lie from its root, in um.
+# The SRAMs' clock gates add about 70 ps to the small tree, so its root hangs
+# one level higher in the register tree, whose nets there lie farther apart.
+set sram_source_distance 80
 # the SRAM pins' allowed lead on the registers' mean arrival, in ps
 set sram_pad_tolerance 8
 set sram_pad_rounds 16

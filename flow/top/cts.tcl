@@ -20,18 +20,34 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -signal -layers $estimate_layers
 set_wire_rc -clock -layer $clock_wire_layer
 
-# Take the SRAM clock pins off clk. The tree builder would put them on one
-# tree with the tiles, balanced to the tiles' pins, which clocks the SRAMs
-# long before the registers that they talk to.
+# Take the SRAMs' clock gates off clk. The tree builder would put them on
+# one tree with the tiles, balanced to the tiles' pins, which clocks the
+# SRAMs long before the registers that they talk to. Each gate drives its
+# SRAM's clock pin alone, on a net renamed after the SRAM's index.
 set sram_clocks {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $sram_master} {
-    set iterm [$inst findITerm $sram_clock_pin]
-    lappend sram_clocks $iterm [$iterm getNet]
-    $iterm disconnect
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
   }
+  set sram_iterm [$inst findITerm $sram_clock_pin]
+  set gated_net [$sram_iterm getNet]
+  set gate ""
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set gate [$iterm getInst]
+    }
+  }
+  if {$gate eq "" || ![string match $sram_gate_pattern [[$gate getMaster] getName]] || [llength [$gated_net getITerms]] != 2} {
+    error "cts: [$inst getName] is not clocked by a clock gate of its own"
+  }
+  regexp {g_sram\\?\[([0-9]+)\\?\]} [$inst getName] -> index
+  $gated_net rename "sram_gated_clock_$index"
+  $gated_net setSigType CLOCK
+  set gate_iterm [$gate findITerm CLK]
+  lappend sram_clocks [list $index $gate_iterm [$gate_iterm getNet] $sram_iterm]
+  $gate_iterm disconnect
 }
-puts "cts: [expr {[llength $sram_clocks] / 2}] SRAM clock pins taken off the tree"
+puts "cts: [llength $sram_clocks] SRAM clock gates taken off the tree"
 
 # Build the trees of clk and pclk. The tiles' views give their own insertion,
 # so the top's registers are balanced against the tiles' registers, not
@@ -55,10 +71,10 @@ if {[info exists ::env(PLACE_HOOK)]} {
 # Hung on the nearest leaf nets of the register tree, they spread over 157 ps
 # (run flat-1), since those nets lie at different depths of the tree and up
 # to 159 um away. The small tree has a root buffer in the middle of the SRAM
-# array, a buffer for each row of SRAMs, and one beside each clock pin. The
-# root hangs on the net of the register tree that reaches it early enough
-# with the least delay to spare, and delay buffers ahead of the root and of
-# each pin's buffer take up the rest, measured on wires estimated from the
+# array, a buffer for each row of SRAMs, and each SRAM's clock gate beside its
+# clock pin. The root hangs on the net of the register tree that reaches it
+# early enough with the least delay to spare, and delay buffers ahead of the
+# root and of each gate take up the rest, measured on wires estimated from the
 # placement.
 
 # The nets of the tree below a port's net, each with the clock buffer that
@@ -91,8 +107,9 @@ proc named_arrival {name} {
   return $arrival
 }
 
-# The late arrival at the SRAM clock pin on a net of the small tree
-proc sram_arrival {net_name} {
+# The late arrival at the clock pin of SRAM index, behind its gate
+proc sram_arrival {index} {
+  set net_name "sram_gated_clock_$index"
   set pins [get_pins -of_objects [get_nets $net_name] -filter "direction == input"]
   if {[llength $pins] != 1} {
     error "cts: $net_name has [llength $pins] loads in place of one SRAM clock pin"
@@ -134,13 +151,12 @@ proc new_clock_buffer {block master name x y} {
   return $inst
 }
 
-# Put a delay buffer ahead of the input of a buffer, beside it
+# Put a delay buffer ahead of a clock input pin, beside its cell
 set sram_pads 0
-proc pad_ahead {block buffer} {
+proc pad_ahead {block input} {
   global sram_pad_master sram_pads
-  set input [$buffer findITerm A]
   set net [$input getNet]
-  lassign [$buffer getLocation] x y
+  lassign [[$input getInst] getLocation] x y
   set pad [new_clock_buffer $block $sram_pad_master "sram_clock_pad_$sram_pads" $x $y]
   set padded [odb::dbNet_create $block "sram_clock_padded_$sram_pads"]
   $padded setSigType CLOCK
@@ -152,22 +168,22 @@ proc pad_ahead {block buffer} {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-set sram_buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set sram_row_master [[ord::get_db] findMaster $sram_row_buffer]
 set sram_root_master [[ord::get_db] findMaster $sram_root_buffer]
 set sram_pad_master [[ord::get_db] findMaster $sram_pad_buffer]
+set sram_gate_master [[ord::get_db] findMaster $sram_gate_cell]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
 # The SRAMs by row and column of their clock pins
 set clk_net [[$block findBTerm clk] getNet]
 set sram_pins {}
-foreach {iterm root} $sram_clocks {
+foreach sram $sram_clocks {
+  lassign $sram index gate_iterm root sram_iterm
   if {$root ne $clk_net} {
-    error "cts: [[$iterm getInst] getName] is clocked by [$root getName], not clk"
+    error "cts: the clock gate of SRAM $index is clocked by [$root getName], not clk"
   }
-  set box [$iterm getBBox]
-  regexp {g_sram\\?\[([0-9]+)\\?\]} [[$iterm getInst] getName] -> index
-  lappend sram_pins [list $index $iterm [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  set box [$sram_iterm getBBox]
+  lappend sram_pins [list $index $gate_iterm [$box xMin] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 set columns [lsort -integer -unique [lmap pin $sram_pins {lindex $pin 2}]]
 set rows [lsort -integer -unique [lmap pin $sram_pins {lindex $pin 3}]]
@@ -194,16 +210,17 @@ foreach y $rows {
   [$row_buffer findITerm Y] connect $row_net
   dict set row_nets $y $row_net
 }
-set pin_buffers {}
+# Stand each clock gate beside its SRAM's clock pin, on its row's net. The
+# RTL's gate is the smallest, which drives the macro's clock pin too slowly.
+set gate_inputs {}
 foreach pin $sram_pins {
-  lassign $pin index iterm x y
-  set buffer [new_clock_buffer $block $sram_buffer_master "sram_clock_buffer_$index" [expr {$x - 2 * $dbu}] $y]
-  set net [odb::dbNet_create $block "sram_clock_$index"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [dict get $row_nets $y]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  dict set pin_buffers $index $buffer
+  lassign $pin index gate_iterm x y
+  set gate [$gate_iterm getInst]
+  $gate swapMaster $sram_gate_master
+  $gate setLocation [expr {max(0, $x - 2 * $dbu - [$sram_gate_master getWidth])}] [expr {$y / $row_height * $row_height}]
+  $gate setPlacementStatus PLACED
+  $gate_iterm connect [dict get $row_nets $y]
+  dict set gate_inputs $index $gate_iterm
 }
 
 # Find how late the SRAM pins come after the root's input, and the arrival
@@ -229,8 +246,8 @@ set root_delay [expr {[named_arrival [$tree_root getName]/Y] - [named_arrival [$
 estimate_parasitics -placement
 set root_arrival [named_arrival sram_clock_root_buffer/Y]
 set latest 0
-dict for {index buffer} $pin_buffers {
-  set latest [expr {max($latest, [sram_arrival "sram_clock_$index"] - $root_arrival)}]
+dict for {index input} $gate_inputs {
+  set latest [expr {max($latest, [sram_arrival $index] - $root_arrival)}]
 }
 set latest [expr {$latest + $root_delay}]
 set wanted [expr {$target - $latest}]
@@ -287,21 +304,21 @@ for {set round 0} {$round < $sram_pad_rounds} {incr round} {
   estimate_parasitics -placement
   set target [register_mean_arrival]
   set latest 0
-  dict for {index buffer} $pin_buffers {
-    set latest [expr {max($latest, [sram_arrival "sram_clock_$index"])}]
+  dict for {index input} $gate_inputs {
+    set latest [expr {max($latest, [sram_arrival $index])}]
   }
   if {$latest >= $target - $sram_pad_tolerance} {
     break
   }
-  pad_ahead $block $root
+  pad_ahead $block [$root findITerm A]
 }
 for {set round 0} {$round < $sram_pad_rounds} {incr round} {
   estimate_parasitics -placement
   set target [register_mean_arrival]
   set padded 0
-  dict for {index buffer} $pin_buffers {
-    if {[sram_arrival "sram_clock_$index"] < $target - $sram_pad_tolerance} {
-      pad_ahead $block $buffer
+  dict for {index input} $gate_inputs {
+    if {[sram_arrival $index] < $target - $sram_pad_tolerance} {
+      pad_ahead $block $input
       incr padded
     }
   }
@@ -310,9 +327,9 @@ for {set round 0} {$round < $sram_pad_rounds} {incr round} {
   }
 }
 estimate_parasitics -placement
-dict for {index buffer} $pin_buffers {
+dict for {index input} $gate_inputs {
   puts [format "cts: SRAM %d clock arrival %.1f ps, registers' mean %.1f ps" $index \
-    [sram_arrival "sram_clock_$index"] $target]
+    [sram_arrival $index] $target]
 }
 puts "cts: $sram_pads delay buffers in the SRAM tree"
 detailed_placement
