@@ -1,9 +1,11 @@
 # Scan chain re-order on the clock tree
 
 # Walk one chain from its input port to its output port
-# A chain hop may pass through buffers that repair added. The result is the
-# net that feeds the first scan input, the flops in order, and the pin or
-# port that the last flop drives.
+# A chain hop may pass through buffers and inverters that repair added. At
+# the top, setup repair at placement moved some scan inputs behind a pair of
+# inverters, one of them the flop's own functional inverter. The result is
+# the net that feeds the first scan input, the flops in order, and the pin
+# or port that the last flop drives.
 proc trace_scan_chain {input output} {
   set block [ord::get_db_block]
   set net [[$block findBTerm $input] getNet]
@@ -28,7 +30,7 @@ proc trace_scan_chain {input output} {
           }
           break
         }
-        if {[regexp {^(BUF|HB)} $master]} {
+        if {[regexp {^(BUF|HB|INV)} $master]} {
           lappend hops [[$inst findITerm Y] getNet]
         }
       }
@@ -54,7 +56,7 @@ proc trace_scan_chain {input output} {
   foreach term [$tail_net getITerms] {
     if {[$term isOutputSignal]} {
       set inst [$term getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      if {[regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
         set tail [$inst findITerm A]
       }
     }
@@ -128,7 +130,7 @@ proc walk_from {items x y} {
   return $order
 }
 
-# Disconnect a net's scan-only buffers that drive nothing any more
+# Remove the scan-only buffers and inverters that drive nothing any more
 proc remove_unloaded_buffers {nets} {
   set removed 0
   while {[llength $nets]} {
@@ -145,7 +147,7 @@ proc remove_unloaded_buffers {nets} {
         set driver [$term getInst]
       }
     }
-    if {$loads || $driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+    if {$loads || $driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName]]} {
       continue
     }
     set input_net [[$driver findITerm A] getNet]
@@ -158,20 +160,36 @@ proc remove_unloaded_buffers {nets} {
   return $removed
 }
 
-# Re-stitch the chains so that neighbours share a clock gate and a leaf
-# The leaves of the tree are walked from the first chain's input port, each
-# leaf's flops by location, and the walk is cut into the chains' original
-# lengths, so that every chain keeps its ports and its length. At the fast
-# corner a hop between two clock gates keeps too little of its clock path in
-# common to meet hold without a buffer, while a hop below one gate meets it.
+# Re-stitch chains 0 to chain_count-1, which share one clock
 proc reorder_scan_chains {chain_count {gate_penalty 20}} {
+  set chains {}
+  for {set chain 0} {$chain < $chain_count} {incr chain} {
+    lappend chains $chain
+  }
+  reorder_clock_chains $chains $gate_penalty
+}
+
+# Re-stitch the chains of one clock so that neighbours share a gate and a leaf
+# The leaves of the tree are walked from the lowest input port, each leaf's
+# flops by location, and the walk is cut into chains of balanced length, so
+# that every chain keeps its ports. Chains that are already within one flop
+# keep their lengths. At the fast corner a hop between two clock gates keeps
+# too little of its clock path in common to meet hold without a buffer,
+# while a hop below one gate meets it.
+# Flops whose names match held_pattern stay out of the walk and go in behind
+# the nearest flop of their own leaf, and never at either end of a chain.
+# Where a chain's ports are timed at the full clock rate, give end_distance
+# in micrometres: a chain end that the walk left farther than that from its
+# port takes the chain's nearest flop instead, so that the long wire runs
+# between two flops and not to the port.
+proc reorder_clock_chains {chain_numbers {gate_penalty 20} {held_pattern ""} {end_distance 0}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
 
   # Trace the stitched chains
   set chains {}
   set flops {}
-  for {set chain 0} {$chain < $chain_count} {incr chain} {
+  foreach chain $chain_numbers {
     set input "scan_in\[$chain\]"
     set output "scan_out\[$chain\]"
     lassign [trace_scan_chain $input $output] head_net members tail
@@ -180,25 +198,35 @@ proc reorder_scan_chains {chain_count {gate_penalty 20}} {
     lappend flops {*}$members
     puts "scan reorder: $input -> $output traced, [llength $members] flops"
   }
-  set scan_flop_count [llength [lsearch -all [lmap inst [$block getInsts] {string match SDF* [[$inst getMaster] getName]}] 1]]
-  if {[llength $flops] != $scan_flop_count} {
-    error "scan reorder: chains hold [llength $flops] of $scan_flop_count scan flops"
-  }
 
   # Group the flops by clock gate and leaf buffer
   set groups [dict create]
   set roots {}
+  set held {}
   foreach inst $flops {
     lassign [clock_source $inst] gate leaf root
     lappend roots $root
     lassign [center $inst] x y
-    dict lappend groups $gate $leaf [list $inst $x $y]
+    if {$held_pattern ne "" && [string match $held_pattern [$inst getName]]} {
+      lappend held [list $inst $x $y $leaf]
+    } else {
+      dict lappend groups $gate $leaf [list $inst $x $y]
+    }
   }
 
   # Keep to one clock, because flops move between chains
   set roots [lsort -unique $roots]
   if {[llength $roots] != 1} {
     error "scan reorder: the chains reach the clock nets [join $roots {, }], re-order the chains of each clock alone"
+  }
+  set clock_flop_count 0
+  foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && [lindex [clock_source $inst] 2] eq $roots} {
+      incr clock_flop_count
+    }
+  }
+  if {[llength $flops] != $clock_flop_count} {
+    error "scan reorder: chains hold [llength $flops] of $clock_flop_count scan flops on $roots"
   }
 
   # Walk the leaves from the first input port, staying below one gate
@@ -208,10 +236,12 @@ proc reorder_scan_chains {chain_count {gate_penalty 20}} {
   lassign [center [$block findBTerm $first_port]] x y
   set penalty [expr {$gate_penalty * $dbu}]
   set leaf_items {}
+  set leaf_of [dict create]
   dict for {gate leaves} $groups {
     set by_leaf [dict create]
     foreach {leaf item} $leaves {
       dict lappend by_leaf $leaf $item
+      dict set leaf_of [lindex $item 0] $leaf
     }
     dict for {leaf items} $by_leaf {
       set sum_x 0
@@ -254,6 +284,42 @@ proc reorder_scan_chains {chain_count {gate_penalty 20}} {
     }
   }
 
+  # Put each held flop behind the nearest walked flop of its leaf, or of
+  # any leaf where its own has none, with no two held flops in a row
+  set held_names {}
+  foreach item $held {
+    lassign $item inst held_x held_y leaf
+    set best ""
+    set best_rank 0
+    foreach candidate $order next [lrange $order 1 end] {
+      if {[dict exists $held_names $candidate] || ($next ne "" && [dict exists $held_names $next])} {
+        continue
+      }
+      lassign [center $candidate] x y
+      set rank [expr {abs($x - $held_x) + abs($y - $held_y)}]
+      if {[dict get $leaf_of $candidate] ne $leaf} {
+        incr rank [expr {1 << 40}]
+      }
+      if {$best eq "" || $rank < $best_rank} {
+        set best $candidate
+        set best_rank $rank
+      }
+    }
+    if {$best eq ""} {
+      error "scan reorder: no flop for [$inst getName] to go behind"
+    }
+    set order [linsert $order [expr {[lsearch -exact $order $best] + 1}] $inst]
+    dict set held_names $inst 1
+    puts "scan reorder: [$inst getName] held back, goes in behind [$best getName]"
+  }
+
+  # Balance the lengths, the longer ones on the chains that were longest
+  set chains [lsort -integer -index 5 $chains]
+  set chain_count [llength $chains]
+  set base_length [expr {[llength $order] / $chain_count}]
+  set extra [expr {[llength $order] % $chain_count}]
+  set longer [lmap chain [lrange [lsort -integer -decreasing -index 3 $chains] 0 [expr {$extra - 1}]] {lindex $chain 0}]
+
   # Cut the order into the chains, lowest input port first
   set old_nets {}
   foreach inst $flops {
@@ -263,10 +329,65 @@ proc reorder_scan_chains {chain_count {gate_penalty 20}} {
   }
   set start 0
   set total_length 0
-  foreach chain [lsort -integer -index 5 $chains] {
-    lassign $chain input output head_net length tail
+  foreach chain $chains {
+    lassign $chain input output head_net old_length tail
+    set length [expr {$base_length + ($input in $longer)}]
     set members [lrange $order $start [expr {$start + $length - 1}]]
     incr start $length
+
+    # Bring a far chain end to the flop nearest its port
+    if {$end_distance > 0} {
+      foreach port [list $input $output] end {0 end} {
+        lassign [center [$block findBTerm $port]] port_x port_y
+        set nearest ""
+        foreach inst $members {
+          if {[dict exists $held_names $inst] || ($end eq "end" && $inst eq [lindex $members 0])} {
+            continue
+          }
+          lassign [center $inst] x y
+          set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+          if {$nearest eq "" || $distance < $nearest_distance} {
+            set nearest $inst
+            set nearest_distance $distance
+          }
+        }
+        lassign [center [lindex $members $end]] x y
+        set current_distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$nearest ne "" && $current_distance > $end_distance * $dbu && $nearest ne [lindex $members $end]} {
+          set at [lsearch -exact $members $nearest]
+          set members [linsert [lreplace $members $at $at] $end $nearest]
+
+          # Feed a new first flop from the port's own buffer, not through
+          # the buffers that repair put towards the old one
+          if {$end eq "0"} {
+            set head_net [[$block findBTerm $input] getNet]
+            foreach term [$head_net getITerms] {
+              if {[$term isInputSignal] && [regexp {^BUF} [[[$term getInst] getMaster] getName]]} {
+                set head_net [[[$term getInst] findITerm Y] getNet]
+              }
+            }
+          }
+          puts [format "scan reorder: %s now ends on %s, %.0f um away in place of %.0f um" $port [$nearest getName] \
+            [expr {$nearest_distance / double($dbu)}] [expr {$current_distance / double($dbu)}]]
+        }
+      }
+    }
+
+    # Move a held flop off either end, behind or ahead of a walked one
+    set walked [lmap inst $members {
+      if {[dict exists $held_names $inst]} {
+        continue
+      }
+      set inst
+    }]
+    if {![llength $walked]} {
+      error "scan reorder: $input -> $output would hold only held flops"
+    }
+    set first_walked [lsearch -exact $members [lindex $walked 0]]
+    set members [linsert [lreplace $members $first_walked $first_walked] 0 [lindex $walked 0]]
+    set last_walked [lsearch -exact $members [lindex $walked end]]
+    set members [linsert [lreplace $members $last_walked $last_walked] end [lindex $walked end]]
+
     set previous_net $head_net
     set previous ""
     set wire 0
@@ -289,10 +410,11 @@ proc reorder_scan_chains {chain_count {gate_penalty 20}} {
     $tail disconnect
     $tail connect $previous_net
     set total_length [expr {$total_length + $wire}]
-    puts [format "scan reorder: %s -> %s: %d flops, %.0f um between flops" $input $output $length [expr {$wire / double($dbu)}]]
+    puts [format "scan reorder: %s -> %s: %d flops (%d before), %.0f um between flops" $input $output $length $old_length \
+      [expr {$wire / double($dbu)}]]
   }
   set removed [remove_unloaded_buffers [lsort -unique $old_nets]]
-  puts [format "scan reorder: %d flops, %d leaf buffers below %d clock gates or the ungated tree, %d gate changes" \
-    [llength $order] $leaf_count [dict size $groups] $gate_changes]
+  puts [format "scan reorder: %d flops on %s, %d leaf buffers below %d clock gates or the ungated tree, %d gate changes, %d held back" \
+    [llength $order] $roots $leaf_count [dict size $groups] $gate_changes [llength $held]]
   puts [format "scan reorder: %.0f um between flops in all, %d buffers removed" [expr {$total_length / double($dbu)}] $removed]
 }

@@ -58,6 +58,13 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 report_cts
 detailed_placement
 
+# Re-stitch each clock's chains along the built trees, so that a shift hop
+# stays below one clock gate and leaf and needs no hold buffer
+source $::env(FLOW_DIR)/common/scan_reorder.tcl
+dict for {clock chains} $scan_chains {
+  reorder_clock_chains $chains $scan_gate_penalty $scan_held_pattern $scan_end_distance
+}
+
 # Time the ports and the clock pins against the built trees
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)

@@ -17,7 +17,7 @@ dict for {clock chains} $scan_chains {
     if {[$inst findITerm SI] eq "NULL"} {
       error "scan: [$inst getName] on $clock has no scan input"
     }
-    if {[string match *first_stage* [$inst getName]]} {
+    if {[string match $scan_held_pattern [$inst getName]]} {
       dict lappend held $clock $inst
     } else {
       lappend flops $inst
@@ -33,9 +33,8 @@ dict for {clock chains} $scan_chains {
   incr stitched [llength $flops]
 }
 
-# A chain that ends on a synchronizer's first stage fails the crossing check,
-# so each first stage goes in behind the nearest flop that has a successor,
-# on the shortest chain of its clock, to keep the chains balanced.
+# Put each held flop behind the nearest flop that has a successor, on the
+# shortest chain of its clock, to keep the chains balanced
 proc chain_members {block chain} {
   set members {}
   set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
@@ -72,7 +71,7 @@ dict for {clock firsts} $held {
     set best_distance 0
     set candidates [lrange [dict get $members $shortest] 0 end-1]
     foreach inst $candidates {
-      if {[string match *first_stage* [$inst getName]]} {
+      if {[string match $scan_held_pattern [$inst getName]]} {
         continue
       }
       lassign [$inst getLocation] x y
@@ -119,7 +118,7 @@ if {$stitched != $flops} {
 dict for {clock chains} $scan_chains {
   foreach chain $chains {
     foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
-      if {[$iterm isOutputSignal] && [string match *first_stage* [[$iterm getInst] getName]]} {
+      if {[$iterm isOutputSignal] && [string match $scan_held_pattern [[$iterm getInst] getName]]} {
         error "scan: chain $chain ends on [[$iterm getInst] getName]"
       }
     }

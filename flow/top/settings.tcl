@@ -47,3 +47,10 @@ set top_routing_layer M7
 # scan
 set scan_enable_port scan_en
 set scan_chains {clk {64 65 66} pclk {67}}
+set scan_gate_penalty 20
+# Chain ends within this distance of their ports, in um, since the ports are
+# timed at 1 GHz in mission mode
+set scan_end_distance 50
+# A chain that ends on a synchronizer's first stage fails the crossing
+# check, so these flops are held back and placed inside a chain
+set scan_held_pattern *first_stage*

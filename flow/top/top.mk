@@ -85,7 +85,7 @@ TOP_BACKEND_ENV = $(TOP_ENV) TILE_LIB_FF=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_ff
 .PHONY: top-cts top-groute top-route top-finish
 
 top-cts: top-place
-	$(call top_stage,4_cts,$(TOP_BUILD)/3_place.hash $(TOP_BACKEND) flow/top/cts.tcl,$(TOP_BUILD)/4_cts.odb,$(TOP_BACKEND_ENV) $(PNR) flow/top/cts.tcl)
+	$(call top_stage,4_cts,$(TOP_BUILD)/3_place.hash $(TOP_BACKEND) flow/common/scan_reorder.tcl flow/top/cts.tcl,$(TOP_BUILD)/4_cts.odb,$(TOP_BACKEND_ENV) $(PNR) flow/top/cts.tcl)
 
 
 top-groute: top-cts
