@@ -101,7 +101,9 @@ if {$setup < $setup_margin || $hold < $hold_margin} {
   set_dont_touch $released_cells
   global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap
+  unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold -hold_margin $hold_margin
+  set_dont_use [get_lib_cells $hold_cells]
   foreach inst [$block getInsts] {
     if {![dict exists $added [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED

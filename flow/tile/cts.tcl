@@ -53,7 +53,9 @@ write_def $build_dir/5_prehold.def
 
 # Repair hold with room for more buffers than the default share, since the
 # ports' paths need many
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -35,7 +35,9 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 
 # Nearly every scan hop takes a hold buffer at the fast corner, more than the default share allows
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
 global_connect

@@ -18,6 +18,9 @@ set supply_pin_layer M6
 # placement
 set place_density 0.65
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
+# Delay cells, which only hold repair may use. One stands in for a chain of
+# two to four small buffers.
+set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
 # routing
 set signal_layers M2-M6

@@ -355,7 +355,9 @@ repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -few_cells
 
 # The SRAM inputs need about 50 ps of hold at every corner, and every scan hop some
+unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+set_dont_use [get_lib_cells $hold_cells]
 detailed_placement
 check_placement -verbose
 global_connect
