@@ -47,10 +47,18 @@ validate:
 	signoff validate signoff/saf_tile.toml
 	signoff validate signoff/saf_top.toml
 
-bench-tile:
+# The testbench of release 1.1 reads its cases from the folder of that
+# release's patched sources, so copy them there
+BENCH_CASES := build/eco1/src/tests/cases
+.PHONY: bench-cases
+bench-cases:
+	@diff -rq tests/cases $(BENCH_CASES) > /dev/null 2>&1 || { mkdir -p $(dir $(BENCH_CASES)) && rm -rf $(BENCH_CASES).new \
+	  && cp -r tests/cases $(BENCH_CASES).new && rm -rf $(BENCH_CASES) && mv $(BENCH_CASES).new $(BENCH_CASES) && echo "bench: cases copied to $(BENCH_CASES)"; }
+
+bench-tile: bench-cases
 	signoff run signoff/saf_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_tile
 
-bench-top:
+bench-top: bench-cases
 	signoff run signoff/saf_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_top
 
 # Synthesize each level, then count its cells
@@ -107,10 +115,10 @@ early-top: synth-top
 SIGNOFF_FLAGS ?=
 signoff: signoff-tile signoff-top signoff-checks
 
-signoff-tile: tile-layout tile-final-views
+signoff-tile: bench-cases tile-layout tile-final-views
 	signoff run signoff/saf_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/tile/signoff-full
 
-signoff-top: signoff-tile top-layout top-finish top-start
+signoff-top: bench-cases signoff-tile top-layout top-finish top-start
 	signoff run signoff/saf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Run the project's own checks on both routed levels

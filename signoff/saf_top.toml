@@ -140,3 +140,12 @@ reason = "the APB port ignores address bits 1 and 0 and the protection type, as 
 [[goal]]
 figure = "power_mw"
 max = 170
+
+# SRAM clock gates held shut and held open
+[[fault]]
+patch = "tests/faults/sram_gate_enable_low.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sram_gate_enable_high.patch"
+fails = "bench"

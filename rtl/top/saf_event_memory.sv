@@ -113,10 +113,8 @@ module saf_event_memory
     end
 
     always @(negedge clk) begin
-      if (scan_at_edge === 1'b0 && !$isunknown(enable_at_edge[k])) begin
-        sram_clock_when_enabled: assert (sram_edges[k] == 32'(enable_at_edge[k]))
-          else $error("memory %0d: %0d clock edges in a cycle with enable %b", k, sram_edges[k], enable_at_edge[k]);
-      end
+      sram_clock_when_enabled: assert (scan_at_edge !== 1'b0 || $isunknown(enable_at_edge[k]) || sram_edges[k] == 32'(enable_at_edge[k]))
+        else $error("memory %0d: %0d clock edges in a cycle with enable %b", k, sram_edges[k], enable_at_edge[k]);
       sram_edges[k] = 0;
     end
   end
