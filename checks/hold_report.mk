@@ -43,3 +43,58 @@ report-hold-repair:
 report-hold-prerepair:
 	$(call hold_report,tile_prerepair,tile before hold repair ($(HOLD_PREREPAIR_DEF)),HOLD_DEF=$(HOLD_PREREPAIR_DEF) \
 	  HOLD_SELECT=margin HOLD_SDC=constraints/saf_tile_flow.sdc HOLD_GROUPS='$(HOLD_TILE_GROUPS)')
+
+# First registers of the input ports and the tiles' input arrivals
+INPUT_HOLD_DIR ?= $(FINAL_CHECKS)/input_hold
+INPUT_HOLD_TOOL ?= openroad -no_splash -threads 4 -exit
+INPUT_HOLD_GROUPS := lane_data {lane_data*} lane_control {lane_frame lane_valid} trigger {trig} \
+  apb {psel penable pwrite paddr* pwdata* pstrb* pprot*}
+INPUT_HOLD_TILE_GROUPS := lane_data {lane_data*} lane_frame {lane_frame} swap {swap} advance {advance} rst_n {rst_n} \
+  bcast_in {bcast_in*} cfg {cfg_*}
+INPUT_HOLD_SDC ?= constraints/saf_top_func.sdc
+
+.PHONY: report-input-hold report-tile-arrivals
+
+# Hold of the top's first registers at FF with their setup at SS, and the tile's at FF
+report-input-hold:
+	@mkdir -p $(INPUT_HOLD_DIR)
+	@for corner in FF SS; do \
+	  env INPUT_HOLD_CORNER=$$corner INPUT_HOLD_NETLIST=$(FLAT_TOP_NETLIST) INPUT_HOLD_SPEF=$(FLAT_TOP_SPEF) \
+	    INPUT_HOLD_SDC=$(INPUT_HOLD_SDC) INPUT_HOLD_GROUPS='$(INPUT_HOLD_GROUPS)' \
+	    INPUT_HOLD_LEFS="$(HOLD_PLATFORM)/lef/fakeram_256x64.lef $(HOLD_TILE_VIEWS)/saf_tile.lef" \
+	    INPUT_HOLD_LIBS="$(HOLD_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(HOLD_TILE_VIEWS)/saf_tile_$$(echo $$corner | tr A-Z a-z).lib" \
+	    INPUT_HOLD_REPORT=$(INPUT_HOLD_DIR)/$$corner.rpt INPUT_HOLD_DETAIL=$(INPUT_HOLD_DIR)/$$corner.csv \
+	    $(INPUT_HOLD_TOOL) checks/input_hold_report.tcl > $(INPUT_HOLD_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(INPUT_HOLD_DIR)/$$corner.log; exit 1; }; \
+	  cat $(INPUT_HOLD_DIR)/$$corner.rpt; \
+	done
+	@env INPUT_HOLD_TOP=saf_tile INPUT_HOLD_CORNER=FF INPUT_HOLD_NETLIST=$(FLAT_TILE_NETLIST) INPUT_HOLD_SPEF=$(FLAT_TILE_SPEF) \
+	  INPUT_HOLD_SDC=constraints/saf_tile_func.sdc INPUT_HOLD_GROUPS='$(INPUT_HOLD_TILE_GROUPS)' \
+	  INPUT_HOLD_REPORT=$(INPUT_HOLD_DIR)/tile_FF.rpt INPUT_HOLD_DETAIL=$(INPUT_HOLD_DIR)/tile_FF.csv \
+	  $(INPUT_HOLD_TOOL) checks/input_hold_report.tcl > $(INPUT_HOLD_DIR)/tile_FF.log 2>&1 \
+	  || { tail -5 $(INPUT_HOLD_DIR)/tile_FF.log; exit 1; }
+	@cat $(INPUT_HOLD_DIR)/tile_FF.rpt
+
+# Tile input pins of the routed top, against each tile's own clock reference
+TILE_ARRIVAL_GROUPS := lane_data {lane_data*} lane_frame {lane_frame} swap {swap} advance {advance} rst_n {rst_n} \
+  bcast_in {bcast_in*} cfg {cfg_*} scan_in {scan_in*} scan_en {scan_en}
+TILE_ARRIVAL_SDC ?= constraints/saf_top_flow.sdc
+
+# Earliest arrivals at FF for the hold side, latest at SS for the setup side
+report-tile-arrivals:
+	@mkdir -p $(INPUT_HOLD_DIR)
+	@for corner in FF SS; do \
+	  lib=$$(echo $$corner | tr A-Z a-z); \
+	  for step in top tile; do \
+	    env TILE_ARRIVAL_CORNER=$$corner TILE_ARRIVAL_STEP=$$step TILE_ARRIVAL_GROUPS='$(TILE_ARRIVAL_GROUPS)' \
+	      TILE_ARRIVAL_TOP_NETLIST=$(FLAT_TOP_NETLIST) TILE_ARRIVAL_TOP_SPEF=$(FLAT_TOP_SPEF) TILE_ARRIVAL_SDC=$(TILE_ARRIVAL_SDC) \
+	      TILE_ARRIVAL_LEFS="$(HOLD_PLATFORM)/lef/fakeram_256x64.lef $(HOLD_TILE_VIEWS)/saf_tile.lef" \
+	      TILE_ARRIVAL_LIBS="$(HOLD_PLATFORM)/lib/NLDM/fakeram_256x64.lib $(HOLD_TILE_VIEWS)/saf_tile_$$lib.lib" \
+	      TILE_ARRIVAL_TILE_NETLIST=$(FLAT_TILE_NETLIST) TILE_ARRIVAL_TILE_SPEF=$(FLAT_TILE_SPEF) \
+	      TILE_ARRIVAL_TILE_SDC=constraints/saf_tile_view.sdc \
+	      TILE_ARRIVAL_MEASURED=$(INPUT_HOLD_DIR)/tile_pins_$$corner.tcl TILE_ARRIVAL_REPORT=$(INPUT_HOLD_DIR)/tile_arrivals_$$corner.rpt \
+	      $(INPUT_HOLD_TOOL) checks/tile_arrival_report.tcl > $(INPUT_HOLD_DIR)/tile_arrivals_$${corner}_$$step.log 2>&1 \
+	      || { tail -5 $(INPUT_HOLD_DIR)/tile_arrivals_$${corner}_$$step.log; exit 1; }; \
+	  done; \
+	  cat $(INPUT_HOLD_DIR)/tile_arrivals_$$corner.rpt; \
+	done
