@@ -20,7 +20,8 @@ sdc = ["constraints/saf_tile_capture.sdc"]
 name = "shift"
 sdc = ["constraints/saf_tile_shift.sdc"]
 
-# Port budgets, from the floorplan's distances to the top's registers
+# Port budgets, from the floorplan's distances to the top's registers, and
+# minimum delays from the earliest arrivals that the top delivers
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
@@ -28,22 +29,22 @@ load_ff = 5
 
 [[timing.port]]
 name = ["lane_data*", "lane_frame", "swap"]
-input_ns = [0.0, 0.3]
+input_ns = [0.010, 0.3]
 against = "mean"
 
 [[timing.port]]
 name = ["advance", "rst_n"]
-input_ns = [0.0, 0.4]
+input_ns = [0.006, 0.4]
 against = "mean"
 
 [[timing.port]]
 name = "bcast_in*"
-input_ns = [0.0, 0.5]
+input_ns = [0.055, 0.5]
 against = "mean"
 
 [[timing.port]]
 name = ["cfg_data*", "cfg_slot*", "cfg_write"]
-input_ns = [0.0, 0.45]
+input_ns = [0.020, 0.45]
 against = "mean"
 
 [[timing.port]]
