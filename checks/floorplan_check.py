@@ -368,7 +368,8 @@ def check_chains(report, expect, design):
                 pin_net[pin] = net
             else:
                 comp_pins[component][pin] = net
-    flops = {name for name, (master, _) in design["components"].items() if SEQUENTIAL.match(master)}
+    flops = {name for name, (master, _) in design["components"].items()
+             if SEQUENTIAL.match(master) and not name.startswith("spare_")}
     masters = {name: master for name, (master, _) in design["components"].items()}
     seen = defaultdict(int)
     lengths = []

@@ -98,6 +98,9 @@ proc trace_module {check modules module_name} {
   set other_flops {}
   dict for {instance entry} [dict get $index pins] {
     set master [lindex $entry 0]
+    if {[regexp {(^|[/.\\])spare_[0-9]+_} $instance]} {
+      continue
+    }
     if {[regexp {^SDF} $master]} {
       incr scan_flops
     } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {

@@ -22,12 +22,26 @@ foreach library [concat [glob $lib_dir/asap7sc7p5t_*_SS_nldm_2*] [list $lib_dir/
   close $channel
 }
 
-# Count instances by master
+# Count instances by master, taps and spare cells apart
 set count [dict create]
+set taps 0
+set spares 0
+set spare_area 0.0
 set channel [open $netlist_file]
 while {[gets $channel line] >= 0} {
-  if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> master]} {
+  if {[regexp {^\s*([A-Za-z_][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> master instance]} {
     if {$master in {module input output inout wire reg assign}} continue
+    if {[string match TAPCELL* $master]} {
+      incr taps
+      continue
+    }
+    if {[string match spare_* [string trimleft $instance \\]]} {
+      incr spares
+      if {[dict exists $area $master]} {
+        set spare_area [expr {$spare_area + [dict get $area $master]}]
+      }
+      continue
+    }
     dict incr count $master
   }
 }
@@ -95,6 +109,8 @@ foreach channel [list stdout $report] {
   }
   puts $channel [format "%-34s %12.1f" "cell area, um2" $cell_area]
   puts $channel [format "%-34s %12.1f" "cell area after scan swap, um2" $scan_area]
+  puts $channel [format "%-34s %12d" "taps, not counted above" $taps]
+  puts $channel [format "%-34s %12d %6.1f um2" "spare cells, not counted above" $spares $spare_area]
   dict for {master number} $blocks {
     puts $channel [format "%-34s %12d" "$master, area not counted" $number]
   }

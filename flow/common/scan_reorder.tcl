@@ -221,6 +221,9 @@ proc reorder_clock_chains {chain_numbers {gate_penalty 20} {held_pattern ""} {en
   }
   set clock_flop_count 0
   foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      continue
+    }
     if {[string match SDF* [[$inst getMaster] getName]] && [lindex [clock_source $inst] 2] eq $roots} {
       incr clock_flop_count
     }

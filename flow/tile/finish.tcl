@@ -53,5 +53,6 @@ report_worst_slack -min
 report_tns -min
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
-set cells [llength [get_cells -filter {ref_name !~ TAPCELL* && ref_name !~ FILLER*}]]
-puts "finish: $cells cells without taps and fillers"
+set cells [llength [get_cells -filter {ref_name !~ TAPCELL* && ref_name !~ FILLER* && name !~ spare_*}]]
+puts "finish: $cells cells without taps, fillers and spare cells"
+puts "finish: [llength [get_cells -quiet spare_*]] spare cells"

@@ -34,6 +34,11 @@ foreach cell [get_cells -filter {ref_name =~ SDF*}] {
 }
 stitch_scan_chains $flops $scan_inputs $scan_outputs
 
+# Add the spare cells, after the stitch so that their flops stay off the chains
+source $::env(FLOW_DIR)/common/spare_cells.tcl
+set spare_sites [find_spare_sites $spare_clusters $spare_cells $spare_tie_cell $spare_cluster_rows $spare_clearance]
+add_spare_cells $spare_sites $spare_cells $spare_tie_cell $spare_cluster_rows clk $build_dir/reports/spare_cells.rpt
+
 # Buffer every port, as sign-off asks of each port that switches
 buffer_ports -inputs -outputs
 
@@ -64,8 +69,10 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns -max
 report_design_area
-set cells_after [llength [get_cells -filter {ref_name !~ TAPCELL*}]]
-puts "place: $cells_before cells before placement, $cells_after after, taps not counted"
+set cells_after [llength [get_cells -filter {ref_name !~ TAPCELL* && name !~ spare_*}]]
+set spare_count [llength [get_cells -quiet spare_*]]
+puts "place: $cells_before cells before placement, $cells_after after, taps and spare cells not counted"
+puts "place: $spare_count spare cells"
 
 write_db $build_dir/4_place.odb
 write_def $build_dir/4_place.def

@@ -47,9 +47,14 @@ report_checks -path_delay min -group_path_count 5 -format end
 report_design_area
 set cell_count 0
 set slvt_count 0
+set spare_count 0
 foreach cell [get_cells *] {
   set master [get_property $cell ref_name]
   if {[string match TAPCELL* $master]} {
+    continue
+  }
+  if {[string match spare_* [get_full_name $cell]]} {
+    incr spare_count
     continue
   }
   incr cell_count
@@ -58,5 +63,6 @@ foreach cell [get_cells *] {
   }
 }
 puts [format "report: %d cells without taps, %d SLVT (%.1f%%)" $cell_count $slvt_count [expr {100.0 * $slvt_count / $cell_count}]]
+puts "report: $spare_count spare cells, not counted above"
 log_end
 puts "report: wrote $report_file"

@@ -22,6 +22,15 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # two to four small buffers.
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
 
+# spare cells
+# The kit has no two-input multiplexer, so AO22x1 and a spare inverter on
+# its select stand in for one. Each cluster shares one tie-low cell.
+set spare_clusters 10
+set spare_cells {inv INVx2_ASAP7_75t_L 2 buf BUFx2_ASAP7_75t_L 2 nand2 NAND2x1_ASAP7_75t_L 2 nor2 NOR2x1_ASAP7_75t_L 2 aoi22 AOI22x1_ASAP7_75t_L 1 oai22 OAI22x1_ASAP7_75t_L 1 ao22 AO22x1_ASAP7_75t_L 1 flop SDFHx1_ASAP7_75t_L 1}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_cluster_rows 2
+set spare_clearance 0.0
+
 # routing
 set signal_layers M2-M6
 set clock_layers M4-M6

@@ -42,7 +42,7 @@ tile-pins: tile-pdn
 	$(call tile_stage,3_pins,$(TILE_BUILD)/2_pdn.hash $(TILE_COMMON) flow/tile/pins.tcl,$(TILE_BUILD)/3_pins.odb,$(TILE_ENV) $(PNR) flow/tile/pins.tcl)
 
 tile-place: tile-pins
-	$(call tile_stage,4_place,$(TILE_BUILD)/3_pins.hash $(TILE_COMMON) flow/common/scan_stitch.tcl flow/tile/place.tcl constraints $(PLACE_HOOK),$(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def $(TILE_BUILD)/4_place.v,$(TILE_ENV) $(PNR) flow/tile/place.tcl)
+	$(call tile_stage,4_place,$(TILE_BUILD)/3_pins.hash $(TILE_COMMON) flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/tile/place.tcl constraints $(PLACE_HOOK),$(TILE_BUILD)/4_place.odb $(TILE_BUILD)/4_place.def $(TILE_BUILD)/4_place.v,$(TILE_ENV) $(PNR) flow/tile/place.tcl)
 
 tile-report: tile-place
 	$(call tile_stage,report_func,$(TILE_REPORT_INPUTS),$(TILE_BUILD)/reports/4_place_func.rpt,$(TILE_ENV) MODE=func REPORT_SOURCE=4_place $(PNR) flow/tile/report.tcl)

@@ -57,6 +57,10 @@ dict for {name patterns} $margins {
 
 global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density -random_seed 1
 
+# Choose the spare cell sites while the channel blockages and margin regions still stand
+source $::env(FLOW_DIR)/common/spare_cells.tcl
+set spare_sites [find_spare_sites $spare_clusters $spare_cells $spare_tie_cell $spare_cluster_rows $spare_clearance]
+
 # Lift the soft blockages and the margin regions once global placement is
 # done. The legalizer takes soft blockages as hard and keeps every cell
 # outside a region out of it, so both would push repair buffers far from
@@ -271,6 +275,9 @@ set_dont_touch [get_nets bcast_riser_*]
 # Stitch the top's own flops into chains 64 to 67 by location
 source $::env(FLOW_DIR)/top/scan_chains.tcl
 
+# Add the spare cells, after the stitch so that their flops stay off the chains
+add_spare_cells $spare_sites $spare_cells $spare_tie_cell $spare_cluster_rows clk $build_dir/reports/spare_cells.rpt
+
 # Buffer every input and output port, as sign-off asks of each port that
 # switches. Both flags are given, because without them the sign-off aim
 # leaves out the ports whose outside the constraints describe.
@@ -321,7 +328,7 @@ if {$mixed > 0} {
 }
 
 # Count the top's own cells
-set counts {logic 0 repair 0 repeaters 0 taps 0}
+set counts {logic 0 repair 0 repeaters 0 spares 0 taps 0}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
@@ -331,6 +338,8 @@ foreach inst [$block getInsts] {
     dict incr counts taps
   } elseif {[string match bcast_repeater_* [$inst getName]]} {
     dict incr counts repeaters
+  } elseif {[string match spare_* [$inst getName]]} {
+    dict incr counts spares
   } elseif {[regexp {^(load_slew|rebuffer|max_[a-z]+|split|wire|hold|input|output)[0-9]} [$inst getName]]} {
     dict incr counts repair
   } else {
@@ -340,6 +349,7 @@ foreach inst [$block getInsts] {
 puts [format "place: %d cells without taps (%d from synthesis, %d broadcast repeaters, %d repair buffers), %d taps" \
   [expr {[dict get $counts logic] + [dict get $counts repeaters] + [dict get $counts repair]}] \
   [dict get $counts logic] [dict get $counts repeaters] [dict get $counts repair] [dict get $counts taps]]
+puts "place: [dict get $counts spares] spare cells, not counted above"
 
 # Report timing at placement
 report_design_area

@@ -55,10 +55,15 @@ proc report_top_clock {stage} {
 proc report_cells {stage} {
   set cells 0
   set slvt 0
+  set spares 0
   foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} ||
         [string match TAPCELL* [$master getName]] || [string match FILLER* [$master getName]]} {
+      continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+      incr spares
       continue
     }
     incr cells
@@ -68,4 +73,5 @@ proc report_cells {stage} {
   }
   puts [format "%s: %d cells without taps, fill and macros, %d SLVT (%.1f%%)" $stage $cells $slvt \
     [expr {100.0 * $slvt / max(1, $cells)}]]
+  puts "$stage: $spares spare cells, not counted above"
 }

@@ -42,6 +42,18 @@ set repeater_master BUFx12f_ASAP7_75t_L
 set estimate_layers {M4 M7}
 set slew_margin 40
 
+# spare cells
+# The kit has no two-input multiplexer, so AO22x1 and a spare inverter on
+# its select stand in for one. Each cluster shares one tie-low cell.
+# Clusters keep off every macro by the row halo and the 12 rows in which
+# placement stacks the broadcast repeaters and trunk registers along the
+# tile array (4.32 um in all).
+set spare_clusters 20
+set spare_cells {inv INVx2_ASAP7_75t_L 2 buf BUFx2_ASAP7_75t_L 2 nand2 NAND2x1_ASAP7_75t_L 2 nor2 NOR2x1_ASAP7_75t_L 2 aoi22 AOI22x1_ASAP7_75t_L 1 oai22 OAI22x1_ASAP7_75t_L 1 ao22 AO22x1_ASAP7_75t_L 1 flop SDFHx1_ASAP7_75t_L 1}
+set spare_tie_cell TIELOx1_ASAP7_75t_L
+set spare_cluster_rows 2
+set spare_clearance [expr {$macro_row_halo + 12 * 0.27}]
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -55,7 +55,7 @@ top-pdn: top-floorplan
 	$(call top_stage,2_pdn,$(TOP_BUILD)/1_floorplan.odb $(TOP_COMMON) flow/common/scan_swap.tcl flow/top/pdn.tcl,$(TOP_BUILD)/2_pdn.odb $(TOP_BUILD)/power_sources.toml $(TOP_BUILD)/bumps_VDD.vsrc $(TOP_BUILD)/bumps_VSS.vsrc,$(TOP_ENV) $(PNR) flow/top/pdn.tcl)
 
 top-place: top-pdn
-	$(call top_stage,3_place,$(TOP_BUILD)/2_pdn.odb $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/scan_stitch.tcl flow/top/scan_chains.tcl flow/top/legal.tcl flow/top/place.tcl constraints $(TOP_PLACE_HOOK),$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def,$(TOP_ENV) $(PNR) flow/top/place.tcl)
+	$(call top_stage,3_place,$(TOP_BUILD)/2_pdn.odb $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/top/scan_chains.tcl flow/top/legal.tcl flow/top/place.tcl constraints $(TOP_PLACE_HOOK),$(TOP_BUILD)/3_place.odb $(TOP_BUILD)/3_place.def,$(TOP_ENV) $(PNR) flow/top/place.tcl)
 
 # Estimate the static drop at the bumps
 top-ir: top-place
