@@ -283,6 +283,48 @@ add_spare_cells $spare_sites $spare_cells $spare_tie_cell $spare_cluster_rows cl
 # leaves out the ports whose outside the constraints describe.
 buffer_ports -inputs -outputs
 
+# Put a delay cell in front of each lane register. Every lane input needs
+# 20 to 60 ps of hold at its first register, for the derates on its deep
+# capture clock against the early reference of the input delay, which no
+# reconvergence credit offsets on a port path. One delay cell beside the
+# register gives most of it, where hold repair builds a chain of smaller
+# cells (runs/hold-2.rst).
+set lane_delay_master [[ord::get_db] findMaster $lane_delay_cell]
+set lane_delays 0
+foreach bterm [$block getBTerms] {
+  if {![string match lane_data* [$bterm getName]]} {
+    continue
+  }
+  set registers {}
+  foreach driver [[$bterm getNet] getITerms] {
+    if {[$driver isInputSignal]} {
+      set net [[[$driver getInst] findITerm Y] getNet]
+      foreach load [$net getITerms] {
+        if {[$load isInputSignal] && [[$load getMTerm] getName] eq "D"} {
+          lappend registers $load
+        }
+      }
+    }
+  }
+  if {[llength $registers] != 1} {
+    error "place: [$bterm getName] reaches [llength $registers] register inputs through its buffer, not one"
+  }
+  set load [lindex $registers 0]
+  set net [$load getNet]
+  regexp {\[([0-9]+)\]} [$bterm getName] -> bit
+  set delay [odb::dbInst_create $block $lane_delay_master "hold_lane_data_$bit"]
+  $delay setLocation {*}[[$load getInst] getLocation]
+  $delay setPlacementStatus PLACED
+  set delayed [odb::dbNet_create $block "lane_data_delayed_$bit"]
+  $load disconnect
+  [$delay findITerm A] connect $net
+  [$delay findITerm Y] connect $delayed
+  $load connect $delayed
+  incr lane_delays
+}
+global_connect
+puts "place: $lane_delays delay cells in front of the lane registers"
+
 # Repair slew, load and fanout, then legalize
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin

@@ -36,6 +36,7 @@ set slvt_cells */*_ASAP7_75t_SL
 # Delay cells, which only hold repair may use. One stands in for a chain of
 # two to four small buffers.
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+set lane_delay_cell HB4xp67_ASAP7_75t_R
 set south_margin_cells {u_link.* u_link/* u_trunk_south.* u_trunk_south/*}
 set north_margin_cells {u_sum.* u_sum/* u_trunk_north.* u_trunk_north/*}
 set repeater_master BUFx12f_ASAP7_75t_L
