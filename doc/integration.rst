@@ -16,21 +16,35 @@ Each figure in these notes names the run that made it. The runs are listed
 in the runs table of the repository, and a later layout can move the
 slack and latency figures.
 
-Release 1.1
+Release 2.0
 -----------
 
-Release 1.1 adds one register, ``REFUSED`` at ``0x8010``, which counts the
-triggers that were refused since ``rst_n`` or since software last cleared it
-(*Dinghy-SAF interface*, Registers). It was made as an ECO on the release 1.0
-layout, so nothing else changes for the chip. The outline, every pin and its
-place, the supply bumps and the timing budgets stay as in release 1.0, and
-the tiles are the same. Software that never touches ``0x8010`` sees no
-difference, apart from a read of it answering without ``pslverr``.
+Release 2.0 is a new base of the tile and the top, laid out again from the
+sources of release 1.1 (release 1.0 with the ``REFUSED`` register of ECO 1,
+*Dinghy-SAF interface*, Registers). Its function, ports, pin positions,
+pin order and outline are those of release 1.1, so your floorplan takes it
+without change. What changes for you:
 
-The eight flip-flops of the count sit on scan chain 66, which grows from 911
-to 919 flops and still inverts. A full load of the longest chain still takes
-1,186 shift cycles. ``make handoff ECO=eco1`` builds the views of release 1.1
-into a folder of their own, in the same form as those of release 1.0.
+- The GDS, LEF, Liberty, netlist and SPEF views are new. Take them all from
+  the same ``make handoff`` run.
+- The clock-latency report is new. Clock the receiver and the serializer
+  against it as before.
+- Each SRAM of the event memory is clocked through a clock gate of its own,
+  so the block draws less power (see Power).
+- Both levels hold spare cells for a later metal-only change (see Spare
+  cells).
+- The top's own scan chains are stitched again along the clock tree and
+  balanced, so chains 64 to 66 hold 914 or 915 flops and chain 67 holds 94
+  (see Scan).
+
+A table of release 1.1's pins and outline, generated from its routed top,
+is kept with the flow. The sign-off's frozen check compares the routed top
+of release 2.0 with a start layout written from that table alone, and it
+fails if a port, a pin shape, the order of the pins along an edge, or the
+die or core differs. The floorplan stage makes the same comparison for the
+signal pins and stops at any difference. The check does not judge the
+``VDD`` and ``VSS`` pins, whose M9 shapes follow from the bump pattern,
+which is unchanged.
 
 Outline and pins
 ----------------
@@ -358,6 +372,27 @@ each SRAM at 5.82 mW, and read 0.907% on ``VDD`` and 0.921% on ``VSS``
 (limit 2.7%, run top-signoff-3), worst in the south margin. Over the whole
 workload run, most of which fills the event memory with the link stalled,
 the block drew 115.8 mW in the layout of run top-signoff-2.
+
+Spare cells
+-----------
+
+Both levels hold clusters of spare gates that a metal-only change can use:
+10 clusters in each tile and 20 in the top. A cluster has two ``INVx2``, two
+``BUFx2``, two ``NAND2x1``, two ``NOR2x1``, one ``AOI22x1``, one
+``OAI22x1``, one ``AO22x1`` (a two-input multiplexer with one of the
+inverters on its select, since the kit has no multiplexer cell) and one
+``SDFHx1`` scan flop, all of the LVT library, and a ``TIELOx1`` that ties
+every input of the cluster low.
+
+Their instances are named ``spare_N_KIND_M`` (for example
+``spare_3_nand2_0``), and the tie net of cluster ``N`` is ``spare_N_low``.
+Every output is open. To use a gate, move its inputs off the tie net onto
+the nets that you need. The spare flops are clocked by ``clk`` through the
+clock tree, with D, SI and SE tied low, and they are on no scan chain. In
+the tile the clusters stand on a grid over the core. In the top, eight
+stand in the south margin, eight in the north margin and four in the gaps
+between the SRAM rows, clear of the channels between the tiles and of the
+SRAM halos. The record of run spares-1 lists the place of every cluster.
 
 Scan
 ----

@@ -524,6 +524,41 @@ registers, and the top must deliver within its share.
      - 500 ps
      - 500 ps
 
+The minimum delays of the budgets come from the top as built. Each is the
+earliest arrival at the group's pins over all sixteen tiles at FF, measured
+flat against each tile's own reference (the tile clock pin's arrival plus
+the tile's mean insertion at FF), less a margin of 10 ps. The margin covers
+the change of those arrivals between one routing of the top and the next,
+and the spread of the tile's insertion over the tiles' clock slews (1.5 ps),
+with room for the top's hold repair, which keeps 6 ps of its own. The
+arrivals are those of ``make report-tile-arrivals`` on a routed top whose
+first registers are balanced to the mean arrival, as every release
+clocks them (run hold-2). The flat hold check at FF over both
+levels proves the budgets, so a change of the top that moves these
+arrivals fails there.
+
+.. list-table:: Minimum delays of the tile's input budgets
+   :header-rows: 1
+
+   * - Tile ports
+     - Earliest arrival, FF
+     - Minimum delay
+   * - ``lane_data``, ``lane_frame``, ``swap``
+     - 20.5 ps (``lane_data`` of tile 0)
+     - 10 ps
+   * - ``advance``, ``rst_n``
+     - 16.9 ps (``rst_n``)
+     - 6 ps
+   * - ``bcast_in``
+     - 66.4 ps
+     - 55 ps
+   * - ``cfg_data``, ``cfg_slot``, ``cfg_write``
+     - 32.1 ps
+     - 20 ps
+
+The scan ports keep a minimum of 0, since in shift mode they are timed at
+the test clock with budgets of a fifth of its period.
+
 The estimates below use SS delays of LVT cells from the kit's Liberty
 tables and the platform's layer RC. A repeated M7 wire with a BUFx12f every
 200 um costs about 0.34 ps/um (40 ps a buffer at 35 fF, and 28 ps of wire a
@@ -677,16 +712,32 @@ timing views. The views are written from the routed tile, one corner per
 session, from constraints without ``set_driving_cell``, because the view
 writer otherwise adds the driving cell's delay (about 25 ps) to every arc.
 
-The SRAMs' clock pins are taken off the clock before the register tree is
-built, since the tree builder would clock them with the tiles' pins, long
-before the registers that they talk to. Hung on the nearest leaf nets of
-the register tree instead, they spread over 157 ps (flat-1). They now have
+Each SRAM is clocked through a clock gate of its own (``saf_clock_gate``
+in ``saf_event_memory``), enabled by the SRAM's ``sram_enable`` bit, the
+signal on its ``ce_in``. The macro's clock pin draws 1.345 pJ on every edge
+whatever ``ce_in`` does, and an SRAM is enabled in one cycle of sixteen
+during an event load and otherwise only for an APB access, so the gate
+removes nearly all of the SRAMs' clock power. A gate for each SRAM, rather
+than one for all fifteen, passes exactly the edges of the cycles in which
+that SRAM is enabled, since an APB access enables one SRAM alone. In
+capture and shift the gates take ``scan_en`` on their test pin, as the
+block's other gates do. Outside shift, a simulation check in the RTL fails
+the testbench when a SRAM sees an edge in a cycle without its enable or
+none in a cycle with it.
+
+The gates are taken off the clock before the register tree is built,
+since the tree builder would clock them with the tiles' pins, long before
+the registers that the SRAMs talk to. Hung on the nearest leaf nets of the
+register tree instead, the SRAM pins spread over 157 ps (flat-1). They have
 a small tree of their own: a root in the channel left of the middle SRAM
-column, a buffer for each SRAM row and one beside each pin. Its root hangs
-on a nearby net of the register tree that reaches it in time, and delay
-buffers bring each SRAM pin within 8 ps of the registers' mean arrival, as
-measured on estimated wires. Routed, the SRAM pins lie at 446 to 467 ps
-derated at SS, inside the registers' spread.
+column, a buffer for each SRAM row, and each SRAM's gate, sized up to
+ICGx4 and placed beside the SRAM's clock pin, because the RTL's smallest
+gate drives the macro's pin too slowly. The gate adds about 70 ps to the
+small tree, so its root hangs one level higher in the register tree than
+before, on a net up to 80 um away. Delay buffers bring each SRAM pin
+within 8 ps of the registers' mean arrival, as measured on estimated
+wires, so the read data's capture and the write path keep the timing that
+they had with an ungated clock.
 
 Power
 -----
@@ -855,7 +906,10 @@ location after the first global placement. In the tile the chains are
 stitched again once the clock tree is built, in the order of clock gate,
 leaf buffer and location, with each chain's ports and length kept, so that
 a shift hop rarely crosses between two gate branches and needs no hold
-buffer (``runs/hold-1.rst``). Chains never cross clock domains. In shift
+buffer (run hold-1). The top's own chains are stitched again on
+the built tree in the same way, clock by clock, and balanced to within one
+flop; a chain end that lands far from its port is swapped for the chain's
+flop nearest the port. Chains never cross clock domains. In shift
 mode ``scan_en`` is timed at the 10 ns test clock with a budget of a fifth
 of the period, like the scan ports. The top brings all 68 chains out on the west edge. Clock gates
 take ``scan_en`` on their test pin, and ``test_mode`` bypasses the reset
@@ -873,13 +927,73 @@ another flop, so that no chain ends on it.
      - 1,185 or 1,186
    * - 3 of the top (64 to 66)
      - ``clk``
-     - 910 or 911
+     - 914 or 915
    * - 1 of the top (67)
      - ``pclk``
-     - 90
+     - 94
 
 A full load of the longest chain takes 1,186 shift cycles, 11.9 us at
 100 MHz.
+
+Spare cells
+-----------
+
+Each level holds clusters of spare gates for a later metal-only change:
+10 clusters (130 cells) in the tile and 20 (260 cells) in the top, about 1%
+of each level's cells.
+
+.. list-table:: One cluster of spare cells
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Use
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - Inverter, or the select of the multiplexer below
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - Buffer
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - NAND2
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - NOR2
+   * - ``AOI22x1_ASAP7_75t_L``
+     - 1
+     - AOI22
+   * - ``OAI22x1_ASAP7_75t_L``
+     - 1
+     - OAI22
+   * - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - Two-input multiplexer with an inverter, since the kit has none
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 1
+     - Scan flop
+   * - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - Ties every input of the cluster low
+
+The clusters are added after global placement, into the rows that the
+floorplan already has, so they do not count in the tile's outline. Their
+sites lie on a regular grid over the core, and a site is dropped where it
+falls on a placement blockage (the channels between the tiles), on an
+exclusive region, or near a macro. At the top that distance is 4.32 um, the
+SRAM halo and the 12 rows that hold the broadcast repeaters and trunk
+registers beside each tile. In the tile the clusters stand on a 4 by 3 grid
+less two points, and in the top eight stand in the south margin, eight in
+the north margin, and four in the gaps between the SRAM rows.
+
+Every input is tied to its cluster's tie-low net (``spare_N_low``) and
+every output is open. The cells are named ``spare_N_KIND_M`` (for example
+``spare_3_nand2_0``), and every one but the flop is ``dont_touch``, so that
+no repair removes or resizes them. The flop is left free because a flop so
+marked stops the clock-tree builder: its clock is on ``clk``, where the tree
+balances it, and its D, SI and SE are tied low. The spare flops stay off the
+scan chains, and the cell reports count the spare cells on a line of their
+own.
 
 Sizing
 ------
