@@ -16,7 +16,7 @@ set hold_buffer_percent 40
 
 # scan re-order after the tree
 # the extra distance, in um, that a shift hop may run to stay below one clock gate
-set scan_gate_penalty 20
+set scan_gate_penalty 200
 
 # routing
 set global_route_adjustment 0.2

@@ -42,6 +42,48 @@ add_spare_cells $spare_sites $spare_cells $spare_tie_cell $spare_cluster_rows cl
 # Buffer every port, as sign-off asks of each port that switches
 buffer_ports -inputs -outputs
 
+# Put one delay cell behind the buffer of each port whose first registers
+# need hold time at FF, so that the whole fan-out shares it, where hold
+# repair would put a buffer in front of each register (run hold-2)
+set block [ord::get_db_block]
+set port_delays 0
+foreach {pattern master_name} $port_delay_cells {
+  set master [[ord::get_db] findMaster $master_name]
+  if {$master eq "NULL"} {
+    error "place: no cell $master_name for the delay of $pattern"
+  }
+  foreach bterm [$block getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+      continue
+    }
+    set buffers [lmap iterm [[$bterm getNet] getITerms] {
+      if {![$iterm isInputSignal]} continue
+      $iterm getInst
+    }]
+    if {[llength $buffers] != 1} {
+      error "place: [$bterm getName] drives [llength $buffers] cells, not its one port buffer"
+    }
+    set buffer [lindex $buffers 0]
+    set net [[$buffer findITerm Y] getNet]
+    set name [string map {[ _ ] ""} [$bterm getName]]
+    set delay [odb::dbInst_create $block $master "hold_port_$name"]
+    $delay setLocation {*}[$buffer getLocation]
+    $delay setPlacementStatus PLACED
+    set delayed [odb::dbNet_create $block "${name}_delayed"]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        $load disconnect
+        $load connect $delayed
+      }
+    }
+    [$delay findITerm A] connect $net
+    [$delay findITerm Y] connect $delayed
+    incr port_delays
+  }
+}
+global_connect
+puts "place: $port_delays delay cells behind the input port buffers"
+
 # Repair slew, capacitance and fanout
 estimate_parasitics -placement
 repair_design

@@ -21,6 +21,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 # Delay cells, which only hold repair may use. One stands in for a chain of
 # two to four small buffers.
 set hold_cells {HB*xp67_ASAP7_75t_L HB*xp67_ASAP7_75t_R}
+# One delay cell behind the buffer of each of these input ports, by pattern
+set port_delay_cells {lane_data* HB2xp67_ASAP7_75t_R cfg_* HB1xp67_ASAP7_75t_R}
 
 # spare cells
 # The kit has no two-input multiplexer, so AO22x1 and a spare inverter on

@@ -288,7 +288,7 @@ buffer_ports -inputs -outputs
 # capture clock against the early reference of the input delay, which no
 # reconvergence credit offsets on a port path. One delay cell beside the
 # register gives most of it, where hold repair builds a chain of smaller
-# cells (runs/hold-2.rst).
+# cells (run hold-2).
 set lane_delay_master [[ord::get_db] findMaster $lane_delay_cell]
 set lane_delays 0
 foreach bterm [$block getBTerms] {
