@@ -279,6 +279,7 @@ proc write_report {} {
   puts "hold_report: [expr {[llength $buffer_map] / 2}] hold buffers found"
   foreach name $group_names {
     set buffer_count($name) 0
+    set buffer_area($name) 0.0
     set repaired($name) {}
   }
   set untimed 0
@@ -295,6 +296,11 @@ proc write_report {} {
     }
     set groups_hit [lsort -unique $groups_hit]
     incr buffer_count([lindex $groups_hit 0])
+    set area [get_property [get_lib_cells -of_objects [get_cells $buffer]] area]
+    if {![string is double -strict $area] || $area <= 0} {
+      fail "hold buffer $buffer has no cell area ($area)"
+    }
+    set buffer_area([lindex $groups_hit 0]) [expr {$buffer_area([lindex $groups_hit 0]) + $area}]
   }
 
   # Write the tables
@@ -310,8 +316,10 @@ proc write_report {} {
   lappend lines "  other: every remaining endpoint"
   lappend lines "Endpoints behind hold buffers without a timed hold path: $untimed (relation untimed, grouped by name)"
   lappend lines ""
-  lappend lines [format "%-14s %8s %8s %8s %8s %9s %9s" group endpoints "below 0" "below m" worst repaired buffers]
+  lappend lines [format "%-14s %8s %8s %8s %8s %9s %9s %10s" group endpoints "below 0" "below m" worst repaired buffers "area um2"]
   set table {}
+  set total_buffers 0
+  set total_area 0.0
   foreach name $group_names {
     set slacks {}
     set below_zero 0
@@ -334,9 +342,15 @@ proc write_report {} {
     }
     set worst [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "-"}]
     set repaired($name) [lsort -unique $repaired($name)]
-    lappend lines [format "%-14s %8d %8d %8d %8s %9d %9d" $name [llength $slacks] $below_zero $below_margin $worst \
-      [llength $repaired($name)] $buffer_count($name)]
+    lappend lines [format "%-14s %8d %8d %8d %8s %9d %9d %10.2f" $name [llength $slacks] $below_zero $below_margin $worst \
+      [llength $repaired($name)] $buffer_count($name) $buffer_area($name)]
+    incr total_buffers $buffer_count($name)
+    set total_area [expr {$total_area + $buffer_area($name)}]
   }
+  if {$total_buffers != [expr {[llength $buffer_map] / 2}]} {
+    fail "the groups hold $total_buffers hold buffers of [expr {[llength $buffer_map] / 2}]"
+  }
+  lappend lines [format "%-14s %8s %8s %8s %8s %9s %9d %10.2f" total "" "" "" "" "" $total_buffers $total_area]
 
   # Clock relation of the paths that hold repair acts on
   set selection [setting HOLD_SELECT repaired]
