@@ -289,10 +289,20 @@ foreach {net driver} [clock_tree_nets $clk_net] {
   }
   set estimate [expr {[named_arrival [$driver getName]/Y] + $sram_wire_delay * $distance}]
   lappend candidates [list $distance $estimate [$net getName]]
-  if {$distance <= $sram_source_distance && $estimate <= $wanted && ($best eq "" || $estimate > $best_estimate)} {
-    set best $net
-    set best_estimate $estimate
-    set best_distance $distance
+}
+# Search the nearest ring first, then wider ones: a deeper tree may have no
+# net early enough near the SRAM strip
+foreach reach [lmap step {1 2 3} {expr {$step * $sram_source_distance}}] {
+  foreach candidate $candidates {
+    lassign $candidate distance estimate name
+    if {$distance <= $reach && $estimate <= $wanted && ($best eq "" || $estimate > $best_estimate)} {
+      set best [$block findNet $name]
+      set best_estimate $estimate
+      set best_distance $distance
+    }
+  }
+  if {$best ne ""} {
+    break
   }
 }
 if {$best eq ""} {
@@ -300,7 +310,7 @@ if {$best eq ""} {
     lassign $candidate distance estimate name
     puts [format "cts: %s lies %.1f um away and reaches the root at about %.1f ps" $name $distance $estimate]
   }
-  error "cts: no tree net within $sram_source_distance um reaches the SRAM tree's root by [format %.1f $wanted] ps"
+  error "cts: no tree net within [expr {3 * $sram_source_distance}] um reaches the SRAM tree's root by [format %.1f $wanted] ps"
 }
 [$root findITerm A] connect $best
 puts [format "cts: SRAM tree root on %s, %.1f um away, about %.1f ps" [$best getName] $best_distance $best_estimate]
