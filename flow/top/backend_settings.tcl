@@ -27,6 +27,8 @@ set sram_pad_rounds 16
 set setup_margin 0
 set hold_margin 6
 set hold_buffer_percent 40
+# Tracks of global-route overflow, over the adjusted capacity, left to the detailed router
+set groute_overflow_allowed 4
 
 # routing
 set global_route_adjustment 0.2

@@ -28,6 +28,18 @@ if {[info exists ::env(FINISH_HOOK)]} {
   source $::env(FINISH_HOOK)
 }
 drt::check_drc -output_file $report_dir/6_final_drc.rpt
+set drc_count 0
+set channel [open $report_dir/6_final_drc.rpt]
+foreach line [split [read $channel] \n] {
+  if {[string match "violation type:*" [string trim $line]]} {
+    incr drc_count
+  }
+}
+close $channel
+if {$drc_count > 0} {
+  error "finish: the router left $drc_count faults, see $report_dir/6_final_drc.rpt"
+}
+puts "finish: the router's check found no fault"
 check_antennas -report_file $report_dir/6_final_antenna.rpt
 
 # Write the final views before extraction, which drops the router's patches

@@ -67,9 +67,14 @@ if {[file exists $report_dir/5_congestion_final.rpt]} {
 }
 puts "route: $overflow tracks of overflow left, see $report_dir/5_congestion_final.rpt"
 
-# Stop on overflow, which would leave the detailed router to clear it
-if {$overflow > 0} {
-  error "route: global routing ends with $overflow tracks of overflow"
+# Stop on overflow, which would leave the detailed router to clear it. A few
+# tracks over the adjusted capacity, where the layer adjustments leave free
+# tracks, are left to the detailed router, whose result the final stage
+# checks for shorts and spacing faults.
+if {$overflow > $groute_overflow_allowed} {
+  error "route: global routing ends with $overflow tracks of overflow, more than $groute_overflow_allowed"
+} elseif {$overflow > 0} {
+  puts "route: $overflow tracks of overflow left to the detailed router, at most $groute_overflow_allowed allowed"
 }
 estimate_parasitics -global_routing
 puts "route: timing on global routes, after repair"
