@@ -4,7 +4,7 @@
 # in folders of their own. An ECO's top is built in build/ECO/top on the
 # released tile, whose views it shares.
 ECO ?=
-HANDOFF_RELEASE := 1.0
+HANDOFF_RELEASE := 2.0
 HANDOFF := build/handoff$(if $(ECO),-$(ECO))
 HANDOFF_TEST := build/handoff_test$(if $(ECO),-$(ECO))
 HANDOFF_WORK := $(HANDOFF_TEST)/work
