@@ -338,3 +338,97 @@ on the release 1.0 RTL.
        ``pslverr``.
      - ``test=refused`` (writes with ``pstrb[0]`` low, address aliases
        and neighbours).
+
+Release 2.0 findings
+--------------------
+
+Release 2.0 lays the tile and the top out again from release 1.1's sources
+to give back power and area that the first base spent without need. Rows
+N1 to N7 are the findings that it acts on, each with its cause as a report
+showed it. Rows N6 and N7 were found on the way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Finding and cause
+     - Severity
+     - Fix
+     - Covered by
+   * - N1
+     - The event memory's 15 SRAMs are clocked in every cycle, and their
+       view charges the clock pin on each edge whatever ``ce_in`` does:
+       40.4 of the 42.3 mW that the workload window gave the SRAMs, a fifth
+       of the top's 201.5 mW (release 1.1's power report).
+     - Medium
+     - Each SRAM is clocked through a clock gate of its own, enabled in
+       exactly the cycles in which its ``ce_in`` is high, with the test
+       enable on ``scan_en`` (*Dinghy-SAF plan*, Event memory and APB;
+       Clock).
+     - The two-way assertion in the event memory's RTL, shown failing by
+       the faults that hold the gate's enable low and high; the sign-off's
+       power figure and goal (run sram-gating-1).
+   * - N2
+     - The top carried 3,500 hold buffers (292.5 um2) in the rebuilt
+       release 1.1, 2,610 of them on paths from its input ports. The
+       lane registers sit at the deep end of the tree, and against the
+       early launch of the reference and the late, derated capture clock
+       their paths from the ports were up to 40.6 ps short
+       (``make report-input-hold``).
+     - Medium
+     - One delay cell in front of each lane register, placed with it; the
+       repair adds the rest. An earlier capture clock for those registers
+       was weighed and left out, since it moves the need into the tiles'
+       lane pins.
+     - ``make report-hold-repair`` and ``make report-input-hold`` (run
+       hold-2); the flat timing check at FF.
+   * - N3
+     - The tile carried 719 hold buffers, 396 on its input ports, whose
+       budgets gave a minimum delay of 0, and 233 on shift hops between
+       two clock gates' branches (``make report-hold-repair``).
+     - Medium
+     - Minimum input delays from the earliest arrivals that the top
+       delivers at FF, less 10 ps; one delay cell behind the buffer of each
+       lane and settings port; the re-stitch of the chains finishes each
+       clock gate's leaves before it moves on.
+     - ``make report-hold-repair`` (run hold-2); the flat timing check at
+       FF over both levels, which proves the budgets.
+   * - N4
+     - Neither level had spare cells, so no metal-only change could be
+       made.
+     - Medium
+     - Ten clusters of 13 spare cells in the tile and twenty in the top,
+       about 1% of each level's cells (*Dinghy-SAF plan*, Spare cells).
+     - Run spares-1; the cell reports, which count them apart; the scan
+       shift check, which leaves them off the chains.
+   * - N5
+     - ECO 1 left chain 66 at 919 flops against 912, and the top's
+       own chains were stitched by location only, not on the tree.
+     - Low
+     - The top's chains are stitched again on the built tree, clock by
+       clock, and balanced to within one flop (914 or 915 on ``clk``).
+     - The scan shift check over every chain (``make check-scan-final``).
+   * - N6
+     - The project's flat timing check takes the reference of the port
+       budgets from every ``clk`` register, the tiles' among them, while
+       the sign-off times the top on the tile's view and leaves them out.
+       At FF the flat reference launched the ports about 15 ps earlier, so
+       the lane registers met hold at sign-off and missed it by up to
+       9.4 ps flat (flat timing check).
+     - Medium
+     - The flow asks the lane and trigger ports for 18 ps more hold than
+       the sign-off does, at a cost of about 220 hold buffers.
+     - The flat timing check at FF in every mode (``make
+       check-flat-timing``).
+   * - N7
+     - On the new tile's views the top's tree left no net early enough
+       within 80 um of the SRAM strip for the SRAMs' small tree, and the
+       global router left 1 to 2 tracks over its adjusted capacity in the
+       south margin.
+     - Low
+     - The SRAM tree's root searches wider rings; up to 4 tracks of
+       overflow go on to the detailed router, and the final stage stops on
+       any fault that the router's check finds.
+     - The top's final stage (router check) and the sign-off's routing and
+       DRC checks.

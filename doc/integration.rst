@@ -168,25 +168,32 @@ Clocks
 The block's clock tree runs from the ``clk`` pin through the top's tree to
 each tile's clock pin and on through the tile's own tree, which has one
 clock-gating level. Over every register of both levels the insertion delay
-is 458.3 to 496.0 ps at SS with the 5% late derate, and 277.9 to 314.3 ps
-at FF (run release-1.0, flat timing check). The skew over both levels is
-37.7 ps at SS and 36.4 ps at FF. The limits are 595 ps of insertion delay and 100 ps of skew.
+is 463.0 to 521.5 ps at SS with the 5% late derate, and 286.4 to 330.8 ps
+at FF (run release-2.0-record, flat timing check). The skew over both levels
+is 58.6 ps at SS and 44.4 ps at FF. The limits are 595 ps of insertion delay
+and 100 ps of skew.
 
 The receiver and the serializer share ``clk`` with the block and have no
 synchronizers, so you must balance their registers against the block's
-clock latency. The block's port budgets count from the mean clock arrival
-at its own port registers (the link stage for the inputs and the sum stage
-for the outputs). Clock your registers that talk to the block so that they
-see the edge at the time of the ``clk`` pin plus that mean arrival. The
-clock-latency report in the hand-off views gives the arrival at every
-corner, and ``make handoff`` writes it with the other views. In the
-signed-off top the mean arrival at the 759 ``clk`` port registers is
-449.4 ps at SS, 345.4 ps at TT and 285.5 ps at FF, and each of those
-registers lies within 14.7 ps of the mean (run top-signoff-3). The mean
-arrival at the 88 ``pclk`` port registers is 169.6 ps at SS and 107.6 ps at
-FF. These figures count the sign-off's driving cell on the clock pins; the
-clock-latency report of the hand-off views counts none and reads about
-10 ps less.
+clock latency. The block's port budgets count from the sign-off's
+reference: the mean clock arrival over the block's own ``clk`` registers,
+the tiles' registers, the SRAMs and the clock gates left out. Clock your
+registers that talk to the block so that they see the edge at the time of
+the ``clk`` pin plus that mean arrival. The block gives its first registers
+no offset of their own: they hang on the same tree as its other registers.
+The clock-latency report in the hand-off views gives the arrival at every
+corner, and ``make handoff`` writes it with the other views. In the routed
+top of release 2.0 the reference is 471.3 ps at SS and 301.3 ps at FF, and
+the 2,763 ``clk`` registers arrive between 481.2 and 521.6 ps at SS (the
+top's final stage, run release-2.0-record). These figures count the
+sign-off's driving cell on the clock pins; the clock-latency report of the
+hand-off views counts none and reads about 10 ps less.
+
+The lane and trigger inputs meet hold at FF with at least 25.0 ps against
+that reference and a minimum input delay of 0 (``make report-input-hold``,
+run hold-2), since the flow asks them for 18 ps more than the sign-off
+does: the project's flat check over both levels times them against the
+mean over every ``clk`` register, the tiles' included, which lies earlier.
 
 Port budgets
 ------------
@@ -335,9 +342,11 @@ up to the bumps is outside that budget and belongs to your power plan.
 
 Power is given at TT (0.7 V, 25 C) on the sustained workload, in which
 every lane is valid in every cycle. The sign-off's power and IR checks
-take the activity of that workload's 2,560 valid cycles (run power-1 first,
-then every sign-off run; the figures below are from top-signoff-3). Figures that rest on the SRAM's
-typical-only view are estimates.
+take the activity of that workload's 2,560 valid cycles. The figures below
+are from run release-2.0-record; figures that rest on the SRAM's
+typical-only view are estimates. Release 2.0 clocks each SRAM through a
+clock gate of its own, which took the SRAMs' views from 42.3 to 3.5 mW
+(run sram-gating-1).
 
 .. list-table:: Power by part
    :header-rows: 1
@@ -346,32 +355,24 @@ typical-only view are estimates.
      - Power
      - Run
    * - 16 tiles, each at its own sign-off figure
-     - 16 x 4.06 = 64.9 mW
-     - top-signoff-3
+     - 16 x 3.99 = 63.8 mW
+     - release-2.0-record
    * - The top's own cells
-     - 49.3 mW
-     - top-signoff-3
-   * - 15 SRAMs at the specification's figure of 3 mW each
+     - 47.4 mW
+     - release-2.0-record
+   * - 15 SRAMs at their view's figure, clock gated
+     - 3.5 mW
+     - release-2.0-record
+   * - 15 SRAMs, the 3 mW each that the sign-off adds
      - 45.0 mW
      -
-   * - 15 SRAMs at their view's figure of 2.82 mW each
-     - 42.3 mW
-     - power-1
-   * - Total, SRAMs at 3 mW each
-     - 159.2 mW
-     - top-signoff-3
-   * - Total as the top's sign-off counts it (each SRAM at its view's
-       figure with 3 mW added, 5.82 mW)
-     - 201.5 mW
-     - top-signoff-3
+   * - Total as the top's sign-off counts it
+     - 159.7 mW (201.5 mW in release 1.1)
+     - release-2.0-record
 
-The tile's IR check used the tile's own 4.06 mW and read 0.159% on ``VDD``
-and 0.165% on ``VSS`` (limit 0.3%, run tile-signoff-4). The top's IR check
-used the top's 201.5 mW, with each tile loaded at its own run's power and
-each SRAM at 5.82 mW, and read 0.907% on ``VDD`` and 0.921% on ``VSS``
-(limit 2.7%, run top-signoff-3), worst in the south margin. Over the whole
-workload run, most of which fills the event memory with the link stalled,
-the block drew 115.8 mW in the layout of run top-signoff-2.
+The tile's IR check read 0.202% (limit 0.3%) and the top's 0.916% (limit
+2.7%), with each tile loaded at its own run's power (run
+release-2.0-record).
 
 Spare cells
 -----------

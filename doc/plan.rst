@@ -559,6 +559,16 @@ arrivals fails there.
 The scan ports keep a minimum of 0, since in shift mode they are timed at
 the test clock with budgets of a fifth of its period.
 
+Behind the buffer of each ``lane_data`` and settings input port the tile
+places one delay cell (``HB2xp67`` for a lane, ``HB1xp67`` for a settings
+port), which the port's whole fan-out of 32 registers or more shares; hold
+repair would otherwise put a buffer in front of each register. At the top,
+each lane register has a delay cell (``HB4xp67``) in front of it, placed
+with it, and the flow asks the lane and trigger ports for 18 ps more hold
+than the sign-off does: the project's flat check takes the reference of the
+port budgets from every ``clk`` register, the tiles' among them, and its
+early arrival at FF lay about 15 ps before the sign-off's (run hold-2).
+
 The estimates below use SS delays of LVT cells from the kit's Liberty
 tables and the platform's layer RC. A repeated M7 wire with a BUFx12f every
 200 um costs about 0.34 ps/um (40 ps a buffer at 35 fF, and 28 ps of wire a
@@ -734,7 +744,9 @@ column, a buffer for each SRAM row, and each SRAM's gate, sized up to
 ICGx4 and placed beside the SRAM's clock pin, because the RTL's smallest
 gate drives the macro's pin too slowly. The gate adds about 70 ps to the
 small tree, so its root hangs one level higher in the register tree than
-before, on a net up to 80 um away. Delay buffers bring each SRAM pin
+before, on the latest net that still reaches it in time within 80 um, or
+within 160 or 240 um where a deeper tree leaves none that near (the root
+of release 2.0 hangs 96 um away). Delay buffers bring each SRAM pin
 within 8 ps of the registers' mean arrival, as measured on estimated
 wires, so the read data's capture and the write path keep the timing that
 they had with an ungated clock.
@@ -906,7 +918,9 @@ location after the first global placement. In the tile the chains are
 stitched again once the clock tree is built, in the order of clock gate,
 leaf buffer and location, with each chain's ports and length kept, so that
 a shift hop rarely crosses between two gate branches and needs no hold
-buffer (run hold-1). The top's own chains are stitched again on
+buffer (run hold-1). The walk finishes every leaf below one clock gate
+before it moves to the next gate, so the tile's chains cross between gates
+106 times, once for each of its gates (run hold-2). The top's own chains are stitched again on
 the built tree in the same way, clock by clock, and balanced to within one
 flop; a chain end that lands far from its port is swapped for the chain's
 flop nearest the port. Chains never cross clock domains. In shift

@@ -380,5 +380,56 @@ this table give the cause and fix of the runs that changed the design.
      - 0
      - ``runs/release-1.1.rst``
 
+   * - hold-2
+     - 3b0d9dd and 542c01a to 784a326, scratch clones
+     - tile
+     - routed, hold repair report; attempts on the way
+     - +81.1
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 12,034 cells, 369 hold buffers, 23.2 um2 (719, 59.2 um2 before); ``runs/hold-2.rst``
+   * - hold-2
+     - 3b0d9dd and 609f8f0 to 784a326, scratch clones
+     - top
+     - routed, hold repair, input hold and tile arrival reports; flat hold at FF -9.4, +1.4 and +4.8 ps on the way
+     - +24.2
+     - 0
+     - +3.9
+     - 2 tracks, routed clean
+     - 0
+     - 1,665 hold buffers, 137.3 um2 (3,500, 292.5 um2 before); ``runs/hold-2.rst``
+   * - sram-gating-1
+     - 3b0d9dd and 784a326
+     - top
+     - sign-off power on both
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 201.53 to 159.73 mW, SRAMs' views 42.34 to 3.50 mW; ``runs/sram-gating-1.rst``
+   * - spares-1
+     - 784a326
+     - tile, top
+     - routed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 130 and 260 spare cells; ``runs/spares-1.rst``
+   * - release-2.0-record
+     - 784a326
+     - tile, top
+     - sign-off of both levels with ``--record``, own checks
+     - +42.7 flat
+     - 0
+     - +4.8 flat
+     - 2 tracks, routed clean
+     - 0
+     - tile 12,034 cells, top 23,293; ``runs/release-2.0.rst``
+
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.
