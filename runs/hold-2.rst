@@ -237,3 +237,9 @@ each; the 105 port delay cells; and 80 buffers on paths between gated flops
 in the control logic. Setup at SS rose from +53.6 to +67.6 ps on the way,
 and the tile's power fell from 4.22 to 3.99 mW, since the port delay cells
 replaced a buffer in front of each of the fan-out's registers.
+
+The report's area column is new in this run. Its two guards, a hold
+buffer without a cell area and group totals that differ from the buffers
+found, stop the report with a failure; neither was seen failing, since no
+input at hand has a buffer without an area, and the totals agree by
+construction.
