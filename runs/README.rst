@@ -430,6 +430,16 @@ this table give the cause and fix of the runs that changed the design.
      - 2 tracks, routed clean
      - 0
      - tile 12,034 cells, top 23,293; ``runs/release-2.0.rst``
+   * - release-2.0
+     - 8aa0c07, clean clone
+     - tile, top
+     - release sign-off of both levels, own checks, hand-off views
+     - +42.7 flat
+     - 0
+     - +4.8 flat
+     - 2 tracks, routed clean
+     - 0
+     - ``runs/release-2.0.rst``
 
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.

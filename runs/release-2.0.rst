@@ -66,5 +66,48 @@ setup and +41.9 ps hold; tile scan ports at least +7,301.7 and +23.1 ps).
 Release run (release-2.0)
 -------------------------
 
-The release run from a clean clone of the record's commit follows this
-record; its results are added here when it ends.
+A clean clone of commit 8aa0c07 (the record's commit with the record run's
+``runs/signoff.csv`` and the records; no file that a build stage reads
+differs from 784a326 but ``flow/handoff/handoff.mk``, which names the
+release) was built from an empty build folder, with only ``PATH`` in the
+environment and an empty ``HOME``, by ``make -j2 signoff
+SIGNOFF_FLAGS=--release`` and then ``make handoff`` and ``make
+check-handoff``.
+
+.. list-table:: Steps and times, from the start at 23:55 on 24 December 2026
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Ended
+   * - Tile sign-off with the release bars
+     - ``SIGNOFF PASS saf_tile``, 27 checks; record 19 of 19 figures equal
+     - by 00:15
+   * - Top sign-off with the release bars
+     - ``SIGNOFF PASS saf_top``, 31 checks: frozen, goals (6), faults (2)
+       and the tile level included; record 20 of 20 figures equal
+     - 00:44, 49 min in all, exit status 0
+   * - Own checks (``signoff-checks``), beside the top's sign-off
+     - reset-x, SLVT share (tile 0.2%, top 8.0%), scan shift over all 68
+       chains (64 to 67: 915, 914, 914 and 94 flops), flat timing (SS
+       setup +42.7 ps, FF hold +4.8 ps) and clock latency: all PASS
+     - before 00:44
+   * - ``make handoff``, ``make check-handoff``
+     - all views built; readback PASS, 24 figures, largest difference
+       0.75 ps against flat timing (tolerance 5 ps)
+     - 00:52
+
+Last lines of the top's release report::
+
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 43 s
+   PASS  record       20 of 20 items passed, 0 s
+   figures: ... power_mw=159.73 period_ns=1 setup_slack_ns=0.024172 hold_slack_ns=0.003924 ...
+   SIGNOFF PASS saf_top: 31 passed; not applicable: lock, antenna, rebuilt
+
+The lock check is not applicable in a clone without the lock folder; in the
+working checkout it passed in the record run (``PASS lock`` at both
+levels). The top's DRC deck ran on a sample of 292 of its 1,457 windows.
+The build wrote the two placement pictures of ``doc/images`` again; their
+pixels equal the committed ones, and only a metadata chunk of the PNG
+files differs.

@@ -35,8 +35,8 @@ cluster low. All are of the LVT library.
    * - Top, its own cells
      - 20
      - 260
-     - SEE_TOP_CELLS
-     - SEE_TOP_SHARE
+     - 23,033
+     - 1.13%
 
 Places
 ------
@@ -54,7 +54,36 @@ from the die's origin.
    * - Cluster
      - x (um)
      - y (um)
-SEE_TILE_TABLE
+   * - ``spare_0``
+     - 8.370
+     - 8.910
+   * - ``spare_1``
+     - 28.188
+     - 8.910
+   * - ``spare_2``
+     - 67.716
+     - 8.910
+   * - ``spare_3``
+     - 8.370
+     - 26.460
+   * - ``spare_4``
+     - 28.188
+     - 26.460
+   * - ``spare_5``
+     - 47.952
+     - 26.460
+   * - ``spare_6``
+     - 67.716
+     - 26.460
+   * - ``spare_7``
+     - 28.188
+     - 43.740
+   * - ``spare_8``
+     - 47.952
+     - 43.740
+   * - ``spare_9``
+     - 67.716
+     - 43.740
 
 .. list-table:: Clusters of the top
    :header-rows: 1
@@ -63,7 +92,86 @@ SEE_TILE_TABLE
      - x (um)
      - y (um)
      - Where
-SEE_TOP_TABLE
+   * - ``spare_0``
+     - 22.140
+     - 22.680
+     - south margin
+   * - ``spare_1``
+     - 68.418
+     - 22.680
+     - south margin
+   * - ``spare_2``
+     - 114.642
+     - 22.680
+     - south margin
+   * - ``spare_3``
+     - 160.866
+     - 22.680
+     - south margin
+   * - ``spare_4``
+     - 207.090
+     - 22.680
+     - south margin
+   * - ``spare_5``
+     - 253.314
+     - 22.680
+     - south margin
+   * - ``spare_6``
+     - 299.592
+     - 22.680
+     - south margin
+   * - ``spare_7``
+     - 345.816
+     - 22.680
+     - south margin
+   * - ``spare_8``
+     - 392.040
+     - 66.690
+     - between the SRAM rows
+   * - ``spare_9``
+     - 438.264
+     - 66.690
+     - between the SRAM rows
+   * - ``spare_10``
+     - 392.040
+     - 242.190
+     - between the SRAM rows
+   * - ``spare_11``
+     - 438.264
+     - 242.190
+     - between the SRAM rows
+   * - ``spare_12``
+     - 22.140
+     - 286.200
+     - north margin
+   * - ``spare_13``
+     - 68.418
+     - 286.200
+     - north margin
+   * - ``spare_14``
+     - 114.642
+     - 286.200
+     - north margin
+   * - ``spare_15``
+     - 160.866
+     - 286.200
+     - north margin
+   * - ``spare_16``
+     - 207.090
+     - 286.200
+     - north margin
+   * - ``spare_17``
+     - 253.314
+     - 286.200
+     - north margin
+   * - ``spare_18``
+     - 299.592
+     - 286.200
+     - north margin
+   * - ``spare_19``
+     - 345.816
+     - 286.200
+     - north margin
 
 What they cost and what checks them
 -----------------------------------
