@@ -115,17 +115,19 @@ eco-layout: eco-finish
 # Metal-only change on the released routed top, fill included, from its
 # spare cells. ECO names the change and eco/NAME/spares.tcl maps it.
 ECO_SPARES = eco/$(ECO_NAME)/spares.tcl
+ECO_ROUTE_HOOK ?= tools/pnr_eco_route_hook.tcl
+ECO_METAL_ENV = $(ECO_ENV) ROUTE_HOOK=$(CURDIR)/$(ECO_ROUTE_HOOK)
 .PHONY: eco-metal-spares eco-metal-route eco-metal-finish
 
 eco-metal-spares: eco-named top-finish
-	$(call eco_stage,2_spares,$(TOP_BUILD)/6_final.odb $(ECO_SPARES) $(ECO_FLOW) flow/eco/spare_map.tcl,$(ECO_TOP)/2_spares.odb,\
-	  $(ECO_ENV) ECO_SPARES=$(CURDIR)/$(ECO_SPARES) $(PNR) flow/eco/spare_map.tcl)
+	$(call eco_stage,2_spares,$(TOP_BUILD)/6_final.odb $(ECO_SPARES) $(ECO_FLOW) flow/eco/spare_map.tcl $(ECO_ROUTE_HOOK),$(ECO_TOP)/2_spares.odb,\
+	  $(ECO_METAL_ENV) ECO_SPARES=$(CURDIR)/$(ECO_SPARES) $(PNR) flow/eco/spare_map.tcl)
 
 eco-metal-route: eco-metal-spares
-	$(call eco_stage,5_route,$(ECO_TOP)/2_spares.hash $(TOP_BACKEND) flow/eco/metal_route.tcl $(ROUTE_HOOK),$(ECO_TOP)/5_route.odb,$(ECO_ENV) $(PNR) flow/eco/metal_route.tcl)
+	$(call eco_stage,5_route,$(ECO_TOP)/2_spares.hash $(TOP_BACKEND) flow/eco/metal_route.tcl $(ECO_ROUTE_HOOK),$(ECO_TOP)/5_route.odb,$(ECO_METAL_ENV) $(PNR) flow/eco/metal_route.tcl)
 
 eco-metal-finish: eco-metal-route
-	$(call eco_stage,6_final,$(ECO_TOP)/5_route.hash $(TOP_BACKEND) flow/eco/metal_finish.tcl $(FINISH_HOOK),$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef,$(ECO_ENV) FINISH_HOOK=$(CURDIR)/$(FINISH_HOOK) $(PNR) flow/eco/metal_finish.tcl)
+	$(call eco_stage,6_final,$(ECO_TOP)/5_route.hash $(TOP_BACKEND) flow/eco/metal_finish.tcl $(FINISH_HOOK),$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef,$(ECO_METAL_ENV) FINISH_HOOK=$(CURDIR)/$(FINISH_HOOK) $(PNR) flow/eco/metal_finish.tcl)
 	$(call eco_stage,6_gds,$(ECO_TOP)/6_final.hash $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/saf_tile.lef flow/top/gds.py,$(ECO_TOP)/6_final.gds,$(PYTHON_EXE) flow/top/gds.py --def $(ECO_TOP)/6_final.def \
 	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(foreach lef,$(TOP_KIT_LEF) $(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile.lef,--lef $(lef)) \
 	  $(foreach gds,$(TOP_KIT_GDS),--gds $(gds)) --block $(CURDIR)/$(TOP_TILE_GDS) --black-box fakeram_256x64 --top saf_top --out $(ECO_TOP)/6_final.gds)

@@ -8,9 +8,14 @@ set report_dir $build_dir/reports
 set_thread_count $::env(THREADS)
 file mkdir $report_dir
 
-# Load the released routed top, fill and taps included
+# Load the released routed top, fill and taps included, with the global
+# router's settings of the released top, so that it sees the same capacity
 read_db $::env(RELEASED_DIR)/6_final.odb
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
 set_routing_layers -signal $signal_layers -clock $clock_layers
+set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
