@@ -20,7 +20,7 @@ TILE_PLACED := build/synth/saf_tile_placed
 TOP_SYNTH := build/synth/saf_top
 
 # Targets that CI runs, added to by the layout makefiles
-TEST_TARGETS := validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top early-tile early-top
+TEST_TARGETS := validate bench-tile bench-top bench-top-eco synth-tile synth-top equiv-tile equiv-top early-tile early-top
 
 include tools/tools.mk
 -include flow/tile/tile.mk
@@ -34,11 +34,14 @@ include checks/flat_reports.mk
 
 TEST_TARGETS += equiv-tile-placed check-reset-x check-scan-tile checks-test
 
-.PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top equiv-tile-placed early-tile early-top
-.PHONY: signoff signoff-tile signoff-top signoff-checks handoff
+.PHONY: test validate bench-tile bench-top bench-top-eco synth-tile synth-top equiv-tile equiv-top equiv-tile-placed early-tile early-top
+.PHONY: signoff signoff-tile signoff-top signoff-eco signoff-checks signoff-checks-eco handoff
 
-# The two bench targets run side by side with the rest
-TEST_PARALLEL := bench-tile bench-top
+# The bench targets run side by side with the rest
+TEST_PARALLEL := bench-tile bench-top bench-top-eco
+
+# The ECO of the current release, on release 2.0's routed top
+RELEASE_ECO := eco2
 
 test:
 	TEST_PARALLEL="$(TEST_PARALLEL)" bash checks/test_suite.sh $(TEST_TARGETS)
@@ -46,6 +49,7 @@ test:
 validate:
 	signoff validate signoff/saf_tile.toml
 	signoff validate signoff/saf_top.toml
+	signoff validate signoff/saf_top_$(RELEASE_ECO).toml
 
 # The testbench of release 1.1 reads its cases from the folder of that
 # release's patched sources, so copy them there
@@ -60,6 +64,12 @@ bench-tile: bench-cases
 
 bench-top: bench-cases
 	signoff run signoff/saf_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_top
+
+# The ECO's patched RTL and testbench, on a copy of the released sources
+bench-top-eco:
+	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-sources
+	signoff run signoff/saf_top_$(RELEASE_ECO).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
+	  --out build/ci/saf_top_$(RELEASE_ECO)
 
 # Synthesize each level, then count its cells
 synth-tile:
@@ -113,7 +123,7 @@ early-top: synth-top
 # the figures. The project's own checks read only the routed levels, so
 # make -j2 runs them beside the top's sign-off.
 SIGNOFF_FLAGS ?=
-signoff: signoff-tile signoff-top signoff-checks
+signoff: signoff-tile signoff-top signoff-eco signoff-checks signoff-checks-eco
 
 signoff-tile: bench-cases tile-layout tile-final-views
 	signoff run signoff/saf_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/tile/signoff-full
@@ -121,6 +131,15 @@ signoff-tile: bench-cases tile-layout tile-final-views
 signoff-top: bench-cases signoff-tile top-layout top-finish top-start
 	signoff run signoff/saf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# Run the project's own checks on both routed levels
+# Sign off the ECO's top, made in metal on the released top
+signoff-eco: bench-cases signoff-tile top-finish
+	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-equiv-synth eco-metal-finish
+	signoff run signoff/saf_top_$(RELEASE_ECO).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
+
+# Run the project's own checks on both routed levels, and on the ECO's top
 signoff-checks: tile-finish tile-final-views top-finish
 	$(MAKE) check-reset-x-final check-slvt-final check-scan-final check-flat-timing check-clock-latency
+
+signoff-checks-eco: tile-finish tile-final-views top-finish
+	$(MAKE) ECO=$(RELEASE_ECO) eco-metal-finish check-reset-x-final check-slvt-final check-scan-final check-flat-timing \
+	  check-clock-latency check-mask-diff

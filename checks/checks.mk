@@ -127,3 +127,18 @@ report-port-slack:
 	    > $(FINAL_CHECKS)/port_slack/$$corner.log 2>&1 || { tail -5 $(FINAL_CHECKS)/port_slack/$$corner.log; exit 1; }; \
 	  grep '^port_slack' $(FINAL_CHECKS)/port_slack/$$corner.log; \
 	done
+
+# Worst setup and hold through the pins and spare cells of a metal-only
+# change, on the released top and on the ECO's, at SS and FF (a report)
+.PHONY: report-eco-paths
+report-eco-paths:
+	@test -n "$(ECO)" || { echo "report-eco-paths: no ECO named"; exit 1; }
+	@mkdir -p build/$(ECO)/reports/eco_paths
+	@for corner in SS FF; do for level in released:build/top eco:build/$(ECO)/top; do \
+	  name=$${level%%:*}; dir=$${level#*:}; lower=$$(echo $$corner | tr A-Z a-z); \
+	  ECO_CORNER=$$corner ECO_TOP_NETLIST=$$dir/6_final.v ECO_TOP_SPEF=$$dir/6_final.spef \
+	  ECO_TILE_VIEW=build/tile/views/saf_tile_$$lower.lib ECO_SPARES_REPORT=build/$(ECO)/top/reports/2_spares.rpt \
+	  ECO_SDC=constraints/saf_top_func.sdc ECO_PATH_REPORT=build/$(ECO)/reports/eco_paths/$${name}_$$corner.rpt \
+	  $(FLAT_STA) checks/eco_path_report.tcl > build/$(ECO)/reports/eco_paths/$${name}_$$corner.log 2>&1 \
+	  || { tail -5 build/$(ECO)/reports/eco_paths/$${name}_$$corner.log; exit 1; }; \
+	  grep '^eco_paths' build/$(ECO)/reports/eco_paths/$${name}_$$corner.log; done; done

@@ -1,10 +1,12 @@
 # Hand-off views
 
-# The views of the released top, or of an ECO's top (make handoff ECO=eco1)
+# The views of the released top, or of an ECO's top (make handoff ECO=eco2)
 # in folders of their own. An ECO's top is built in build/ECO/top on the
-# released tile, whose views it shares.
+# released tile, whose views it shares, and eco/ECO/release names the
+# release that it makes.
 ECO ?=
-HANDOFF_RELEASE := 2.0
+HANDOFF_BASE := 2.0
+HANDOFF_RELEASE := $(if $(ECO),$(shell cat eco/$(ECO)/release 2>/dev/null || echo unknown),$(HANDOFF_BASE))
 HANDOFF := build/handoff$(if $(ECO),-$(ECO))
 HANDOFF_TEST := build/handoff_test$(if $(ECO),-$(ECO))
 HANDOFF_WORK := $(HANDOFF_TEST)/work
@@ -25,7 +27,7 @@ handoff_upper = $(shell echo $(1) | tr a-z A-Z)
 HANDOFF_TOP_BUILD := $(if $(ECO),build/$(ECO)/top,$(TOP_BUILD))
 TOP_FINAL := $(HANDOFF_TOP_BUILD)/6_final
 TILE_FINAL := $(TILE_BUILD)/7_final
-HANDOFF_SOURCE := $(if $(ECO),ECO $(ECO) on release $(HANDOFF_RELEASE),release $(HANDOFF_RELEASE))
+HANDOFF_SOURCE := $(if $(ECO),release $(HANDOFF_RELEASE) (ECO $(ECO) on release $(HANDOFF_BASE)),release $(HANDOFF_RELEASE))
 HANDOFF_CONSTRAINTS := $(wildcard constraints/*.sdc)
 HANDOFF_VIEW_ENV = env FLOW_DIR=$(CURDIR)/flow TOP_BUILD_DIR=$(CURDIR)/$(HANDOFF_TOP_BUILD) THREADS=$(HANDOFF_THREADS) \
   TILE_VIEWS=$(CURDIR)/$(TOP_TILE_VIEWS) TOP_VIEW_SDC=$(CURDIR)/constraints/saf_top_flow.sdc VIEW_HOOK=$(CURDIR)/$(VIEW_HOOK) \
@@ -50,7 +52,7 @@ handoff: $(HANDOFF_INPUTS)
 handoff-files: $(HANDOFF)/README.rst
 
 # Finish the ECO's top by its own flow, on the released tile
-handoff-eco-top: eco-finish tile-final-views
+handoff-eco-top: $(if $(wildcard eco/$(ECO)/spares.tcl),eco-metal-finish,eco-finish) tile-final-views
 	@test -n "$(ECO)" || { echo "handoff: no ECO named (make handoff ECO=NAME)"; exit 1; }
 	@for view in odb def v spef gds; do test -f $(TOP_FINAL).$$view \
 	  || { echo "handoff: $(TOP_FINAL).$$view is missing, finish the top of ECO $(ECO) first"; exit 1; }; done
@@ -111,7 +113,7 @@ $(HANDOFF)/saf_top_%.sdc: $(TOP_FINAL).odb $(TOP_FINAL).spef $(HANDOFF_CONSTRAIN
 	$(call handoff_step,sdc_top_$*,$(HANDOFF_SDC_ENV) LEVEL=saf_top MODE=$* OUT_FILE=$(CURDIR)/$@ DB_SOURCE="$(HANDOFF_SOURCE)" \
 	  DB_FILE=$(CURDIR)/$(TOP_FINAL).odb SPEF_FILE=$(CURDIR)/$(TOP_FINAL).spef $(PNR) flow/handoff/mode_sdc.tcl)
 $(HANDOFF)/saf_tile_%.sdc: $(TILE_FINAL).odb $(TILE_FINAL).spef $(HANDOFF_CONSTRAINTS) flow/handoff/mode_sdc.tcl flow/tile/corners.tcl
-	$(call handoff_step,sdc_tile_$*,$(HANDOFF_SDC_ENV) LEVEL=saf_tile MODE=$* OUT_FILE=$(CURDIR)/$@ DB_SOURCE="release $(HANDOFF_RELEASE)" \
+	$(call handoff_step,sdc_tile_$*,$(HANDOFF_SDC_ENV) LEVEL=saf_tile MODE=$* OUT_FILE=$(CURDIR)/$@ DB_SOURCE="release $(HANDOFF_BASE)" \
 	  DB_FILE=$(CURDIR)/$(TILE_FINAL).odb SPEF_FILE=$(CURDIR)/$(TILE_FINAL).spef $(PNR) flow/handoff/mode_sdc.tcl)
 
 # Clock latency of both levels at every corner, the top flat over its tiles
@@ -127,7 +129,7 @@ $(HANDOFF)/saf_tile_clock_latency.rpt: $(HANDOFF)/saf_tile.v $(HANDOFF)/saf_tile
 
 # List every file, with what it holds and the layouts that it came from
 $(HANDOFF)/README.rst: $(HANDOFF_FILES) flow/handoff/readme.tcl
-	$(call handoff_step,readme,tclsh flow/handoff/readme.tcl $(HANDOFF) $(TOP_FINAL).odb $(TILE_FINAL).odb $(HANDOFF_RELEASE) $(ECO))
+	$(call handoff_step,readme,tclsh flow/handoff/readme.tcl $(HANDOFF) $(TOP_FINAL).odb $(TILE_FINAL).odb $(HANDOFF_RELEASE) "$(ECO)" $(HANDOFF_BASE))
 
 # Read the views back in fresh sessions and hold them to flat timing
 check-handoff: handoff-files

@@ -1,7 +1,7 @@
 # Hand-off README
 # Usage: tclsh flow/handoff/readme.tcl HANDOFF_DIR TOP_DB TILE_DB RELEASE [ECO]
 
-lassign $argv handoff top_db tile_db release eco
+lassign $argv handoff top_db tile_db release eco base
 set corners {ss tt ff}
 set modes {func capture shift}
 
@@ -51,13 +51,17 @@ if {$eco eq ""} {
   set origin "These views are written by ``make handoff`` from the routed top and the\
     routed tile of release $release."
 } else {
-  set top_source "ECO $eco on release $release"
-  set origin "These views are written by ``make handoff ECO=$eco`` from the routed top of\
-    the ECO ``$eco``, which was made on the routed top of release $release, and from\
-    the routed tile of release $release, which the ECO leaves as it was."
+  if {$base eq ""} {
+    set base $release
+  }
+  set top_source "release $release, ECO $eco on release $base"
+  set origin "These views of release $release are written by ``make handoff ECO=$eco``\
+    from the routed top of the ECO ``$eco``, which was made on the routed top of\
+    release $base, and from the routed tile of release $base, which the ECO\
+    leaves as it was."
 }
 set origin [wrap $origin]
-set sources [list [list saf_top $top_source $top_db] [list saf_tile "release $release" $tile_db]]
+set sources [list [list saf_top $top_source $top_db] [list saf_tile "release [expr {$eco eq "" ? $release : $base}]" $tile_db]]
 puts "readme: saf_top from $top_db ($top_source), saf_tile from $tile_db"
 
 # Take the outline, the supply ports and each corner's conditions from the views
