@@ -112,7 +112,7 @@ check-clock-latency-placed: $(PLACED_VIEWS)/saf_tile.v
 	  --report $(CHECKS_BUILD)/clock_latency/placed/saf_tile_clock_latency.rpt
 
 # Show that each check fails on its bad inputs
-checks-test: tile-place
+checks-test: tile-place tile-finish
 	CHECK_SIM=$(CHECK_SIM) tests/faults/run_faults.sh
 
 # Worst setup and hold slack of each port group of the routed top, flat over
@@ -142,3 +142,13 @@ report-eco-paths:
 	  $(FLAT_STA) checks/eco_path_report.tcl > build/$(ECO)/reports/eco_paths/$${name}_$$corner.log 2>&1 \
 	  || { tail -5 build/$(ECO)/reports/eco_paths/$${name}_$$corner.log; exit 1; }; \
 	  grep '^eco_paths' build/$(ECO)/reports/eco_paths/$${name}_$$corner.log; done; done
+
+# Mask layers of an ECO's routed top against the released top's (make
+# check-mask-diff ECO=NAME), one row per layer and datatype
+MASK_DIFF_OLD ?= build/top/6_final.gds
+MASK_DIFF_NEW ?= build/$(ECO)/top/6_final.gds
+MASK_DIFF_REPORT ?= build/$(ECO)/reports/mask_diff.rpt
+.PHONY: check-mask-diff
+check-mask-diff:
+	@test -n "$(ECO)" || { echo "mask_diff: FAIL, no ECO named (make check-mask-diff ECO=NAME)"; exit 1; }
+	$(PYTHON_EXE) checks/mask_diff.py --old $(MASK_DIFF_OLD) --new $(MASK_DIFF_NEW) --top saf_top --out $(MASK_DIFF_REPORT)

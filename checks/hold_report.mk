@@ -2,6 +2,7 @@
 
 HOLD_REPORT_DIR ?= $(FINAL_CHECKS)/hold_repair
 HOLD_REPORT_TOOL ?= openroad -no_splash -threads 2 -exit
+export HOLD_REPORT_TOOL
 HOLD_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # Routed layouts, and the tile's clock tree before hold repair

@@ -72,6 +72,31 @@ proc chain_terminals {modules index net} {
   return $terminals
 }
 
+# Tell whether both scan pins of a flop are held by a tie cell or a constant
+proc scan_pins_tied {index instance} {
+  set instance_pins [lindex [dict get $index pins $instance] 1]
+  foreach pin {SI SE} {
+    if {![dict exists $instance_pins $pin]} {
+      return 0
+    }
+    set net [dict get $instance_pins $pin]
+    if {$net eq "constant"} {
+      continue
+    }
+    set tied 0
+    foreach load [dict get $index loads $net] {
+      lassign $load driver driver_pin
+      if {[regexp {^TIE(LO|HI)} [lindex [dict get $index pins $driver] 0]] && $driver_pin in {L H}} {
+        set tied 1
+      }
+    }
+    if {!$tied} {
+      return 0
+    }
+  }
+  return 1
+}
+
 # Trace every chain of a module from scan_in[n] to scan_out[n]
 # A chain through a known module takes that module's own chain, traced once.
 proc trace_module {check modules module_name} {
@@ -94,11 +119,15 @@ proc trace_module {check modules module_name} {
   set inputs [lsort -integer $inputs]
 
   # Count the flip-flops that a chain must reach
+  # A spare flop counts once an ECO has connected its SI or SE, so that a
+  # spare stitched into a chain is held to it like any other scan flop.
   set scan_flops 0
   set other_flops {}
+  set spare_flops 0
   dict for {instance entry} [dict get $index pins] {
     set master [lindex $entry 0]
-    if {[regexp {(^|[/.\\])spare_[0-9]+_} $instance]} {
+    if {[regexp {(^|[/.\\])spare_[0-9]+_} $instance] && [scan_pins_tied $index $instance]} {
+      incr spare_flops
       continue
     }
     if {[regexp {^SDF} $master]} {
@@ -177,7 +206,7 @@ proc trace_module {check modules module_name} {
     }
     dict set chains $number [list $result $length $inverted]
   }
-  set summary [dict create chains $chains scan_flops $scan_flops \
+  set summary [dict create chains $chains scan_flops $scan_flops spare_flops $spare_flops \
     chained_flops [dict size $on_chain] other_flops $other_flops outputs [llength $outputs]]
   set traced($module_name) $summary
   return $summary
@@ -187,9 +216,9 @@ proc trace_module {check modules module_name} {
 set summary [trace_module $check $modules $top]
 foreach name [array names traced] {
   set module_summary $traced($name)
-  puts [format "%s: module %s, %d chains, %d of %d scan flops on a chain, %d other flops" $check $name \
-    [dict size [dict get $module_summary chains]] [dict get $module_summary chained_flops] \
-    [dict get $module_summary scan_flops] [llength [dict get $module_summary other_flops]]]
+  puts [format "%s: module %s, %d chains, %d of %d scan flops on a chain, %d other flops, %d spare flops with tied scan pins left out" \
+    $check $name [dict size [dict get $module_summary chains]] [dict get $module_summary chained_flops] \
+    [dict get $module_summary scan_flops] [llength [dict get $module_summary other_flops]] [dict get $module_summary spare_flops]]
 }
 set chains [dict get $summary chains]
 if {![dict size $chains]} {

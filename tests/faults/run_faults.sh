@@ -3,10 +3,31 @@
 set -u
 cd "$(dirname "$0")/../.."
 sim=${CHECK_SIM:?CHECK_SIM must name the simulator command}
+python=${PYTHON_EXE:-python3}
+hold_tool=${HOLD_REPORT_TOOL:-openroad -no_splash -threads 2 -exit}
+kit=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7
 out=build/checks/faults
 mkdir -p "$out"
 detected=0
+passed=0
 missed=()
+
+# Run a check on a good input and need its PASS line
+expect_pass() {
+  local name=$1 verdict=$2
+  shift 2
+  local log=$out/$name.log
+  echo "faults: $name"
+  "$@" >"$log" 2>&1
+  local code=$?
+  if [ "$code" -eq 0 ] && grep -q "$verdict" "$log"; then
+    passed=$((passed + 1))
+    echo "faults: $name passed as it must"
+  else
+    missed+=("$name")
+    echo "faults: $name failed (exit $code), see $log"
+  fi
+}
 
 # Run a check on a bad input and need its FAIL line with the given reason
 expect_fail() {
@@ -41,13 +62,22 @@ expect_fail slvt_missing_def "FAIL, missing input .*no_such_layout.def" \
   tclsh checks/slvt_share.tcl "$out/no_such_layout.def"
 
 # Scan shift through a cut chain and past a flop without scan enable
-for fault in cut scan_enable; do
+for fault in cut scan_enable spare_stitched spare_enable spare_fork; do
   tclsh tests/faults/netlist_fault.tcl "$fault" build/tile/4_place.v "$out/scan_$fault/4_place.v"
 done
 expect_fail scan_cut "chain [0-9]+ broken after [0-9]+ flops" \
   tclsh checks/scan_shift_check.tcl --sim "$sim" --netlists "$out/scan_cut/4_place.v" --out "$out/scan_cut/run"
 expect_fail scan_enable "chain [0-9]+ shifts wrongly" \
   tclsh checks/scan_shift_check.tcl --sim "$sim" --netlists "$out/scan_scan_enable/4_place.v" --out "$out/scan_scan_enable/run"
+
+# Scan shift with a spare flop joined to a chain as an ECO joins it, with
+# its SE still tied, and beside the next flop instead of ahead of it
+expect_pass scan_spare_stitched "scan_shift: PASS" \
+  tclsh checks/scan_shift_check.tcl --sim "$sim" --netlists "$out/scan_spare_stitched/4_place.v" --out "$out/scan_spare_stitched/run"
+expect_fail scan_spare_enable "chain [0-9]+ shifts wrongly" \
+  tclsh checks/scan_shift_check.tcl --sim "$sim" --netlists "$out/scan_spare_enable/4_place.v" --out "$out/scan_spare_enable/run"
+expect_fail scan_spare_fork "chain [0-9]+ forks after [0-9]+ flops" \
+  tclsh checks/scan_shift_check.tcl --sim "$sim" --netlists "$out/scan_spare_fork/4_place.v" --out "$out/scan_spare_fork/run"
 
 # Flat timing without the parasitics it is given
 expect_fail flat_missing_spef "FAIL, missing input .*no_such_tile.spef" \
@@ -66,8 +96,62 @@ expect_fail latency_unclocked "SS registers: [0-9]+ pins with a clock arrival, [
 expect_fail latency_missing_netlist "FAIL, missing input .*no_such_netlist.v" \
   tclsh checks/clock_latency_report.tcl --out "$out/latency_missing" --netlist "$out/no_such_netlist.v"
 
+# Hold repair report of the routed tile with a kit library that gives one
+# hold buffer master no area
+platform=$out/hold_area/platforms/asap7
+rm -rf "$platform"
+mkdir -p "$platform/lib/NLDM"
+ln -s "$kit/lef" "$platform/lef"
+ln -s "$kit"/lib/NLDM/*_FF_nldm_* "$platform/lib/NLDM/"
+library=$(ls "$kit"/lib/NLDM/asap7sc7p5t_INVBUF_RVT_FF_nldm_*.lib* | head -1)
+rm "$platform/lib/NLDM/$(basename "$library")"
+zcat -f "$library" | sed '/cell (HB4xp67_ASAP7_75t_R)/,/area/s/area : .*/area : 0/' \
+  > "$platform/lib/NLDM/$(basename "$library" .gz)"
+hold_inputs=(HOLD_DEF=build/tile/7_final.def HOLD_SPEF=build/tile/7_final.spef HOLD_SDC=constraints/saf_tile_flow.sdc)
+tile_groups='interchangers {u_ingress.g_bank* u_egress.g_bank*} settings {u_settings.g_bank*}'
+expect_fail hold_no_area "FAIL, hold buffer hold[0-9]+ has no cell area" \
+  env FLOW_HOME="$out/hold_area" HOLD_LABEL="HB4xp67 without area" HOLD_REPORT="$out/hold_area/hold.rpt" \
+  "${hold_inputs[@]}" HOLD_GROUPS="$tile_groups" $hold_tool checks/hold_repair_report.tcl
+
+# Hold repair report with a group list that names the shift group again, so
+# that the shift buffers count twice in the totals
+expect_fail hold_group_totals "FAIL, the groups hold [0-9]+ hold buffers of [0-9]+" \
+  env HOLD_LABEL="shift group named twice" HOLD_REPORT="$out/hold_group_totals.rpt" \
+  "${hold_inputs[@]}" HOLD_GROUPS="$tile_groups shift {u_settings.g_bank*}" $hold_tool checks/hold_repair_report.tcl
+
+# Mask comparison of the routed tile with a copy that has one gate shape added
+mkdir -p "$out/mask"
+"$python" - build/tile/7_final.gds "$out/mask/gate_added.gds" <<'EOF'
+import sys
+
+import klayout.db as db
+
+layout = db.Layout()
+layout.read(sys.argv[1])
+top = layout.top_cell()
+center = top.bbox().center()
+top.shapes(layout.layer(7, 0)).insert(db.Box(center.x, center.y, center.x + 80, center.y + 400))
+layout.write(sys.argv[2])
+print(f"faults: gate shape added to {top.name} at {center} in {sys.argv[2]}")
+EOF
+expect_fail mask_gate_added "FAIL, frozen layers changed: Gate drawing \(7/0\)" \
+  "$python" checks/mask_diff.py --old build/tile/7_final.gds --new "$out/mask/gate_added.gds" --top saf_tile \
+  --out "$out/mask/gate_added.rpt"
+
+# Mask comparison with a missing file, a file that is no layout and a layout without the top
+echo "no layout" > "$out/mask/not_a_layout.gds"
+expect_fail mask_missing "FAIL, missing input .*no_such_layout.gds" \
+  "$python" checks/mask_diff.py --old build/tile/7_final.gds --new "$out/mask/no_such_layout.gds" --top saf_tile \
+  --out "$out/mask/missing.rpt"
+expect_fail mask_unreadable "FAIL, cannot read .*not_a_layout.gds" \
+  "$python" checks/mask_diff.py --old "$out/mask/not_a_layout.gds" --new build/tile/7_final.gds --top saf_tile \
+  --out "$out/mask/unreadable.rpt"
+expect_fail mask_no_top "FAIL, no cell saf_top in build/tile/7_final.gds" \
+  "$python" checks/mask_diff.py --old build/tile/7_final.gds --new build/tile/7_final.gds --top saf_top \
+  --out "$out/mask/no_top.rpt"
+
 if [ "${#missed[@]}" -gt 0 ]; then
-  echo "faults: FAIL, $detected caught, not caught: ${missed[*]}"
+  echo "faults: FAIL, $detected bad inputs caught and $passed good inputs passed, missed: ${missed[*]}"
   exit 1
 fi
-echo "faults: PASS, all $detected bad inputs caught"
+echo "faults: PASS, all $detected bad inputs caught and $passed good inputs passed"
