@@ -88,6 +88,16 @@ expect_fail flat_missing_spef "FAIL, missing input .*no_such_tile.spef" \
 expect_fail enable_missing_netlist "FAIL, missing input .*no_such_netlist.v" \
   tclsh checks/enable_path_report.tcl --out "$out/enable_missing" --top-netlist "$out/no_such_netlist.v"
 
+# ECO path report without the change's spare report
+expect_fail eco_paths_missing "FAIL, missing input .*no_such_spares.rpt" \
+  env ECO_CORNER=SS ECO_TOP_NETLIST=build/tile/4_place.v ECO_TOP_SPEF=build/tile/7_final.spef \
+  ECO_TILE_VIEW=constraints/saf_tile_flow.sdc ECO_SPARES_REPORT="$out/no_such_spares.rpt" ECO_SDC=constraints/saf_top_func.sdc \
+  ECO_PATH_REPORT="$out/eco_paths.rpt" sta -no_splash -exit checks/eco_path_report.tcl
+
+# Rerouted-net list without one of its layouts
+expect_fail route_diff_missing "FAIL, missing input .*no_such_layout.def" \
+  python3 checks/route_diff.py --old build/tile/7_final.def --new "$out/no_such_layout.def" --out "$out/route_diff.rpt"
+
 # Clock latency of a tile with one flop left unclocked, and without its netlist
 tclsh tests/faults/netlist_fault.tcl clock build/tile/4_place.v "$out/latency_clock/4_place.v"
 expect_fail latency_unclocked "SS registers: [0-9]+ pins with a clock arrival, [1-9][0-9]* without" \
