@@ -237,14 +237,30 @@ the link is stalled. While it runs, ``STATUS.READY`` is clear, and it sets
 
 After reset no bank is loaded and ``READY`` is clear. You write the event
 memory, set ``EVENT_COUNT``, and write the first event to ``START``. That
-write starts a load of that event.
+write starts a load of that event. Before the first trigger, wait until
+``STATUS.LOCKED`` is set as well.
 
-A trigger is accepted when ``READY`` is set. Acceptance clears ``READY``
-and arms a swap. A trigger that finds ``READY`` clear is refused and sets
-the sticky ``STATUS.OVERRUN`` bit. Triggers are never lost to a stall.
+A trigger is accepted when ``READY`` and ``LOCKED`` are both set.
+Acceptance clears ``READY`` and arms a swap. Any other trigger is refused.
+A refused trigger sets the sticky ``STATUS.OVERRUN`` bit and leaves
+``READY``, the banks and the sequence unchanged. Triggers are never lost
+to a stall.
+
+The ``LOCKED`` condition was added in release 2.1. Before frame alignment
+is taken there is no frame start, so a swap armed then would route its
+first frame from whenever the link first sends ``lane_frame``, not from
+the transmit sequence. A trigger that finds ``LOCKED`` clear is therefore
+refused whether ``READY`` is set or not, and it also sets the sticky
+``STATUS.UNALIGNED`` bit. Release 2.0 and earlier accepted it when
+``READY`` was set.
 
 A trigger that is high in input cycle ``t`` is accepted or refused at the
-edge that ends cycle ``t+1``. An accepted trigger swaps the first frame
+edge that ends cycle ``t+1``. ``READY`` and ``LOCKED`` count as their
+registers hold them in cycle ``t+1``. ``LOCKED`` is set at the edge that
+ends the first valid cycle with ``lane_frame`` high. A trigger in the
+cycle before that one is decided at the edge that takes alignment and is
+refused, and a trigger in that cycle or later can be accepted. An
+accepted trigger swaps the first frame
 whose slot 0 is in input cycle ``t+2`` or later. Every slot of that frame,
 and of every later frame until the next swap, is routed by the new event.
 Once the last frame of the old event has left the egress stage, the
@@ -330,7 +346,7 @@ effect. In release 1.0 this includes ``0x8010``.
      - RO
      - 0
      - The shadow bank holds a loaded event, and a trigger will be
-       accepted
+       accepted if ``LOCKED`` is set too
    * - 
      - ``[1]`` ``OVERRUN``
      - W1C
@@ -361,6 +377,11 @@ effect. In release 1.0 this includes ``0x8010``.
      - RO
      - 0
      - A ``START`` write waits
+   * - 
+     - ``[7]`` ``UNALIGNED`` (release 2.1)
+     - W1C
+     - 0
+     - A trigger was refused because ``LOCKED`` was clear
    * - ``EVENT``
      - ``[3:0]`` ``ACTIVE``
      - RO
@@ -398,6 +419,13 @@ count stops at 255. A write to ``0x8010`` with ``pstrb[0]`` high clears the
 count, whatever the data. ``rst_n`` clears it, and ``presetn`` alone does
 not. ``OVERRUN`` is unchanged by the register.
 
+``UNALIGNED`` tells software that a trigger was lost because it came
+before frame alignment. Every trigger that sets it also sets ``OVERRUN``
+and adds one to ``REFUSED``. It clears as ``OVERRUN`` does, on ``rst_n``
+or on a ``STATUS`` write with bit 7 set and ``pstrb[0]`` high, and
+``presetn`` alone leaves it. In release 2.0 and earlier bit 7 reads as
+zero.
+
 APB transfers
 ~~~~~~~~~~~~~
 
@@ -429,6 +457,15 @@ Where requests meet
        rows. A later load of that event copies the new rows.
    * - Trigger during a load, an armed swap, or a swap in progress
      - Refused, ``OVERRUN`` set.
+   * - Trigger decided while ``LOCKED`` is clear, with ``READY`` set or
+       clear (release 2.1)
+     - Refused. ``OVERRUN`` and ``UNALIGNED`` are set and ``REFUSED``
+       counts one. ``READY``, the banks and the sequence are unchanged.
+   * - Trigger decided at the edge that takes frame alignment (release
+       2.1)
+     - Refused with ``UNALIGNED`` set, because ``LOCKED`` counts as its
+       register holds it before that edge. A trigger decided at the next
+       edge can be accepted.
    * - Trigger in a stalled cycle
      - Accepted or refused as in any other cycle.
    * - Trigger while ``rst_n`` is asserted
@@ -442,6 +479,9 @@ Where requests meet
      - Held as pending, as above.
    * - ``STATUS`` write of 1 to a bit that is being set in the same cycle
      - The bit stays set.
+   * - ``STATUS`` write of 1 to ``UNALIGNED`` in the cycle in which a
+       refused trigger sets it (release 2.1)
+     - ``UNALIGNED`` stays set, as ``OVERRUN`` does.
    * - Frame start at the wrong slot
      - ``FRAME_ERROR`` set, alignment and data unchanged.
    * - Stall during a load
