@@ -162,3 +162,25 @@ max = 300
 [[goal]]
 figure = "power_mw"
 max = 170
+
+# The change's own logic broken in the ECO's RTL patch, each caught by the
+# bench, since the mutant draw falls on none of its lines
+[[fault]]
+patch = "tests/faults/eco2_accept_without_locked.patch"
+build = "make eco-sources ECO=eco2"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_refuse_without_locked.patch"
+build = "make eco-sources ECO=eco2"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_unaligned_clear_first.patch"
+build = "make eco-sources ECO=eco2"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/eco2_unaligned_unread.patch"
+build = "make eco-sources ECO=eco2"
+fails = "bench"
