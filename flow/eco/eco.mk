@@ -132,3 +132,12 @@ eco-metal-finish: eco-metal-route
 	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(foreach lef,$(TOP_KIT_LEF) $(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile.lef,--lef $(lef)) \
 	  $(foreach gds,$(TOP_KIT_GDS),--gds $(gds)) --block $(CURDIR)/$(TOP_TILE_GDS) --black-box fakeram_256x64 --top saf_top --out $(ECO_TOP)/6_final.gds)
 	@for view in def v spef gds; do ln -sfn 6_final.$$view $(ECO_TOP)/final.$$view; done
+
+# Picture of the change: its routed nets by layer over the cells, the used
+# spares in red and the cells whose pins moved in yellow
+ECO_PICTURE = doc/images/saf_top_$(ECO_NAME).png
+.PHONY: eco-picture
+eco-picture: eco-metal-finish
+	$(call eco_stage,picture,$(ECO_TOP)/6_final.hash $(ECO_TOP)/reports/2_spares.rpt flow/eco/picture.py flow/common/picture.py,$(ECO_PICTURE),\
+	  python3 flow/eco/picture.py --def $(ECO_TOP)/6_final.def $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(TOP_TILE_VIEWS)/saf_tile.lef --change $(ECO_TOP)/reports/2_spares.rpt --out $(ECO_PICTURE))
