@@ -432,3 +432,70 @@ showed it. Rows N6 and N7 were found on the way.
        any fault that the router's check finds.
      - The top's final stage (router check) and the sign-off's routing and
        DRC checks.
+
+Release 2.1 change
+------------------
+
+Release 2.1 refuses a trigger that comes before frame alignment and reports
+it in ``STATUS.UNALIGNED`` (*Dinghy-SAF interface*, Loads and swaps,
+Registers and Where requests meet). It is made as ECO 2, in the metal and via layers of release
+2.0's routed top alone, from its spare cells. Rows U1 to U6 are the cases
+worked through for it. Each is settled in the specification and covered by
+the testbench run ``test=unaligned``, which the ECO's patch adds and which
+fails on the release 2.0 RTL, and the whole change by the rows' faults and
+the equivalence of the routed change with the patched RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Case
+     - Severity
+     - Rule
+     - Covered by
+   * - U1
+     - A trigger is accepted before alignment, so its swap starts at
+       whatever cycle the link first sends ``lane_frame``.
+     - High
+     - A trigger is accepted only with ``READY`` and ``LOCKED`` both set
+       at the edge that decides it. One that finds ``LOCKED`` clear is
+       refused with ``OVERRUN`` and ``UNALIGNED`` set and ``REFUSED``
+       counting one, whether ``READY`` is set or not.
+     - ``test=unaligned`` (``ready``, ``not_ready``); faults
+       ``eco2_accept_without_locked`` and ``eco2_refuse_without_locked``
+       in the ECO's sign-off.
+   * - U2
+     - A trigger is decided at the edge that takes alignment.
+     - High
+     - ``LOCKED`` counts as its register holds it before that edge, so the
+       trigger is refused. One decided at the next edge can be accepted.
+     - ``test=unaligned`` (``edge``, ``both_edges``, and ``next_edge`` as
+       the control that passes on release 2.0 too).
+   * - U3
+     - A clearing write of ``UNALIGNED`` meets the refused trigger that
+       sets it.
+     - Medium
+     - ``UNALIGNED`` stays set, as ``OVERRUN`` does.
+     - ``test=unaligned`` (``meeting``, at every offset from 1 to 64
+       cycles); fault ``eco2_unaligned_clear_first``.
+   * - U4
+     - Software clears ``UNALIGNED``, or writes bit 7 of ``STATUS`` with
+       ``pstrb[0]`` low.
+     - Low
+     - A write of 1 with ``pstrb[0]`` high clears it, and a write with
+       ``pstrb[0]`` low changes nothing.
+     - ``test=unaligned`` (``clearing``, ``strobes``).
+   * - U5
+     - ``rst_n`` or ``presetn`` is asserted alone while ``UNALIGNED`` is
+       set.
+     - Medium
+     - ``rst_n`` clears it and ``presetn`` alone leaves it. An access in
+       the first cycle after either reset reads the rule's value.
+     - ``test=unaligned`` (``clk_reset``, ``apb_reset``).
+   * - U6
+     - Software reads bit 7 of ``STATUS``.
+     - Low
+     - It reads ``UNALIGNED``. Release 2.0 and earlier read 0 there.
+     - ``test=unaligned`` and ``test=reset_idle``; fault
+       ``eco2_unaligned_unread``.

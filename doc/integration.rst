@@ -16,6 +16,32 @@ Each figure in these notes names the run that made it. The runs are listed
 in the runs table of the repository, and a later layout can move the
 slack and latency figures.
 
+Release 2.1
+-----------
+
+Release 2.1 is release 2.0 with one change of function, made in the metal
+and via layers alone (ECO 2). A trigger is now accepted only when
+``STATUS.READY`` and ``STATUS.LOCKED`` are both set, and a trigger that
+comes before frame alignment is refused and reported in the new bit
+``STATUS[7]`` ``UNALIGNED`` (*Dinghy-SAF interface*, Loads and swaps and
+Registers). What changes for you:
+
+- No pin, port, outline or base layer changes. Every cell of release
+  2.0's top keeps its master and place, fill and taps included, and the
+  tiles are not touched. The masks below M1, M1 itself and M8, M9 and V8
+  keep release 2.0's; the change redraws metal M2 to M7 and vias V1 to V6
+  (the mask comparison of run eco2-record lists them layer by layer).
+- The top's netlist, SPEF, Liberty and GDS are new. Take them all from one
+  ``make handoff ECO=eco2`` run. The tile's views are release 2.0's.
+- Software must wait for ``STATUS.LOCKED`` as well as ``STATUS.READY``
+  before its first trigger. A trigger that finds ``LOCKED`` clear sets
+  ``OVERRUN`` and ``UNALIGNED`` and counts in ``REFUSED``.
+- Scan chain 65 holds one flop more (915) and now inverts, because the
+  spare flop that holds ``UNALIGNED`` joins it (see Scan). Regenerate your
+  patterns for it.
+- Eight of the top's 260 spare cells are used (see Spare cells). The
+  tiles' 130 are all left.
+
 Release 2.0
 -----------
 
@@ -387,13 +413,21 @@ every input of the cluster low.
 
 Their instances are named ``spare_N_KIND_M`` (for example
 ``spare_3_nand2_0``), and the tie net of cluster ``N`` is ``spare_N_low``.
-Every output is open. To use a gate, move its inputs off the tie net onto
-the nets that you need. The spare flops are clocked by ``clk`` through the
-clock tree, with D, SI and SE tied low, and they are on no scan chain. In
-the tile the clusters stand on a grid over the core. In the top, eight
-stand in the south margin, eight in the north margin and four in the gaps
-between the SRAM rows, clear of the channels between the tiles and of the
-SRAM halos. The record of run spares-1 lists the place of every cluster.
+Every output of an unused spare is open. To use a gate, move its inputs off
+the tie net onto the nets that you need. The spare flops are clocked by
+``clk`` through the clock tree, with D, SI and SE tied low, and they are on
+no scan chain until a change uses them. In the tile the clusters stand on
+a grid over the core. In the top, eight stand in the south margin, eight
+in the north margin and four in the gaps between the SRAM rows, clear of
+the channels between the tiles and of the SRAM halos. The record of run spares-1 lists the place of every cluster.
+
+Release 2.1 uses eight spare cells of the top, in clusters 8 and 9 between
+the SRAM rows: ``spare_9_nand2_0``, ``spare_9_inv_0``, ``spare_9_inv_1``,
+``spare_9_nor2_1``, ``spare_9_oai22_0``, ``spare_9_ao22_0``,
+``spare_8_ao22_0`` and ``spare_8_flop_0``, which holds ``UNALIGNED`` and is
+stitched into scan chain 65. The top keeps 252 unused spare cells, among
+them 19 flops, and cluster 9 keeps its two buffers, one ``NAND2x1``, one
+``NOR2x1``, its ``AOI22x1`` and its flop. The tiles' spares are all unused.
 
 Scan
 ----
@@ -426,8 +460,10 @@ the rising edge of its own clock, and you shift both clocks together at
 100 MHz. Every scan flop has an inverting output, so a chain with an odd
 number of flops inverts.
 
-The project's scan shift check counted the chains of the routed block in
-the clean rebuild of run release-1.0.
+The project's scan shift check counted the chains of the routed block of
+release 2.1 in run eco2-record. The spare flop that holds ``UNALIGNED``
+sits in chain 65, after ``u_sequencer.cfg_write[8]`` and before
+``u_core_reset.u_sync.q``, on the same ``clk`` leaf as both.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -444,14 +480,18 @@ the clean rebuild of run release-1.0.
      - ``clk``
      - 1,186
      - No
-   * - 64 and 65
+   * - 64
      - ``clk``
-     - 912
-     - No
+     - 915
+     - Yes
+   * - 65
+     - ``clk``
+     - 915 (914, not inverting, in release 2.0)
+     - Yes
    * - 66
      - ``clk``
-     - 911 (919 in release 1.1)
-     - Yes
+     - 914
+     - No
    * - 67
      - ``pclk``
      - 94
