@@ -440,6 +440,28 @@ this table give the cause and fix of the runs that changed the design.
      - 2 tracks, routed clean
      - 0
      - ``runs/release-2.0.rst``
+   * - eco2-first-route
+     - 549e7f4
+     - top, ECO 2
+     - metal-only change routed; frozen, equivalence and RTL checks
+     - +25.7, flow
+     - 0
+     - +6.3, flow
+     - no new overflow
+     - 0
+     - 8 spares used, 0 cells added; 45 nets rerouted, 24 of them away from
+       the change under the risers' layer rule (``runs/eco2.rst``)
+   * - eco2-record
+     - 5ad8c62
+     - tile, top, top with ECO 2
+     - sign-off of the three configurations with ``--record``, own checks
+       on both tops
+     - +42.7 flat
+     - 0
+     - +4.9 flat
+     - no new overflow
+     - 0
+     - 8 spares used, 0 cells added, 23 nets rerouted; ``runs/eco2.rst``
 
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.

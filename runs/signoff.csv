@@ -34,3 +34,21 @@ saf_top,setup_slack_ns,0.024172
 saf_top,synth_cells,7049
 saf_top,timed_endpoints,59909
 saf_top,wire_length_um,1.56459e+06
+saf_top_eco2,bench_latency_cycles,43
+saf_top_eco2,bench_samples_per_cycle,64
+saf_top_eco2,bench_sums_per_cycle,4
+saf_top_eco2,bench_window_end_ns,89485
+saf_top_eco2,bench_window_start_ns,86925
+saf_top_eco2,cell_area_um2,4103.61
+saf_top_eco2,core_area_um2,142186
+saf_top_eco2,die_area_um2,143853
+saf_top_eco2,excepted_endpoints,1678
+saf_top_eco2,exceptions,11
+saf_top_eco2,hold_slack_ns,0.00393
+saf_top_eco2,max_delays_ns,11
+saf_top_eco2,period_ns,1
+saf_top_eco2,power_mw,159.727
+saf_top_eco2,setup_slack_ns,0.024172
+saf_top_eco2,synth_cells,7083
+saf_top_eco2,timed_endpoints,59916
+saf_top_eco2,wire_length_um,1.56531e+06
