@@ -10,8 +10,10 @@ and its APB port runs on an asynchronous ``pclk`` of 100 MHz. The ports,
 registers and cycle behaviour are specified in *Dinghy-SAF interface*, and
 the floorplan and clocking are derived in *Dinghy-SAF plan*.
 
-Both levels are signed off. The tile and the top passed the release run
-of the sign-off (run release-1.0), from a clean rebuild of commit 9c83179.
+Both levels are signed off. Release 2.1's top and the tile, with release
+2.0's top beside them, passed the sign-off in run eco2-record (commit
+5ad8c62), and release 2.0 passed its release run (run release-2.0, commit
+8aa0c07).
 Each figure in these notes names the run that made it. The runs are listed
 in the runs table of the repository, and a later layout can move the
 slack and latency figures.
