@@ -1,10 +1,11 @@
-# Functional ECO on the released top
+# ECOs on the released top
 
-# ECO names the change on the command line (make eco-finish ECO=NAME): its
-# patches in eco/NAME, its design file designs/saf_top_NAME.json and its
-# sign-off configuration signoff/saf_top_NAME.toml. The stages work on the
-# routed top of the current release. ECO 1 was folded into the sources of
-# release 2.0, and no ECO is open.
+# ECO names the change on the command line (make eco-finish ECO=NAME, or
+# make eco-metal-finish ECO=NAME for a change in metal alone): its patches
+# in eco/NAME, its design file designs/saf_top_NAME.json and its sign-off
+# configuration signoff/saf_top_NAME.toml. The stages work on the routed
+# top of the current base release. ECO 1 was folded into the sources of
+# release 2.0, and ECO 2 is made in metal on release 2.0.
 ECO ?=
 ECO_NAME := $(ECO)
 ECO_BUILD := build/$(ECO_NAME)
