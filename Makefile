@@ -131,15 +131,20 @@ signoff-tile: bench-cases tile-layout tile-final-views
 signoff-top: bench-cases signoff-tile top-layout top-finish top-start
 	signoff run signoff/saf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# Build the ECO's synthesis and top once, for its sign-off and its checks
+.PHONY: eco-release
+eco-release: top-finish
+	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-equiv-synth
+	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-metal-finish
+
 # Sign off the ECO's top, made in metal on the released top
-signoff-eco: bench-cases signoff-tile top-finish
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-equiv-synth eco-metal-finish
+signoff-eco: bench-cases signoff-tile eco-release
 	signoff run signoff/saf_top_$(RELEASE_ECO).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Run the project's own checks on both routed levels, and on the ECO's top
 signoff-checks: tile-finish tile-final-views top-finish
 	$(MAKE) check-reset-x-final check-slvt-final check-scan-final check-flat-timing check-clock-latency
 
-signoff-checks-eco: tile-finish tile-final-views top-finish
-	$(MAKE) ECO=$(RELEASE_ECO) eco-metal-finish check-reset-x-final check-slvt-final check-scan-final check-flat-timing \
+signoff-checks-eco: tile-finish tile-final-views eco-release
+	$(MAKE) ECO=$(RELEASE_ECO) check-reset-x-final check-slvt-final check-scan-final check-flat-timing \
 	  check-clock-latency check-mask-diff
