@@ -462,6 +462,19 @@ this table give the cause and fix of the runs that changed the design.
      - no new overflow
      - 0
      - 8 spares used, 0 cells added, 23 nets rerouted; ``runs/eco2.rst``
+   * - release-2.1-first
+     - 6d4b7a3, clean clone
+     - tile, top, top with ECO 2
+     - stopped after 26 min: the tile signed off (``SIGNOFF PASS``, 28
+       checks), and then the own checks of the ECO's top started before
+       its layout was built (``slvt_share: FAIL, missing input
+       build/eco2/top/6_final.def``); fixed in 2b9972b
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.
