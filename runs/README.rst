@@ -475,6 +475,17 @@ this table give the cause and fix of the runs that changed the design.
      - 
      - 
      - 
+   * - release-2.1
+     - 2b9972b, clean clone
+     - tile, top, top with ECO 2
+     - release sign-off of the three configurations, own checks on both
+       tops, hand-off views of release 2.1
+     - +42.7 flat
+     - 0
+     - +4.9 flat
+     - no new overflow
+     - 0
+     - ``runs/release-2.1.rst``
 
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.
