@@ -20,7 +20,7 @@ TILE_PLACED := build/synth/saf_tile_placed
 TOP_SYNTH := build/synth/saf_top
 
 # Targets that CI runs, added to by the layout makefiles
-TEST_TARGETS := validate bench-tile bench-top bench-top-eco synth-tile synth-top equiv-tile equiv-top early-tile early-top
+TEST_TARGETS := validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top early-tile early-top
 
 include tools/tools.mk
 -include flow/tile/tile.mk
@@ -34,14 +34,11 @@ include checks/flat_reports.mk
 
 TEST_TARGETS += equiv-tile-placed check-reset-x check-scan-tile checks-test
 
-.PHONY: test validate bench-tile bench-top bench-top-eco synth-tile synth-top equiv-tile equiv-top equiv-tile-placed early-tile early-top
-.PHONY: signoff signoff-tile signoff-top signoff-eco signoff-checks signoff-checks-eco handoff
+.PHONY: test validate bench-tile bench-top synth-tile synth-top equiv-tile equiv-top equiv-tile-placed early-tile early-top
+.PHONY: signoff signoff-tile signoff-top signoff-checks handoff
 
 # The bench targets run side by side with the rest
-TEST_PARALLEL := bench-tile bench-top bench-top-eco
-
-# The ECO of the current release, on release 2.0's routed top
-RELEASE_ECO := eco2
+TEST_PARALLEL := bench-tile bench-top
 
 test:
 	TEST_PARALLEL="$(TEST_PARALLEL)" bash checks/test_suite.sh $(TEST_TARGETS)
@@ -49,27 +46,12 @@ test:
 validate:
 	signoff validate signoff/saf_tile.toml
 	signoff validate signoff/saf_top.toml
-	signoff validate signoff/saf_top_$(RELEASE_ECO).toml
 
-# The testbench of release 1.1 reads its cases from the folder of that
-# release's patched sources, so copy them there
-BENCH_CASES := build/eco1/src/tests/cases
-.PHONY: bench-cases
-bench-cases:
-	@diff -rq tests/cases $(BENCH_CASES) > /dev/null 2>&1 || { mkdir -p $(dir $(BENCH_CASES)) && rm -rf $(BENCH_CASES).new \
-	  && cp -r tests/cases $(BENCH_CASES).new && rm -rf $(BENCH_CASES) && mv $(BENCH_CASES).new $(BENCH_CASES) && echo "bench: cases copied to $(BENCH_CASES)"; }
-
-bench-tile: bench-cases
+bench-tile:
 	signoff run signoff/saf_tile.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_tile
 
-bench-top: bench-cases
+bench-top:
 	signoff run signoff/saf_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/ci/saf_top
-
-# The ECO's patched RTL and testbench, on a copy of the released sources
-bench-top-eco:
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-sources
-	signoff run signoff/saf_top_$(RELEASE_ECO).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) \
-	  --out build/ci/saf_top_$(RELEASE_ECO)
 
 # Synthesize each level, then count its cells
 synth-tile:
@@ -123,28 +105,14 @@ early-top: synth-top
 # the figures. The project's own checks read only the routed levels, so
 # make -j2 runs them beside the top's sign-off.
 SIGNOFF_FLAGS ?=
-signoff: signoff-tile signoff-top signoff-eco signoff-checks signoff-checks-eco
+signoff: signoff-tile signoff-top signoff-checks
 
-signoff-tile: bench-cases tile-layout tile-final-views
+signoff-tile: tile-layout tile-final-views
 	signoff run signoff/saf_tile.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out build/tile/signoff-full
 
-signoff-top: bench-cases signoff-tile top-layout top-finish top-start
+signoff-top: signoff-tile top-layout top-finish top-start
 	signoff run signoff/saf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# Build the ECO's synthesis and top once, for its sign-off and its checks
-.PHONY: eco-release
-eco-release: top-finish
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-equiv-synth
-	$(MAKE) --no-print-directory ECO=$(RELEASE_ECO) eco-metal-finish
-
-# Sign off the ECO's top, made in metal on the released top
-signoff-eco: bench-cases signoff-tile eco-release
-	signoff run signoff/saf_top_$(RELEASE_ECO).toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-# Run the project's own checks on both routed levels, and on the ECO's top
+# Run the project's own checks on both routed levels
 signoff-checks: tile-finish tile-final-views top-finish
 	$(MAKE) check-reset-x-final check-slvt-final check-scan-final check-flat-timing check-clock-latency
-
-signoff-checks-eco: tile-finish tile-final-views eco-release
-	$(MAKE) ECO=$(RELEASE_ECO) check-reset-x-final check-slvt-final check-scan-final check-flat-timing \
-	  check-clock-latency check-mask-diff

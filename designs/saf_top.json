@@ -52,7 +52,8 @@
       "+test=resets",
       "+test=swaps",
       "+test=reset_lengths",
-      "+test=refused"
+      "+test=refused",
+      "+test=unaligned"
     ]
   },
   "spec": "doc/interface.rst",

@@ -9,7 +9,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 from saf_model import (
     EVENT_ADDRESS, EVENT_COUNT_ADDRESS, FRAME_ERROR, OVERRUN, REFUSED_ADDRESS,
-    START_ADDRESS, STATUS_ADDRESS, random_event, sweep_event)
+    START_ADDRESS, STATUS_ADDRESS, UNALIGNED, random_event, sweep_event)
 from saf_program import Program, event_writes, memory_address, read, write, write_case
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
@@ -390,6 +390,10 @@ def refused():
     triggers(program, 3, valid=1)
     program.apb([refused_read(), status_read(), refused_read()])
 
+    # Take frame alignment from one frame start, without which every trigger
+    # is refused, and keep the link short of the next slot 0
+    program.cycle(1, 1)
+
     # Load an event: the accepted trigger adds nothing, the one next cycle and
     # those while the swap waits for a frame each add one
     program.apb([write(START_ADDRESS, 0)])
@@ -498,7 +502,133 @@ def refused():
     return program
 
 
-RUNS = [workload, reset_idle, stalls, apb_access, resets, swaps, reset_lengths, refused]
+def restart(program, event):
+    """rst_n alone on an idle link, then a load of the event, waited for."""
+    program.link_reset(64, traffic=False)
+    program.stall(100)
+    program.apb([write(EVENT_COUNT_ADDRESS, 2, delay=12), write(START_ADDRESS, event)])
+    program.stall(300)
+    program.apb([status_read()])
+
+
+def unaligned():
+    program = Program("unaligned", 9)
+    events = [new_event(program), new_event(program)]
+    program.stall(8)
+
+    # Refuse triggers before alignment with READY clear, stalled and valid
+    program.label("not_ready")
+    program.apb([status_read(), refused_read()])
+    triggers(program, 1)
+    program.apb([status_read(), refused_read(), read(EVENT_ADDRESS)])
+    program.apb([write(STATUS_ADDRESS, OVERRUN), status_read()])
+    triggers(program, 1, valid=1)
+    program.apb([status_read(), refused_read()])
+
+    # Clear by a write of 1 with pstrb[0] high, alone or beside other bits
+    program.label("clearing")
+    program.apb([write(STATUS_ADDRESS, UNALIGNED, strobe=0x1), status_read()])
+    triggers(program, 1)
+    program.apb([write(STATUS_ADDRESS, 0xFFFFFFFF & ~UNALIGNED), status_read(),
+                 write(REFUSED_ADDRESS, 0), status_read(), refused_read(),
+                 write(STATUS_ADDRESS, 0xFFFFFFFF), status_read()])
+
+    # Writes with pstrb[0] low, and writes elsewhere, leave it set
+    program.label("strobes")
+    triggers(program, 1)
+    accesses = [write(STATUS_ADDRESS, 0xFFFFFFFF, strobe=strobe) for strobe in (0xE, 0x0, 0x2, 0x4, 0x8)]
+    accesses += [status_read(), write(STATUS_ADDRESS + 1, UNALIGNED << 8, strobe=0x2), write(EVENT_ADDRESS, 0xFF),
+                 write(EVENT_COUNT_ADDRESS, 16), write(memory_address(0, 7), UNALIGNED), status_read()]
+    program.apb(accesses)
+
+    # Meet a write of 1 with a trigger refused before alignment, in each clk
+    # cycle of the write. The write clears OVERRUN too, which a refused
+    # trigger sets in the same cycle, so the two bits must agree at every offset.
+    program.label("meeting")
+    for offset in range(1, 65):
+        triggers(program, 1)
+        clearing = write(STATUS_ADDRESS, OVERRUN | UNALIGNED, trigger=offset)
+        check = status_read(loose=True)
+        program.apb([clearing, check])
+        program.agree(check, 1, check, 7)
+
+    # rst_n alone with the bit set, from the APB side and on a busy link,
+    # each followed by a read in the first cycle after it ends
+    program.label("clk_reset")
+    triggers(program, 1)
+    program.apb([status_read(), status_read(reset="r"), status_read(delay=12)])
+    triggers(program, 1)
+    program.apb([status_read(delay=12), status_read(reset="r", reset_at=1), status_read(delay=12)])
+    triggers(program, 1)
+    program.link_reset(100, traffic=True)
+    program.stall(16)
+    program.apb([status_read(delay=12), refused_read()])
+
+    # presetn alone with the bit set, an access in the first cycle after it,
+    # and triggers while a read waits behind it
+    program.label("apb_reset")
+    triggers(program, 1)
+    program.apb([status_read(reset="p"), status_read()])
+    program.apb([write(STATUS_ADDRESS, UNALIGNED, reset="p"), status_read()])
+    group = program.go([read(EVENT_COUNT_ADDRESS, reset="p")])
+    for _ in range(20):
+        program.stall(1, trig=1)
+        program.stall(1)
+    program.stall(4)
+    program.wait(group)
+    program.apb([status_read(), status_read(reset="p", reset_at=2), status_read()])
+
+    # Both resets together, then a read in the first cycle after
+    program.apb([status_read(reset="b"), status_read(delay=12)])
+    triggers(program, 1)
+    program.apb([status_read(delay=12)])
+
+    # READY set: the refused trigger leaves READY, the banks and the sequence
+    program.label("ready")
+    program.apb([write(EVENT_COUNT_ADDRESS, 2)] + event_writes(0, events[0]) + event_writes(1, events[1])
+                + [write(STATUS_ADDRESS, OVERRUN | UNALIGNED), write(START_ADDRESS, 1)])
+    program.stall(300)
+    program.apb([status_read(), read(EVENT_ADDRESS), refused_read()])
+    triggers(program, 1)
+    program.apb([status_read(), read(EVENT_ADDRESS), refused_read()])
+    triggers(program, 2, valid=1)
+    program.apb([status_read(), read(EVENT_ADDRESS), refused_read()])
+
+    # Align with no swap, then accept a trigger, which swaps in event 1, and
+    # refuse the next while the swap is armed, without UNALIGNED
+    program.frames(3)
+    program.apb([status_read(), read(EVENT_ADDRESS), refused_read(), write(STATUS_ADDRESS, OVERRUN | UNALIGNED)])
+    program.frames(6, [(1, 6), (1, 9)])
+    program.apb([status_read(), read(EVENT_ADDRESS), refused_read()])
+
+    # Refuse a trigger decided at the edge that takes alignment, from a
+    # stalled cycle and from a valid one, so no frame is swapped
+    program.label("edge")
+    restart(program, 1)
+    program.cycle(0, 0, 1)
+    program.frames(5)
+    program.apb([status_read(), read(EVENT_ADDRESS), refused_read()])
+    restart(program, 0)
+    program.cycle(1, 0, 1)
+    program.frames(5)
+    program.apb([status_read(), read(EVENT_ADDRESS), refused_read()])
+
+    # Accept a trigger decided at the next edge, in the frame start's own cycle
+    program.label("next_edge")
+    restart(program, 1)
+    program.frames(5, [(0, 0)])
+    program.apb([status_read(), read(EVENT_ADDRESS), refused_read()])
+
+    # Triggers decided at both edges: the first refused, the second accepted
+    program.label("both_edges")
+    restart(program, 0)
+    program.cycle(0, 0, 1)
+    program.frames(5, [(0, 0)])
+    program.apb([status_read(), read(EVENT_ADDRESS), refused_read()])
+    return program
+
+
+RUNS = [workload, reset_idle, stalls, apb_access, resets, swaps, reset_lengths, refused, unaligned]
 
 
 def main():

@@ -29,6 +29,7 @@ LOCKED = 1 << 3
 SWAPPING = 1 << 4
 LOADING = 1 << 5
 PENDING = 1 << 6
+UNALIGNED = 1 << 7
 
 # Expected pslverr codes in the APB files
 ANSWER_OKAY = 0
@@ -190,6 +191,7 @@ class Block:
         self.start = 0
         self.ready = False
         self.overrun = False
+        self.unaligned = False
         self.refused = 0
         self.frame_error = False
         self.locked = False
@@ -217,12 +219,15 @@ class Block:
         self.now += 1
 
     def decide_trigger(self):
-        if self.ready:
+        # LOCKED as its register holds it in this cycle, before this cycle's lane_frame
+        if self.ready and self.locked:
             self.ready = False
             self.swap_from = self.now + 1
         else:
             self.overrun = True
             self.refused = min(self.refused + 1, REFUSED_LIMIT)
+            if not self.locked:
+                self.unaligned = True
 
     def advance(self, frame, samples):
         index = self.valid_count
@@ -321,6 +326,7 @@ class Block:
         value |= SWAPPING if self.swapping() else 0
         value |= LOADING if self.load is not None else 0
         value |= PENDING if self.pending is not None else 0
+        value |= UNALIGNED if self.unaligned else 0
         return value
 
     def event_register(self):
@@ -391,6 +397,8 @@ class Block:
                     self.overrun = False
                 if data & FRAME_ERROR:
                     self.frame_error = False
+                if data & UNALIGNED:
+                    self.unaligned = False
             return 0, 0, 0
 
         if address == EVENT_ADDRESS:

@@ -149,3 +149,21 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/sram_gate_enable_high.patch"
 fails = "bench"
+
+# Trigger decision and UNALIGNED broken in the sequencer, each caught by the
+# bench, since the mutant draw falls on none of these lines
+[[fault]]
+patch = "tests/faults/sequencer_accept_without_locked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sequencer_refuse_without_locked.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sequencer_unaligned_clear_first.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/sequencer_unaligned_unread.patch"
+fails = "bench"

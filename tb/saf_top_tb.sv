@@ -11,7 +11,7 @@ module saf_top_tb;
   localparam real WATCHDOG_NS = 1.0e6;
 
   // Cases of the patched design, read from the project's root
-  localparam string CASES = "build/eco1/src/tests/cases/";
+  localparam string CASES = "tests/cases/";
 
   // answers expected of a transfer
   localparam int ANSWER_OKAY = 0;

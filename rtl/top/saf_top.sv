@@ -240,7 +240,7 @@ module saf_top
     .access_request    (access_request),
     .access_write      (access_write),
     .access_address    (access_address),
-    .access_write_data (access_write_data[4:0]),
+    .access_write_data (access_write_data[7:0]),
     .access_byte_strobe (access_strobes[0]),
     .access_start      (access_start),
     .access_done       (access_done),
