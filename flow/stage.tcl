@@ -27,10 +27,18 @@ while {[llength $pending]} {
   }
 }
 
-# Hash the names and contents of the inputs, and the command. The files are
-# hashed by sha256sum, many times faster than in Tcl on large databases, in
-# batches that keep the command line short; it gives the same digests.
-set digest [list $command]
+# Hash the names and contents of the inputs, and the command. The checkout's
+# own path is left out of both, so that a build folder serves the same
+# commit in any folder. The files are hashed by sha256sum, many times faster
+# than in Tcl on large databases, in batches that keep the command line
+# short; it gives the same digests.
+set root [pwd]
+proc relative {text} {
+  set text [string map [list $::root/ <checkout>/] $text]
+  regsub -all "(^|\[^\\w./-\])[string map {. \\.} $::root](?=\[^\\w./-\]|$)" $text {\1<checkout>} text
+  return $text
+}
+set digest [list [relative $command]]
 for {set first 0} {$first < [llength $files]} {incr first 200} {
   set batch [lrange $files $first [expr {$first + 199}]]
   set sums [split [string trim [exec sha256sum -- {*}$batch]] \n]
@@ -44,7 +52,7 @@ for {set first 0} {$first < [llength $files]} {incr first 200} {
       puts stderr "stage $stage: sha256sum gave no digest for $path: $line"
       exit 1
     }
-    lappend digest $path $sum
+    lappend digest [relative $path] $sum
   }
 }
 set hash [sha2::sha256 -hex [join $digest \n]]
