@@ -59,7 +59,7 @@ synth-tile:
 	@$(STAGE) $(TILE_SYNTH)/synth.hash "$(TILE_DESIGN) $(TILE_SOURCES) constraints tools/synth.tcl" "$(TILE_SYNTH)/synth.v $(TILE_SYNTH)/ref.v" \
 	  sh -c '$(SYNTH) -top saf_tile -out $(TILE_SYNTH) -sdc constraints/saf_tile_func.sdc -reset rst_n -clock clk -- $(TILE_SOURCES) > $(TILE_SYNTH)/synth.log 2>&1' \
 	  || { tail -40 $(TILE_SYNTH)/synth.log; echo "synth-tile failed, see $(TILE_SYNTH)/synth.log"; exit 1; }
-	@grep -E '^(synth:|cells|registers|area|worst slack|total negative)|FLOW-04[0-2]' $(TILE_SYNTH)/synth.log
+	@grep -E '^(synth:|cells|registers|area|worst slack|total negative)|$(SYNTH_LOG_MESSAGES)' $(TILE_SYNTH)/synth.log
 	tclsh flow/cell_report.tcl $(TILE_SYNTH)/synth.v $(TILE_SYNTH)/counts.rpt
 
 synth-top:
@@ -68,7 +68,7 @@ synth-top:
 	  sh -c '$(SYNTH) -top saf_top -out $(TOP_SYNTH) -sdc constraints/saf_top_func.sdc -reset rst_n -reset presetn -clock clk -clock pclk \
 	  -blackbox saf_tile -liberty $(LIB_DIR)/fakeram_256x64.lib -- $(TOP_SOURCES) > $(TOP_SYNTH)/synth.log 2>&1' \
 	  || { tail -40 $(TOP_SYNTH)/synth.log; echo "synth-top failed, see $(TOP_SYNTH)/synth.log"; exit 1; }
-	@grep -E '^(synth:|cells|registers|area|worst slack|total negative)|FLOW-04[0-2]' $(TOP_SYNTH)/synth.log
+	@grep -E '^(synth:|cells|registers|area|worst slack|total negative)|$(SYNTH_LOG_MESSAGES)' $(TOP_SYNTH)/synth.log
 	tclsh flow/cell_report.tcl $(TOP_SYNTH)/synth.v $(TOP_SYNTH)/counts.rpt
 
 # Prove each level's netlist equal to its RTL

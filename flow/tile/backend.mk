@@ -16,7 +16,7 @@ define backend_stage
 	  || { mv $(TILE_LOGS)/$(1).new $(TILE_LOGS)/$(1).log; tail -40 $(TILE_LOGS)/$(1).log; echo "tile: $(1) failed, see $(TILE_LOGS)/$(1).log"; exit 1; }
 	@if grep -q '^stage $(1): up to date' $(TILE_LOGS)/$(1).new; then cat $(TILE_LOGS)/$(1).new; rm $(TILE_LOGS)/$(1).new; \
 	  else mv $(TILE_LOGS)/$(1).new $(TILE_LOGS)/$(1).log; \
-	  grep -E '^(stage|cts|route|finish|gds|views|worst|tns|Design area|clk )|(GRT-9038|DRT-0199|DRT-9903|LPN-0001\] (clock_tree|global_route|detailed_route|repair_timing))' $(TILE_LOGS)/$(1).log || true; fi
+	  grep -E '^(stage|cts|route|finish|gds|views|worst|tns|Design area|clk )|($(PNR_LOG_MESSAGES))' $(TILE_LOGS)/$(1).log || true; fi
 endef
 
 .PHONY: tile-cts tile-route tile-finish tile-final-views tile-backend
