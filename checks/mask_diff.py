@@ -47,6 +47,13 @@ def fail(message):
     sys.exit(1)
 
 
+# Name the kit's files from FLOW_HOME, so the report reads the same on any install
+def from_flow_home(path):
+    home = os.environ.get("FLOW_HOME", "/opt/orfs/flow").rstrip("/")
+    full = os.path.abspath(path)
+    return "$FLOW_HOME" + full[len(home):] if full.startswith(home + "/") else path
+
+
 # Name each layer from the kit's layer properties, then from its LEF/DEF layer map
 def read_layer_names():
     for path in (args.lyp, args.lyt):
@@ -177,7 +184,7 @@ except Exception as error:
 lines.append(f"Mask comparison of {args.top}")
 lines.append(f"old: {args.old}")
 lines.append(f"new: {args.new}")
-lines.append(f"layer names: {args.lyp}, {args.lyt}")
+lines.append(f"layer names: {from_flow_home(args.lyp)}, {from_flow_home(args.lyt)}")
 lines.append("M1 to M7 and V1 to V7 may change. Every other layer is frozen: M8, M9, V8, V9, V0 and every base layer.")
 lines.append("")
 lines.append(f"{'layer':<8} {'name':<22} {'rule':<10} {'shapes old':>11} {'shapes new':>11} {'xor um2':>12} {'labels':>7}  result")
