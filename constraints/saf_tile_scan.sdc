@@ -1,6 +1,7 @@
 # Tile scan ports
 
 # Scan budgets are a fifth of the clock period, so they are loose at the 100 MHz shift clock
+# (Dinghy-SAF plan, Budgets across the boundary)
 source /opt/signoff/sdc.tcl
 set scan_budget [expr {$clk_period / 5}]
 set outside [at_mean_arrival clk]

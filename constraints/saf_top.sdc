@@ -25,7 +25,8 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set port [at_mean_arrival pclk]
 
-# Element lanes and trigger, receiver across the die
+# Element lanes and trigger, receiver across the die. The port budgets of
+# this and the next two groups are the statement of work's limits (Targets).
 set_input_delay {*}$core -max 500 [get_ports {lane_data* lane_frame lane_valid trig}]
 set_input_delay {*}$core -min 0 [get_ports {lane_data* lane_frame lane_valid trig}]
 
@@ -41,19 +42,20 @@ set_output_delay {*}$port -min 0 [get_ports {prdata* pready pslverr}]
 
 # Resets
 # Both resets are asynchronous and reach only the first stages of their
-# synchronizers in mission mode. Bound them to one core clock period, so that
-# each stays one short net, and drop their hold checks.
+# synchronizers in mission mode (Dinghy-SAF plan, Resets). Bound them to one
+# core clock period, so that each stays one short net, and drop their hold
+# checks.
 set_max_delay -ignore_clock_latency $clk_period -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # APB crossing
 # Paths between clk and pclk are the request and acknowledge of the APB
-# handshake and the command and answer words that they qualify. Each word is
-# written at the edge that raises its qualifier and held until the handshake
-# ends, and the other side reads it only after the qualifier has passed a
-# two-flop synchronizer. Bound every such path to one clk period, the shorter
-# of the two, so that a word settles before the earliest read, and drop their
-# hold checks.
+# handshake (Dinghy-SAF plan, Event memory and APB) and the command and
+# answer words that they qualify. Each word is written at the edge that
+# raises its qualifier and held until the handshake ends, and the other side
+# reads it only after the qualifier has passed a two-flop synchronizer. Bound
+# every such path to one clk period, the shorter of the two, so that a word
+# settles before the earliest read, and drop their hold checks.
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay -ignore_clock_latency $clk_period -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

@@ -1,6 +1,7 @@
 # Top scan ports
 
 # Scan budgets are a fifth of the clock period, so they are loose at the 100 MHz shift clock
+# (Dinghy-SAF plan, Scan)
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set port [at_mean_arrival pclk]

@@ -1,5 +1,5 @@
 # Dinghy-SAF tile sign-off
-include = "signoff/saf_tile.limits.toml"
+include = ["signoff/saf_tile.limits.toml", "signoff/saf_tile.ports.toml"]
 design = "designs/saf_tile.json"
 
 [files]
@@ -20,37 +20,13 @@ sdc = ["constraints/saf_tile_capture.sdc"]
 name = "shift"
 sdc = ["constraints/saf_tile_shift.sdc"]
 
-# Port budgets, from the floorplan's distances to the top's registers, and
-# minimum delays from the earliest arrivals that the top delivers
+# Port drivers and loads. The budgets' entries are generated beside the
+# budget constraints (make derive-budgets), and the scan ports keep a fifth
+# of the clock period.
 [[timing.port]]
 name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 5
-
-[[timing.port]]
-name = ["lane_data*", "lane_frame", "swap"]
-input_ns = [0.010, 0.3]
-against = "mean"
-
-[[timing.port]]
-name = ["advance", "rst_n"]
-input_ns = [0.006, 0.4]
-against = "mean"
-
-[[timing.port]]
-name = "bcast_in*"
-input_ns = [0.055, 0.5]
-against = "mean"
-
-[[timing.port]]
-name = ["cfg_data*", "cfg_slot*", "cfg_write"]
-input_ns = [0.020, 0.45]
-against = "mean"
-
-[[timing.port]]
-name = ["bcast_out*", "sum_data*", "sum_frame", "sum_valid"]
-output_ns = [0.0, 0.5]
-against = "mean"
 
 [[timing.port]]
 name = ["scan_in*", "scan_en"]
