@@ -42,10 +42,45 @@ add_spare_cells $spare_sites $spare_cells $spare_tie_cell $spare_cluster_rows cl
 # Buffer every port, as sign-off asks of each port that switches
 buffer_ports -inputs -outputs
 
+# Buffer the inputs that the port buffering passed over. With the budgets
+# taken from the top as built, it leaves out some lane and settings ports
+# whose arrival is late, and the delay cells below need one buffer a port.
+set block [ord::get_db_block]
+set port_buffer_master ""
+foreach bterm [$block getBTerms] {
+  set loads [lmap iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {[$bterm getIoType] eq "INPUT" && [llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]]} {
+    set port_buffer_master [[[lindex $loads 0] getInst] getMaster]
+    break
+  }
+}
+if {$port_buffer_master eq ""} {
+  error "place: no input port buffer found to copy"
+}
+set late_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK" || [$bterm getName] eq "clk"} {
+    continue
+  }
+  set loads [lmap iterm [[$bterm getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set iterm
+  }]
+  if {![llength $loads] || ([llength $loads] == 1 && [string match input* [[[lindex $loads 0] getInst] getName]])} {
+    continue
+  }
+  insert_buffer -buffer_cell [$port_buffer_master getName] -net [[$bterm getNet] getName] \
+    -buffer_name "input_[string map {[ _ ] ""} [$bterm getName]]"
+  incr late_buffers
+}
+puts "place: $late_buffers input ports buffered after the port buffering"
+
 # Put one delay cell behind the buffer of each port whose first registers
 # need hold time at FF, so that the whole fan-out shares it, where hold
 # repair would put a buffer in front of each register (run hold-2)
-set block [ord::get_db_block]
 set port_delays 0
 foreach {pattern master_name} $port_delay_cells {
   set master [[ord::get_db] findMaster $master_name]
