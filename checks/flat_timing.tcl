@@ -79,14 +79,71 @@ proc time_flat {} {
   puts "flat_timing: $corner $mode, $unannotated drivers without parasitics, $partial in part"
 
   # Apply the mode's constraints
-  # Port budgets count from the mean clock arrival once the tree is built,
-  # as at sign-off, so the constraints must see it built.
-  if {$clocks eq "propagated"} {
+  # The port budgets count from the mean clock arrival at the registers once
+  # the tree is built. The sign-off times the top on the tile's views, so it
+  # takes that mean and its reference pin from the top's own registers, the
+  # tiles' registers, the SRAMs and the clock gates left out. Disable each
+  # tile's clock root while the constraints choose the pin, to read the same.
+  if {$clocks eq "ideal"} {
+    read_sdc $sdc_file
+  } else {
     set ::clock_tree_built 1
-  }
-  read_sdc $sdc_file
-  if {$clocks eq "propagated"} {
+    set tile_names [lmap tile $tiles {get_full_name $tile}]
+    set roots {}
+    foreach name $tile_names {
+      set tile_roots {}
+      set net [get_nets -quiet $name/clk]
+      if {[llength $net]} {
+        set tile_roots [get_pins -quiet -of_objects $net -filter "direction == input"]
+      }
+      if {![llength $tile_roots]} {
+        puts "flat_timing: FAIL, no clock root inside $name"
+        exit 1
+      }
+      lappend roots {*}$tile_roots
+    }
+    set_disable_timing $roots
+    read_sdc $sdc_file
+
+    # Make sure that no tile register kept its clock
+    set clocked 0
+    foreach pin [all_registers -clock_pins] {
+      if {[lindex [split [get_full_name $pin] /] 0] in $tile_names} {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e9} {
+          incr clocked
+        }
+      }
+    }
+    if {$clocked} {
+      puts "flat_timing: FAIL, $clocked tile registers kept their clock while the reference was chosen"
+      exit 1
+    }
+    set reference_mean [mean_clock_arrival clk]
+    unset_disable_timing $roots
     set_propagated_clock [all_clocks]
+
+    # Read back the reference pin that the constraints took
+    set constraints_file [file rootname $report_file].sdc
+    write_sdc $constraints_file
+    set channel [open $constraints_file]
+    set text [read $channel]
+    close $channel
+    set references {}
+    foreach {-> clock pin} [regexp -all -line -inline {\-clock \[get_clocks \{(\S+)\}\].*\-reference_pin \[get_pins \{([^\}]+)\}\]} $text] {
+      dict set references $clock $pin 1
+    }
+    if {![dict exists $references clk] || [dict size [dict get $references clk]] != 1} {
+      puts "flat_timing: FAIL, the port budgets of clk have no single reference pin in $constraints_file"
+      exit 1
+    }
+    set reference [lindex [dict keys [dict get $references clk]] 0]
+    set pin [get_pins $reference]
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    puts $results "reference_clk $reference_mean $early $late $reference"
+    puts [format "flat_timing: %s %s, clk reference %.1f ps, pin %s at %.1f ps early and %.1f ps late" \
+      $corner $mode $reference_mean $reference $early $late]
   }
 
   # Report setup and hold
@@ -100,6 +157,24 @@ proc time_flat {} {
   report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 > $report_file
   report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 >> $report_file
   report_clock_skew -setup -digits 1 >> $report_file
+
+  # Report hold from the lane and trigger ports
+  foreach {group ports} {lane_data lane_data* lane_frame lane_frame lane_valid lane_valid trig trig} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay min -from [get_ports $ports] -group_path_count 1] {
+      set slack [get_property $path slack]
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+        set endpoint [get_full_name [get_property $path endpoint]]
+      }
+    }
+    if {$worst eq ""} {
+      puts $results "port_hold_$group none"
+      continue
+    }
+    puts $results "port_hold_$group $worst $endpoint"
+    puts [format "flat_timing: %s %s, hold from %s %.1f ps at %s" $corner $mode $group $worst $endpoint]
+  }
 
   # Measure the late clock arrival at every register
   # The late derate of the constraints applies to the clock network, so the

@@ -41,6 +41,7 @@ puts "$check: [dict get $options top-netlist] over [dict get $options tile-netli
 set failures {}
 set notes {}
 set rows {}
+set port_rows {}
 foreach corner [dict get $options corners] {
   foreach mode [dict get $options modes] {
     set name ${corner}_$mode
@@ -72,7 +73,12 @@ foreach corner [dict get $options corners] {
     }
     close $channel
     set missing {}
-    foreach key {parasitics setup_wns setup_tns hold_wns hold_tns latency_clk unclocked_registers} {
+    set keys {parasitics setup_wns setup_tns hold_wns hold_tns latency_clk unclocked_registers
+      port_hold_lane_data port_hold_lane_frame port_hold_lane_valid port_hold_trig}
+    if {$clocks eq "propagated"} {
+      lappend keys reference_clk
+    }
+    foreach key $keys {
       if {![dict exists $result $key]} {
         lappend missing $key
       }
@@ -134,6 +140,27 @@ foreach corner [dict get $options corners] {
     }
     lappend rows [format "%-3s %-8s %9.1f %11.1f %9.1f %11.1f   %s" $corner $mode $setup \
       [dict get $result setup_tns] $hold [dict get $result hold_tns] $latency]
+
+    # Keep the port budgets' reference and the hold of the lane and trigger ports
+    set port_row [format "%-3s %-8s" $corner $mode]
+    if {[dict exists $result reference_clk]} {
+      lassign [dict get $result reference_clk] mean early late pin
+      append port_row [format " %9.1f %9.1f %9.1f" $mean $early $late]
+    } else {
+      append port_row [format " %9s %9s %9s" - - -]
+    }
+    foreach group {lane_data lane_frame lane_valid trig} {
+      set slack [lindex [dict get $result port_hold_$group] 0]
+      if {$slack eq "none"} {
+        append port_row [format " %10s" untimed]
+      } else {
+        append port_row [format " %10.1f" $slack]
+      }
+    }
+    if {[dict exists $result reference_clk]} {
+      append port_row "   $pin"
+    }
+    lappend port_rows $port_row
   }
 }
 
@@ -147,6 +174,16 @@ foreach channel [list stdout $summary] {
   puts $channel [format "Limits at %s %s: insertion %.0f ps, skew %.0f ps" $judged_corner $judged_mode $insertion_limit $skew_limit]
   puts $channel $header
   foreach row $rows {
+    puts $channel $row
+  }
+  if {$clocks eq "propagated"} {
+    puts $channel "Port budgets of clk count from the mean arrival over the top's own registers, from the pin nearest it"
+  } else {
+    puts $channel "Port budgets of clk count from the ideal clock edge"
+  }
+  puts $channel [format "%-3s %-8s %9s %9s %9s %10s %10s %10s %10s   %s" corner mode mean "pin early" "pin late" \
+    lane_data lane_frame lane_valid trig "reference pin"]
+  foreach row $port_rows {
     puts $channel $row
   }
   foreach note [lsort -unique $notes] {
