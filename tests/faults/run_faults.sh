@@ -160,6 +160,28 @@ expect_fail mask_no_top "FAIL, no cell saf_top in build/tile/7_final.gds" \
   "$python" checks/mask_diff.py --old build/tile/7_final.gds --new build/tile/7_final.gds --top saf_top \
   --out "$out/mask/no_top.rpt"
 
+# Flat timing of a tile without a clock tree, whose registers the port
+# budgets' reference cannot leave out
+expect_fail flat_reference_tile_clocked "FAIL, [0-9]+ tile registers kept their clock" \
+  tclsh checks/flat_timing_check.tcl --out "$out/flat_reference" --corners FF --modes func \
+  --top-netlist build/synth/saf_top/synth.v --top-spef none --tile-netlist build/tile/4_place.v --tile-spef none
+
+# Tile budgets against the committed arrival reports, as derived and with
+# the lanes' maximum back at 300 ps, below their latest arrival; and the
+# arrival report's tile step on a hand-off with an unreadable figure
+mkdir -p "$out/budgets"
+sed '0,/-max [0-9]*/s//-max 300/' constraints/saf_tile_budgets.sdc > "$out/budgets/lane_max_300.sdc"
+budget_reports=(--ss constraints/budgets/tile_arrivals_SS.rpt --ff constraints/budgets/tile_arrivals_FF.rpt)
+expect_pass budgets_derived "tile_budgets: PASS" \
+  python3 checks/tile_budgets.py check "${budget_reports[@]}" --budgets constraints/saf_tile_budgets.sdc
+expect_fail budgets_lane_max "FAIL, 1 of [0-9]+ bounds broken: lane_data\\* lane_frame swap max 300 ps" \
+  python3 checks/tile_budgets.py check "${budget_reports[@]}" --budgets "$out/budgets/lane_max_300.sdc"
+echo "period 1000.0 direction {rst_n input} slack {} tiles {g_tile[0].u_tile {clock {150.0 170.0 x}" \
+  "group {rst_n {1 {40.0 p} {230.0 p} {} {}}}}}" > "$out/budgets/tile_pins.tcl"
+expect_fail tile_arrival_unreadable "FAIL, unreadable figure 'x'" \
+  env TILE_ARRIVAL_CORNER=FF TILE_ARRIVAL_STEP=tile TILE_ARRIVAL_GROUPS="rst_n {rst_n}" \
+  TILE_ARRIVAL_MEASURED="$out/budgets/tile_pins.tcl" $hold_tool checks/tile_arrival_report.tcl
+
 if [ "${#missed[@]}" -gt 0 ]; then
   echo "faults: FAIL, $detected bad inputs caught and $passed good inputs passed, missed: ${missed[*]}"
   exit 1
