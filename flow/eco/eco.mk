@@ -5,7 +5,8 @@
 # in eco/NAME, its design file designs/saf_top_NAME.json and its sign-off
 # configuration signoff/saf_top_NAME.toml. The stages work on the routed
 # top of the current base release. ECO 1 was folded into the sources of
-# release 2.0, and ECO 2 is made in metal on release 2.0.
+# release 2.0, and ECO 2, made in metal on release 2.0, into those of
+# release 3.0.
 ECO ?=
 ECO_NAME := $(ECO)
 ECO_BUILD := build/$(ECO_NAME)
@@ -105,7 +106,7 @@ eco-route: eco-repair
 eco-finish: eco-route eco-frozen-list
 	@cmp -s $(ECO_TOP)/frozen.toml $(ECO_FROZEN) \
 	  || { echo "eco: $(ECO_FROZEN) differs from the patch's report, run make eco-frozen"; exit 1; }
-	$(call eco_stage,6_final,$(ECO_TOP)/5_route.hash $(TOP_BACKEND) flow/top/finish.tcl $(FINISH_HOOK),$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef,$(ECO_ENV) FINISH_HOOK=$(CURDIR)/$(FINISH_HOOK) $(PNR) flow/top/finish.tcl)
+	$(call eco_stage,6_final,$(ECO_TOP)/5_route.hash $(TOP_BACKEND) flow/top/finish.tcl $(FINISH_HOOK) $(ROUTE_HOOK),$(ECO_TOP)/6_final.odb $(ECO_TOP)/6_final.def $(ECO_TOP)/6_final.v $(ECO_TOP)/6_final.spef,$(ECO_ENV) FINISH_HOOK=$(CURDIR)/$(FINISH_HOOK) $(PNR) flow/top/finish.tcl)
 	$(call eco_stage,6_gds,$(ECO_TOP)/6_final.hash $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/saf_tile.lef flow/top/gds.py,$(ECO_TOP)/6_final.gds,$(PYTHON_EXE) flow/top/gds.py --def $(ECO_TOP)/6_final.def \
 	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(foreach lef,$(TOP_KIT_LEF) $(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile.lef,--lef $(lef)) \
 	  $(foreach gds,$(TOP_KIT_GDS),--gds $(gds)) --block $(CURDIR)/$(TOP_TILE_GDS) --black-box fakeram_256x64 --top saf_top --out $(ECO_TOP)/6_final.gds)
@@ -142,3 +143,36 @@ eco-picture: eco-metal-finish
 	$(call eco_stage,picture,$(ECO_TOP)/6_final.hash $(ECO_TOP)/reports/2_spares.rpt flow/eco/picture.py flow/common/picture.py,$(ECO_PICTURE),\
 	  python3 flow/eco/picture.py --def $(ECO_TOP)/6_final.def $(foreach vt,L R SL,--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --lef $(TOP_TILE_VIEWS)/saf_tile.lef --change $(ECO_TOP)/reports/2_spares.rpt --out $(ECO_PICTURE))
+
+# Route the finished top again through the metal-only stages with no change,
+# and fail if the detailed router reworks any net. ROUTE_REWORK_TOP can name
+# another finished top's folder, which must hold 6_final.odb and 6_final.def.
+ROUTE_REWORK_TOP ?= $(TOP_BUILD)
+ROUTE_REWORK_BUILD ?= build/checks/route_rework
+ROUTE_REWORK_ENV = $(ECO_METAL_ENV) BUILD_DIR=$(CURDIR)/$(ROUTE_REWORK_BUILD) RELEASED_DIR=$(abspath $(ROUTE_REWORK_TOP)) \
+  ECO_SPARES=$(CURDIR)/flow/eco/no_change.tcl
+.PHONY: check-route-rework check-route-rework-rule
+check-route-rework: $(if $(filter $(TOP_BUILD),$(ROUTE_REWORK_TOP)),top-finish)
+	@rm -rf $(ROUTE_REWORK_BUILD)
+	@mkdir -p $(ROUTE_REWORK_BUILD)/logs
+	@for step in spare_map metal_route; do \
+	  echo "route_rework: $$step on $(ROUTE_REWORK_TOP)/6_final.odb"; \
+	  $(ROUTE_REWORK_ENV) $(PNR) flow/eco/$$step.tcl > $(ROUTE_REWORK_BUILD)/logs/$$step.log 2>&1 \
+	    || { tail -20 $(ROUTE_REWORK_BUILD)/logs/$$step.log; echo "route_rework: FAIL, $$step stopped, see $(ROUTE_REWORK_BUILD)/logs/$$step.log"; exit 1; }; \
+	  grep '^eco: ' $(ROUTE_REWORK_BUILD)/logs/$$step.log || true; \
+	done
+	@$(ROUTE_REWORK_ENV) ROUTE_REWORK_ROUTED=$(CURDIR)/$(ROUTE_REWORK_BUILD)/5_route.odb \
+	  ROUTE_REWORK_RELEASED=$(abspath $(ROUTE_REWORK_TOP))/6_final.def ROUTE_REWORK_OUT=$(CURDIR)/$(ROUTE_REWORK_BUILD) \
+	  $(PNR) checks/route_rework.tcl
+
+# Show the check failing on the finished top with the risers' layer rule of
+# the routing stages left in
+ROUTE_RULE_BUILD := build/checks/route_rework_rule
+check-route-rework-rule: top-finish
+	@mkdir -p $(ROUTE_RULE_BUILD)
+	@if $(MAKE) --no-print-directory -o top-finish check-route-rework ECO_ROUTE_HOOK=$(ROUTE_HOOK) \
+	  ROUTE_REWORK_BUILD=$(ROUTE_RULE_BUILD)/run > $(ROUTE_RULE_BUILD)/check.log 2>&1; then \
+	  echo "route_rework_rule: FAIL, the check passed with the layer rule left in, see $(ROUTE_RULE_BUILD)/check.log"; exit 1; fi
+	@grep -E '^route_rework: FAIL, [1-9][0-9]* of [0-9]+ nets rerouted' $(ROUTE_RULE_BUILD)/check.log \
+	  || { tail -5 $(ROUTE_RULE_BUILD)/check.log; echo "route_rework_rule: FAIL, the check stopped for another reason"; exit 1; }
+	@echo "route_rework_rule: PASS, the check fails with the layer rule left in"

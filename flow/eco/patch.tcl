@@ -283,111 +283,114 @@ foreach {iterm clock} $clock_pins {
 # clocked earlier and its hop into the new flops misses hold. So the anchor
 # is, by preference, a flop on their leaf whose chain successor shares it,
 # then any flop on that leaf, then any flop, each time the nearest, and it
-# drives its successor's scan input with no cell between them.
-set target_leaf [lindex [clock_source [lindex $new_registers 0]] 1]
-# A hop may pass through buffers and through the synthesis's own inverters
-proc chain_flops {chain} {
-  set block [ord::get_db_block]
-  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
-  set flops {}
-  while {1} {
-    set next ""
-    set hops [list $net]
-    while {$next eq "" && [llength $hops]} {
-      set hops [lassign $hops hop]
-      foreach term [$hop getITerms] {
-        if {![$term isInputSignal]} {
-          continue
-        }
-        set inst [$term getInst]
-        set master [[$inst getMaster] getName]
-        if {[string match SDF* $master] && [[$term getMTerm] getName] eq "SI"} {
-          set next $inst
-          break
-        }
-        if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
-          lappend hops [[$inst findITerm Y] getNet]
+# drives its successor's scan input with no cell between them. A change
+# without new flops leaves the chains as they are.
+if {[llength $new_registers]} {
+  set target_leaf [lindex [clock_source [lindex $new_registers 0]] 1]
+  # A hop may pass through buffers and through the synthesis's own inverters
+  proc chain_flops {chain} {
+    set block [ord::get_db_block]
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set flops {}
+    while {1} {
+      set next ""
+      set hops [list $net]
+      while {$next eq "" && [llength $hops]} {
+        set hops [lassign $hops hop]
+        foreach term [$hop getITerms] {
+          if {![$term isInputSignal]} {
+            continue
+          }
+          set inst [$term getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDF* $master] && [[$term getMTerm] getName] eq "SI"} {
+            set next $inst
+            break
+          }
+          if {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+            lappend hops [[$inst findITerm Y] getNet]
+          }
         }
       }
+      if {$next eq ""} {
+        return $flops
+      }
+      if {[llength $flops] > 100000} {
+        error "eco: chain $chain does not end"
+      }
+      lappend flops $next
+      set net [[$next findITerm QN] getNet]
     }
-    if {$next eq ""} {
-      return $flops
-    }
-    if {[llength $flops] > 100000} {
-      error "eco: chain $chain does not end"
-    }
-    lappend flops $next
-    set net [[$next findITerm QN] getNet]
   }
-}
-set chains {}
-foreach chain [dict get $scan_chains clk] {
-  dict set chains $chain [chain_flops $chain]
-  puts "eco: chain $chain holds [llength [dict get $chains $chain]] flops"
-}
-set anchor ""
-set anchor_chain ""
-dict for {chain flops} $chains {
-  foreach flop [lrange $flops 0 end-1] successor [lrange $flops 1 end] {
-    set direct 0
-    foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
-      if {[$iterm getInst] eq $successor && [[$iterm getMTerm] getName] eq "SI"} {
-        set direct 1
+  set chains {}
+  foreach chain [dict get $scan_chains clk] {
+    dict set chains $chain [chain_flops $chain]
+    puts "eco: chain $chain holds [llength [dict get $chains $chain]] flops"
+  }
+  set anchor ""
+  set anchor_chain ""
+  dict for {chain flops} $chains {
+    foreach flop [lrange $flops 0 end-1] successor [lrange $flops 1 end] {
+      set direct 0
+      foreach iterm [[[$flop findITerm QN] getNet] getITerms] {
+        if {[$iterm getInst] eq $successor && [[$iterm getMTerm] getName] eq "SI"} {
+          set direct 1
+        }
+      }
+      if {!$direct} {
+        continue
+      }
+      set rank 2
+      if {[lindex [clock_source $flop] 1] eq $target_leaf} {
+        set rank [expr {[lindex [clock_source $successor] 1] eq $target_leaf ? 0 : 1}]
+      }
+      lassign [center $flop] x y
+      set sum 0
+      foreach register $new_registers {
+        lassign [center $register] new_x new_y
+        incr sum [expr {abs($x - $new_x) + abs($y - $new_y)}]
+      }
+      if {$anchor eq "" || $rank < $anchor_rank || ($rank == $anchor_rank && $sum < $anchor_sum)} {
+        set anchor $flop
+        set anchor_chain $chain
+        set anchor_rank $rank
+        set anchor_sum $sum
       }
     }
-    if {!$direct} {
-      continue
-    }
-    set rank 2
-    if {[lindex [clock_source $flop] 1] eq $target_leaf} {
-      set rank [expr {[lindex [clock_source $successor] 1] eq $target_leaf ? 0 : 1}]
-    }
-    lassign [center $flop] x y
-    set sum 0
-    foreach register $new_registers {
-      lassign [center $register] new_x new_y
-      incr sum [expr {abs($x - $new_x) + abs($y - $new_y)}]
-    }
-    if {$anchor eq "" || $rank < $anchor_rank || ($rank == $anchor_rank && $sum < $anchor_sum)} {
-      set anchor $flop
-      set anchor_chain $chain
-      set anchor_rank $rank
-      set anchor_sum $sum
+  }
+  puts "eco: chain anchor [$anchor getName] of rank $anchor_rank on leaf buffer $target_leaf"
+  foreach register $new_registers {
+    [$register findITerm SE] connect [[$anchor findITerm SE] getNet]
+  }
+  set items {}
+  foreach register $new_registers {
+    lassign [center $register] x y
+    lappend items [list $register $x $y]
+  }
+  lassign [center $anchor] anchor_x anchor_y
+  set order [walk_from $items $anchor_x $anchor_y]
+  set previous_net [[$anchor findITerm QN] getNet]
+  set successor ""
+  foreach iterm [$previous_net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SI" && [$iterm isInputSignal]} {
+      set successor $iterm
     }
   }
-}
-puts "eco: chain anchor [$anchor getName] of rank $anchor_rank on leaf buffer $target_leaf"
-foreach register $new_registers {
-  [$register findITerm SE] connect [[$anchor findITerm SE] getNet]
-}
-set items {}
-foreach register $new_registers {
-  lassign [center $register] x y
-  lappend items [list $register $x $y]
-}
-lassign [center $anchor] anchor_x anchor_y
-set order [walk_from $items $anchor_x $anchor_y]
-set previous_net [[$anchor findITerm QN] getNet]
-set successor ""
-foreach iterm [$previous_net getITerms] {
-  if {[[$iterm getMTerm] getName] eq "SI" && [$iterm isInputSignal]} {
-    set successor $iterm
+  if {$successor eq ""} {
+    error "eco: [$anchor getName] drives no scan input on its own net"
   }
+  set chain_nets [list [$previous_net getName]]
+  foreach item $order {
+    set register [lindex $item 0]
+    [$register findITerm SI] connect $previous_net
+    set previous_net [[$register findITerm QN] getNet]
+  }
+  $successor disconnect
+  $successor connect $previous_net
+  lappend chain_nets [$previous_net getName]
+  set chain_length [expr {[llength [dict get $chains $anchor_chain]] + [llength $new_registers]}]
+  puts "eco: [llength $new_registers] flops go in behind [$anchor getName] on chain $anchor_chain, now $chain_length flops long"
 }
-if {$successor eq ""} {
-  error "eco: [$anchor getName] drives no scan input on its own net"
-}
-set chain_nets [list [$previous_net getName]]
-foreach item $order {
-  set register [lindex $item 0]
-  [$register findITerm SI] connect $previous_net
-  set previous_net [[$register findITerm QN] getNet]
-}
-$successor disconnect
-$successor connect $previous_net
-lappend chain_nets [$previous_net getName]
-set chain_length [expr {[llength [dict get $chains $anchor_chain]] + [llength $new_registers]}]
-puts "eco: [llength $new_registers] flops go in behind [$anchor getName] on chain $anchor_chain, now $chain_length flops long"
 
 # Legalize the new cells with every released cell held in place
 foreach inst [$block getInsts] {
@@ -428,7 +431,9 @@ puts "eco: wrote $build_dir/2_patch.odb"
 
 # Report what changed
 set channel [open $report_dir/2_patch.rpt w]
-puts $channel "chain $anchor_chain, after [$anchor getName], length $chain_length"
+if {[llength $new_registers]} {
+  puts $channel "chain $anchor_chain, after [$anchor getName], length $chain_length"
+}
 foreach cell $removed {
   puts $channel "removed [join $cell { }]"
 }

@@ -49,18 +49,32 @@ foreach inst [$block getInsts] {
     }
   }
 }
-proc report_patch_paths {label} {
+# A change without new flops has no paths into them, and one that only
+# moves pins has no new cells at all
+proc patch_path_options {} {
   global patch_pins patch_ends
+  set options {}
+  if {[llength $patch_pins]} {
+    lappend options [list -through $patch_pins]
+  }
+  if {[llength $patch_ends]} {
+    lappend options [list -to $patch_ends]
+  }
+  return $options
+}
+proc report_patch_paths {label} {
   puts "eco: $label, worst paths through the patch and into its flops"
   foreach corner {SS FF} {
     foreach kind {max min} {
-      report_checks -through $patch_pins -path_delay $kind -corner $corner -format end -group_path_count 5
-      report_checks -to $patch_ends -path_delay $kind -corner $corner -format end -group_path_count 5
+      foreach option [patch_path_options] {
+        report_checks {*}$option -path_delay $kind -corner $corner -format end -group_path_count 5
+      }
     }
   }
   foreach kind {max min} {
-    report_checks -through $patch_pins -path_delay $kind -format full_clock_expanded
-    report_checks -to $patch_ends -path_delay $kind -format full_clock_expanded
+    foreach option [patch_path_options] {
+      report_checks {*}$option -path_delay $kind -format full_clock_expanded
+    }
   }
 }
 
@@ -73,10 +87,9 @@ report_worst_slack -min
 # Repair only where the patch misses, with every released cell untouched:
 # buffers may go on released nets, but no released cell is sized or moved
 proc patch_slack {kind corner} {
-  global patch_pins patch_ends
   set slack ""
-  foreach paths [list [find_timing_paths -through $patch_pins -path_delay $kind -corner $corner] \
-                   [find_timing_paths -to $patch_ends -path_delay $kind -corner $corner]] {
+  foreach option [patch_path_options] {
+    set paths [find_timing_paths {*}$option -path_delay $kind -corner $corner]
     if {![llength $paths]} {
       error "eco: no $kind path through the patch or into its flops at $corner"
     }
@@ -87,9 +100,15 @@ proc patch_slack {kind corner} {
   }
   return $slack
 }
-set setup [expr {min([patch_slack max SS], [patch_slack max FF])}]
-set hold [expr {min([patch_slack min SS], [patch_slack min FF])}]
-puts [format "eco: patch setup slack %.1f ps, hold slack %.1f ps" $setup $hold]
+if {[llength [patch_path_options]]} {
+  set setup [expr {min([patch_slack max SS], [patch_slack max FF])}]
+  set hold [expr {min([patch_slack min SS], [patch_slack min FF])}]
+  puts [format "eco: patch setup slack %.1f ps, hold slack %.1f ps" $setup $hold]
+} else {
+  puts "eco: the patch adds no cells, so no path runs through it"
+  set setup $setup_margin
+  set hold $hold_margin
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 if {$setup < $setup_margin || $hold < $hold_margin} {
   set released_cells {}

@@ -22,6 +22,13 @@ if {[info exists ::env(ROUTE_HOOK)]} {
 }
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Drop the risers' layer rule, which the patch's global routes already keep.
+# The released routing stage leaves it in its database, and with it the
+# detailed router reworked 25 released nets of a patch that changed nothing.
+if {[info exists ::env(ROUTE_HOOK)]} {
+  release_route_rules
+}
+
 # Route the nets whose wires the patch took away, around the released wires
 puts "eco: detailed route"
 detailed_route -output_drc $report_dir/5_route_drc.rpt -verbose 1

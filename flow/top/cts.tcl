@@ -79,10 +79,9 @@ if {[info exists ::env(PLACE_HOOK)]} {
 # (run flat-1), since those nets lie at different depths of the tree and up
 # to 159 um away. The small tree has a root buffer in the middle of the SRAM
 # array, a buffer for each row of SRAMs, and each SRAM's clock gate beside its
-# clock pin. The root hangs on the net of the register tree that reaches it
-# early enough with the least delay to spare, and delay buffers ahead of the
-# root and of each gate take up the rest, measured on wires estimated from the
-# placement.
+# clock pin. The root hangs on the event memory's own branch of the register
+# tree, and delay buffers ahead of the root and of each gate take up the
+# rest, measured on wires estimated from the placement.
 
 # The nets of the tree below a port's net, each with the clock buffer that
 # drives it ("" for the port's own net)
@@ -268,52 +267,102 @@ puts [format "cts: registers' mean arrival %.1f ps, SRAM tree %.1f ps at most, r
 [$root findITerm A] disconnect
 estimate_parasitics -placement
 
-# Hang the root on the nearby tree net that reaches it by then with the least
-# to spare, a net's own arrival taken at its driver and its wire counted at
-# the estimated clock wire delay from its nearest pin. A far net would slow
-# the registers below it.
-lassign [$root getLocation] root_x root_y
-set best ""
-set candidates {}
+# Hang the root on the event memory's branch of the register tree, the
+# deepest tree net above every register of the event memory. The SRAMs then
+# share the clock path of the registers that read and write them, and the
+# choice follows the tree's shape. A search for the latest net early enough
+# chose among dozens of nets, whose order a change of the tile could turn.
+set sram_branch_cells u_memory.*
+set tree_parent [dict create]
+set tree_driver [dict create]
 foreach {net driver} [clock_tree_nets $clk_net] {
-  if {$driver eq ""} {
+  if {$driver ne ""} {
+    dict set tree_parent [$net getName] [[$driver findITerm A] getNet]
+    dict set tree_driver [$net getName] $driver
+  }
+}
+
+# The register-tree nets above a register's clock net, the port's net first.
+# A register behind a clock gate reaches the tree through the gate's clock pin.
+proc tree_path {net} {
+  global tree_parent clk_net
+  while {$net ne $clk_net && ![dict exists $tree_parent [$net getName]]} {
+    set input NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set input [[$iterm getInst] findITerm CLK]
+        if {$input eq "NULL"} {
+          set input [[$iterm getInst] findITerm A]
+        }
+      }
+    }
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+      return {}
+    }
+    set net [$input getNet]
+  }
+  set path [list $net]
+  while {[dict exists $tree_parent [$net getName]]} {
+    set net [dict get $tree_parent [$net getName]]
+    set path [linsert $path 0 $net]
+  }
+  return $path
+}
+
+# Keep the part of the path that every register of the event memory shares
+set branch_path ""
+set branch_registers 0
+foreach pin [get_pins -of_objects [get_cells $sram_branch_cells -filter "is_sequential==1"] -filter "is_clock==1"] {
+  set net [$block findNet [get_name [get_nets -of_objects $pin]]]
+  if {$net eq "NULL" || [set path [tree_path $net]] eq ""} {
     continue
   }
-  set distance ""
-  foreach iterm [$net getITerms] {
-    lassign [[$iterm getInst] getLocation] x y
-    set d [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
-    if {$distance eq "" || $d < $distance} {
-      set distance $d
-    }
+  if {$branch_path eq ""} {
+    set branch_path $path
   }
-  set estimate [expr {[named_arrival [$driver getName]/Y] + $sram_wire_delay * $distance}]
-  lappend candidates [list $distance $estimate [$net getName]]
+  set common 0
+  while {$common < [llength $path] && [lindex $path $common] eq [lindex $branch_path $common]} {
+    incr common
+  }
+  set branch_path [lrange $branch_path 0 [expr {$common - 1}]]
+  incr branch_registers
 }
-# Search the nearest ring first, then wider ones: a deeper tree may have no
-# net early enough near the SRAM strip
-foreach reach [lmap step {1 2 3} {expr {$step * $sram_source_distance}}] {
-  foreach candidate $candidates {
-    lassign $candidate distance estimate name
-    if {$distance <= $reach && $estimate <= $wanted && ($best eq "" || $estimate > $best_estimate)} {
-      set best [$block findNet $name]
-      set best_estimate $estimate
+if {!$branch_registers || [llength $branch_path] < 2} {
+  error "cts: the event memory's $branch_registers registers share no branch below the clk port's net"
+}
+puts "cts: the event memory's $branch_registers registers share [[lindex $branch_path end] getName], [expr {[llength $branch_path] - 1}] levels below the port"
+
+# Take the branch, or its parent while it comes too late. A net's arrival is
+# taken at its driver, and its wire to the root at the estimated clock wire
+# delay from its nearest pin.
+lassign [$root getLocation] root_x root_y
+foreach best [lreverse [lrange $branch_path 1 end]] {
+  set best_distance ""
+  foreach iterm [$best getITerms] {
+    lassign [[$iterm getInst] getLocation] x y
+    set distance [expr {(abs($x - $root_x) + abs($y - $root_y)) / double($dbu)}]
+    if {$best_distance eq "" || $distance < $best_distance} {
       set best_distance $distance
     }
   }
-  if {$best ne ""} {
+  set driver [dict get $tree_driver [$best getName]]
+  set best_estimate [expr {[named_arrival [$driver getName]/Y] + $sram_wire_delay * $best_distance}]
+  if {$best_estimate <= $wanted} {
     break
   }
+  puts [format "cts: %s reaches the SRAM tree's root at about %.1f ps, after %.1f ps, so its parent is taken" \
+    [$best getName] $best_estimate $wanted]
 }
-if {$best eq ""} {
-  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 20] {
-    lassign $candidate distance estimate name
-    puts [format "cts: %s lies %.1f um away and reaches the root at about %.1f ps" $name $distance $estimate]
-  }
-  error "cts: no tree net within [expr {3 * $sram_source_distance}] um reaches the SRAM tree's root by [format %.1f $wanted] ps"
+if {$best_estimate > $wanted} {
+  error "cts: no branch above the event memory reaches the SRAM tree's root by [format %.1f $wanted] ps"
+}
+if {$best_distance > 3 * $sram_source_distance} {
+  error [format "cts: the SRAM tree's branch %s lies %.1f um from its root, more than %d um" [$best getName] \
+    $best_distance [expr {3 * $sram_source_distance}]]
 }
 [$root findITerm A] connect $best
-puts [format "cts: SRAM tree root on %s, %.1f um away, about %.1f ps" [$best getName] $best_distance $best_estimate]
+puts [format "cts: SRAM tree root on %s, %d levels below the port, %.1f um away, about %.1f ps" [$best getName] \
+  [lsearch $branch_path $best] $best_distance $best_estimate]
 
 # Pad the root until the latest SRAM pin is within a pad of the registers'
 # mean, then each pin's buffer until its pin is too

@@ -42,6 +42,14 @@ if {$drc_count > 0} {
 puts "finish: the router's check found no fault"
 check_antennas -report_file $report_dir/6_final_antenna.rpt
 
+# Take the routing stages' layer rules off the finished top. The database
+# keeps them, and a later ECO's detailed route would rework released nets to
+# meet them.
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+  release_route_rules
+}
+
 # Write the final views before extraction, which drops the router's patches
 write_db $build_dir/6_final.odb
 write_def $build_dir/6_final.def

@@ -115,7 +115,7 @@ top-power-sources: top-pdn
 top-finish: top-route
 	@cmp -s $(TOP_BUILD)/power_sources.toml $(TOP_POWER_SOURCES) \
 	  || { echo "top: $(TOP_POWER_SOURCES) differs from the grid's bumps, run make top-power-sources"; exit 1; }
-	$(call top_stage,6_final,$(TOP_BUILD)/5_route.hash $(TOP_BACKEND) flow/top/finish.tcl $(FINISH_HOOK),$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef,$(TOP_BACKEND_ENV) FINISH_HOOK=$(CURDIR)/$(FINISH_HOOK) $(PNR) flow/top/finish.tcl)
+	$(call top_stage,6_final,$(TOP_BUILD)/5_route.hash $(TOP_BACKEND) flow/top/finish.tcl $(FINISH_HOOK) $(ROUTE_HOOK),$(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.def $(TOP_BUILD)/6_final.v $(TOP_BUILD)/6_final.spef,$(TOP_BACKEND_ENV) FINISH_HOOK=$(CURDIR)/$(FINISH_HOOK) $(PNR) flow/top/finish.tcl)
 	$(call top_stage,6_gds,$(TOP_BUILD)/6_final.hash $(TOP_TILE_GDS) $(TOP_TILE_VIEWS)/saf_tile.lef flow/top/gds.py,$(TOP_BUILD)/6_final.gds,$(PYTHON_EXE) flow/top/gds.py --def $(TOP_BUILD)/6_final.def \
 	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt $(foreach lef,$(TOP_KIT_LEF) $(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile.lef,--lef $(lef)) \
 	  $(foreach gds,$(TOP_KIT_GDS),--gds $(gds)) --block $(CURDIR)/$(TOP_TILE_GDS) --black-box fakeram_256x64 --top saf_top --out $(TOP_BUILD)/6_final.gds)

@@ -182,6 +182,16 @@ expect_fail tile_arrival_unreadable "FAIL, unreadable figure 'x'" \
   env TILE_ARRIVAL_CORNER=FF TILE_ARRIVAL_STEP=tile TILE_ARRIVAL_GROUPS="rst_n {rst_n}" \
   TILE_ARRIVAL_MEASURED="$out/budgets/tile_pins.tcl" $hold_tool checks/tile_arrival_report.tcl
 
+# Route rework check without the routed top, and without the finished top's
+# view. The check on a finished top with the risers' layer rule left in
+# needs the routed top, which CI does not build: make check-route-rework-rule.
+expect_fail route_rework_missing_routed "FAIL, missing input .*no_such_top.odb" \
+  env ROUTE_REWORK_ROUTED="$out/no_such_top.odb" ROUTE_REWORK_RELEASED=build/tile/7_final.def \
+  ROUTE_REWORK_OUT="$out/route_rework" $hold_tool checks/route_rework.tcl
+expect_fail route_rework_missing_released "FAIL, missing input .*no_such_top.def" \
+  env ROUTE_REWORK_ROUTED=build/tile/7_final.def ROUTE_REWORK_RELEASED="$out/no_such_top.def" \
+  ROUTE_REWORK_OUT="$out/route_rework" $hold_tool checks/route_rework.tcl
+
 if [ "${#missed[@]}" -gt 0 ]; then
   echo "faults: FAIL, $detected bad inputs caught and $passed good inputs passed, missed: ${missed[*]}"
   exit 1

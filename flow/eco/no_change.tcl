@@ -1,0 +1,1 @@
+# No change, for routing a finished top again as it is
