@@ -12,13 +12,28 @@ PLACE_HOOK ?= tools/pnr_place_hook.tcl
 TOP_PLACE_HOOK ?= $(firstword $(wildcard tools/pnr_top_place_hook.tcl) $(PLACE_HOOK))
 STAGE ?= tclsh flow/stage.tcl
 
+# The top is placed, repaired and routed on a budget view of the tile: the
+# tile's views with every budgeted arc replaced by the tile's port budget,
+# so that the top is closed to the budgets that the tile is signed off with
+# and not to the tile's own slack. The maximum delays are asked 5 ps inside
+# the budgets. The minimum delays are asked 3 ps inside, because a hold
+# check already takes the tile's clock pin at its late arrival, after the
+# budgets' reference. The slews are those at the tiles' clock pins (run
+# budgets-1). Sign-off and the project's checks read the tile's own views.
+TOP_BUDGET_VIEWS := $(TOP_BUILD)/budget_views
+TOP_BUDGET_GROUPS := lane_data* advance bcast_in* bcast_out* cfg_data* sum_data*
+TOP_BUDGET_MARGIN_MAX := 5
+TOP_BUDGET_MARGIN_MIN := 3
+TOP_BUDGET_SLEW_SS := 32
+TOP_BUDGET_SLEW_FF := 21
+
 TOP_ENV = env FLOW_DIR=$(CURDIR)/flow BUILD_DIR=$(CURDIR)/$(TOP_BUILD) THREADS=$(TOP_THREADS) \
   TOP_NETLIST=$(CURDIR)/$(TOP_NETLIST) TOP_SDC=$(CURDIR)/constraints/saf_top_flow.sdc \
-  TILE_LEF=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile.lef TILE_LIB=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_ss.lib \
+  TILE_LEF=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile.lef TILE_LIB=$(CURDIR)/$(TOP_BUDGET_VIEWS)/saf_tile_ss.lib \
   TILE_LIB_TT=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_tt.lib \
   PLACE_HOOK=$(CURDIR)/$(TOP_PLACE_HOOK)
 TOP_COMMON := flow/top/settings.tcl flow/common/platform.tcl
-TOP_TILE_INPUTS := $(TOP_TILE_VIEWS)/saf_tile.lef $(TOP_TILE_VIEWS)/saf_tile_ss.lib
+TOP_TILE_INPUTS := $(TOP_TILE_VIEWS)/saf_tile.lef $(TOP_BUDGET_VIEWS)/saf_tile_ss.lib
 TOP_LOGS := $(TOP_BUILD)/logs
 
 # Run one stage through the stage runner, log it and show its progress lines.
@@ -47,8 +62,19 @@ top-pin-table:
 	python3 flow/top/pin_table.py table --def $(PIN_TABLE_DEF) --release $(PIN_TABLE_RELEASE) \
 	  --macro saf_tile --macro fakeram_256x64 --out $(TOP_PIN_TABLE)
 
+# Write the tile's budget views for the slow and fast corners
+.PHONY: top-budget-views
+top-budget-views: $(TOP_TILE_VIEWS_TARGET)
+	$(call top_stage,budget_views,$(TOP_TILE_VIEWS)/saf_tile_ss.lib $(TOP_TILE_VIEWS)/saf_tile_ff.lib constraints/saf_tile_budgets.sdc flow/top/budget_view.py,\
+	  $(TOP_BUDGET_VIEWS)/saf_tile_ss.lib $(TOP_BUDGET_VIEWS)/saf_tile_ff.lib,\
+	  sh -c 'mkdir -p $(TOP_BUDGET_VIEWS) \
+	  && python3 flow/top/budget_view.py --lib $(TOP_TILE_VIEWS)/saf_tile_ss.lib --budgets constraints/saf_tile_budgets.sdc \
+	    --sides $(addsuffix :max,$(TOP_BUDGET_GROUPS)) --margin $(TOP_BUDGET_MARGIN_MAX) --clock-slew $(TOP_BUDGET_SLEW_SS) --out $(TOP_BUDGET_VIEWS)/saf_tile_ss.lib \
+	  && python3 flow/top/budget_view.py --lib $(TOP_TILE_VIEWS)/saf_tile_ff.lib --budgets constraints/saf_tile_budgets.sdc \
+	    --sides $(addsuffix :min,$(TOP_BUDGET_GROUPS)) --margin $(TOP_BUDGET_MARGIN_MIN) --clock-slew $(TOP_BUDGET_SLEW_FF) --out $(TOP_BUDGET_VIEWS)/saf_tile_ff.lib')
+
 # The floorplan fails where a pin, the die or the core differs from the pin table
-top-floorplan: $(TOP_TILE_VIEWS_TARGET) $(if $(filter build/synth/saf_top/synth.v,$(TOP_NETLIST)),synth-top)
+top-floorplan: top-budget-views $(if $(filter build/synth/saf_top/synth.v,$(TOP_NETLIST)),synth-top)
 	$(call top_stage,1_floorplan,$(TOP_NETLIST) $(TOP_TILE_INPUTS) $(TOP_COMMON) flow/common/platform_lef.tcl flow/top/floorplan.tcl $(TOP_PIN_TABLE) constraints,$(TOP_BUILD)/1_floorplan.odb,$(TOP_ENV) PIN_TABLE=$(CURDIR)/$(TOP_PIN_TABLE) $(PNR) flow/top/floorplan.tcl)
 
 top-pdn: top-floorplan
@@ -77,10 +103,10 @@ top-layout: top-picture top-check top-ir
 
 # Clock tree, routing and finishing
 TOP_BACKEND := $(TOP_COMMON) flow/top/backend_settings.tcl flow/top/corners.tcl flow/top/report.tcl \
-  $(TOP_TILE_VIEWS)/saf_tile_ff.lib flow/top/flow_exceptions.tcl constraints $(TOP_PLACE_HOOK)
+  $(TOP_BUDGET_VIEWS)/saf_tile_ff.lib flow/top/flow_exceptions.tcl constraints $(TOP_PLACE_HOOK)
 ROUTE_HOOK ?= tools/pnr_top_route_hook.tcl
 REPAIR_HOOK ?= tools/pnr_top_repair_hook.tcl
-TOP_BACKEND_ENV = $(TOP_ENV) TILE_LIB_FF=$(CURDIR)/$(TOP_TILE_VIEWS)/saf_tile_ff.lib ROUTE_HOOK=$(CURDIR)/$(ROUTE_HOOK)
+TOP_BACKEND_ENV = $(TOP_ENV) TILE_LIB_FF=$(CURDIR)/$(TOP_BUDGET_VIEWS)/saf_tile_ff.lib ROUTE_HOOK=$(CURDIR)/$(ROUTE_HOOK)
 
 .PHONY: top-cts top-groute top-route top-finish
 
