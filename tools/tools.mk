@@ -21,3 +21,4 @@ ECO_COMPARE = python3 tools/eco_compare.py --threads $(SYNTH_THREADS)
 # Messages of the tools that the make recipes pick out of their logs
 SYNTH_LOG_MESSAGES := FLOW-04[0-2]
 PNR_LOG_MESSAGES := GRT-9038|DRT-0199|DRT-9903|LPN-0001\] (clock_tree|global_route|detailed_route|repair_timing)
+PNR_ROUTE_LOG_MESSAGES := GRT-0(096|101)|DRT-9[0-9]+.*violations
