@@ -37,7 +37,7 @@ eco-synth: eco-sources
 	  sh -c '$(SYNTH) -top saf_top -out $(ECO_SYNTH) -sdc constraints/saf_top_func.sdc -reset rst_n -reset presetn -clock clk -clock pclk \
 	  -blackbox saf_tile -liberty $(LIB_DIR)/fakeram_256x64.lib -- $(ECO_SOURCES) > $(ECO_SYNTH)/synth.log 2>&1' \
 	  || { tail -40 $(ECO_SYNTH)/synth.log; echo "eco-synth failed, see $(ECO_SYNTH)/synth.log"; exit 1; }
-	@grep -E '^(synth:|cells|registers|area|worst slack|total negative)|FLOW-04[0-2]' $(ECO_SYNTH)/synth.log
+	@grep -E '^(synth:|cells|registers|area|worst slack|total negative)|$(SYNTH_LOG_MESSAGES)' $(ECO_SYNTH)/synth.log
 	tclsh flow/cell_report.tcl $(ECO_SYNTH)/synth.v $(ECO_SYNTH)/counts.rpt
 
 # Prove the patched synthesis equal to the patched RTL
@@ -63,7 +63,7 @@ define eco_stage
 	  || { mv $(ECO_LOGS)/$(1).new $(ECO_LOGS)/$(1).log; tail -40 $(ECO_LOGS)/$(1).log; echo "eco: $(1) failed, see $(ECO_LOGS)/$(1).log"; exit 1; }
 	@if grep -q '^stage $(1): up to date' $(ECO_LOGS)/$(1).new; then cat $(ECO_LOGS)/$(1).new; rm $(ECO_LOGS)/$(1).new; \
 	  else mv $(ECO_LOGS)/$(1).new $(ECO_LOGS)/$(1).log; \
-	  grep -E '^(stage|eco|finish|gds|tns|wns|worst|Design area)|GRT-0(096|101)|DRT-9[0-9]+.*violations' $(ECO_LOGS)/$(1).log || true; fi
+	  grep -E '^(stage|eco|finish|gds|tns|wns|worst|Design area)|$(PNR_ROUTE_LOG_MESSAGES)' $(ECO_LOGS)/$(1).log || true; fi
 endef
 
 .PHONY: eco-start eco-compare eco-diff eco-patch eco-repair eco-route eco-finish eco-layout eco-frozen eco-frozen-list

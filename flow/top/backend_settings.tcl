@@ -14,10 +14,9 @@ set sram_root_buffer BUFx16f_ASAP7_75t_L
 set sram_pad_buffer BUFx2_ASAP7_75t_L
 # estimated delay of a clock wire, in ps/um, to choose the SRAM tree's source
 set sram_wire_delay 0.2
-# the farthest that the SRAM tree's source net may lie from its root, in um.
-# The SRAMs' clock gates add about 70 ps to the small tree, so its root hangs
-# one level higher in the register tree, whose nets there lie farther apart.
-set sram_source_distance 80
+# the farthest that the SRAM tree's source net, the event memory's branch
+# of the register tree or its parent, may lie from the small tree's root, in um
+set sram_source_distance 240
 # the SRAM pins' allowed lead on the registers' mean arrival, in ps
 set sram_pad_tolerance 8
 set sram_pad_rounds 16

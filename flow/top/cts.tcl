@@ -356,9 +356,9 @@ foreach best [lreverse [lrange $branch_path 1 end]] {
 if {$best_estimate > $wanted} {
   error "cts: no branch above the event memory reaches the SRAM tree's root by [format %.1f $wanted] ps"
 }
-if {$best_distance > 3 * $sram_source_distance} {
+if {$best_distance > $sram_source_distance} {
   error [format "cts: the SRAM tree's branch %s lies %.1f um from its root, more than %d um" [$best getName] \
-    $best_distance [expr {3 * $sram_source_distance}]]
+    $best_distance $sram_source_distance]
 }
 [$root findITerm A] connect $best
 puts [format "cts: SRAM tree root on %s, %d levels below the port, %.1f um away, about %.1f ps" [$best getName] \

@@ -45,7 +45,7 @@ define top_stage
 	  || { mv $(TOP_LOGS)/$(1).new $(TOP_LOGS)/$(1).log; tail -40 $(TOP_LOGS)/$(1).log; echo "top: $(1) failed, see $(TOP_LOGS)/$(1).log"; exit 1; }
 	@if grep -q '^stage $(1): up to date' $(TOP_LOGS)/$(1).new; then cat $(TOP_LOGS)/$(1).new; rm $(TOP_LOGS)/$(1).new; \
 	  else mv $(TOP_LOGS)/$(1).new $(TOP_LOGS)/$(1).log; \
-	  grep -E '^(stage|floorplan|scan|pdn|place|legal|ir|picture|cts|route|finish|gds|tns|wns|worst|Design area)|GRT-0(096|101)|DRT-9[0-9]+.*violations' $(TOP_LOGS)/$(1).log || true; fi
+	  grep -E '^(stage|floorplan|scan|pdn|place|legal|ir|picture|cts|route|finish|gds|tns|wns|worst|Design area)|$(PNR_ROUTE_LOG_MESSAGES)' $(TOP_LOGS)/$(1).log || true; fi
 endef
 
 .PHONY: top-start top-pin-table top-floorplan top-pdn top-place top-ir top-picture top-check top-early top-layout
