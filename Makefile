@@ -113,6 +113,9 @@ signoff-tile: tile-layout tile-final-views
 signoff-top: signoff-tile top-layout top-finish top-start
 	signoff run signoff/saf_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# Run the project's own checks on both routed levels
+# Run the project's own checks on both routed levels, the top's arrivals
+# against the tile's budgets and a detailed route of the finished top with
+# nothing to do among them
 signoff-checks: tile-finish tile-final-views top-finish
-	$(MAKE) check-reset-x-final check-slvt-final check-scan-final check-flat-timing check-clock-latency
+	$(MAKE) check-reset-x-final check-slvt-final check-scan-final check-flat-timing check-clock-latency \
+	  check-tile-budgets check-route-rework
