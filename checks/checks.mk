@@ -38,18 +38,18 @@ PLACED_VIEW_TOOL := openroad -no_splash -threads 2 -exit
 checks: check-reset-x check-reset-x-placed check-slvt check-scan-tile check-scan-top-placed
 
 # Reset from unknown on RTL, on the top's netlist with tile RTL, and on both netlists
-check-reset-x: bench-cases synth-tile synth-top
+check-reset-x: synth-tile synth-top
 	$(CHECK_TOOL)/reset_x_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/reset_x/rtl
 	$(CHECK_TOOL)/reset_x_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/reset_x/top_netlist \
 	  --top $(TOP_SYNTH_NETLIST)
 	$(CHECK_TOOL)/reset_x_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/reset_x/netlists \
 	  --top $(TOP_SYNTH_NETLIST) --tile $(TILE_SYNTH_NETLIST)
 
-check-reset-x-placed: bench-cases $(PLACED_VIEWS)/saf_top.v tile-place
+check-reset-x-placed: $(PLACED_VIEWS)/saf_top.v tile-place
 	$(CHECK_TOOL)/reset_x_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(CHECKS_BUILD)/reset_x/placed \
 	  --top $(PLACED_VIEWS)/saf_top.v --tile $(TILE_PLACED_NETLIST)
 
-check-reset-x-final: bench-cases
+check-reset-x-final:
 	$(CHECK_TOOL)/reset_x_check.tcl --sim $(CHECK_SIM) --seed $(CHECK_SEED) --out $(FINAL_CHECKS)/reset_x/final \
 	  --top $(FLAT_TOP_NETLIST) --tile $(FLAT_TILE_NETLIST)
 
