@@ -53,7 +53,8 @@
       "+test=swaps",
       "+test=reset_lengths",
       "+test=refused",
-      "+test=unaligned"
+      "+test=unaligned",
+      "+test=reset_transfers"
     ]
   },
   "spec": "doc/interface.rst",

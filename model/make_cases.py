@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from saf_model import (
     EVENT_ADDRESS, EVENT_COUNT_ADDRESS, FRAME_ERROR, OVERRUN, REFUSED_ADDRESS,
     START_ADDRESS, STATUS_ADDRESS, UNALIGNED, random_event, sweep_event)
-from saf_program import Program, event_writes, memory_address, read, write, write_case
+from saf_program import DURING_RESET, Program, event_writes, memory_address, read, write, write_case
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 FOLDER = os.path.join(ROOT, "tests", "cases")
@@ -628,7 +628,66 @@ def unaligned():
     return program
 
 
-RUNS = [workload, reset_idle, stalls, apb_access, resets, swaps, reset_lengths, refused, unaligned]
+def cut_writes(program, offsets, settle=12, kind="r"):
+    """A reset from the APB side at each offset into a memory write. The read
+    of a word in the next row comes first, settle pclk cycles after the
+    reset, then a read of the cut word. After rst_n its value must agree
+    with the write's answer, and presetn leaves the write no answer."""
+    rng = program.rng
+    for number, offset in enumerate(offsets):
+        cycle, phase = divmod(offset, 100)
+        row = 240 + 2 * (number % 4)
+        word = rng.randrange(30)
+        target = memory_address(row, word)
+        neighbour = memory_address(row + 1, word)
+        cut = write(target, rng.getrandbits(32), reset=kind, reset_at=cycle, reset_phase=phase)
+        check = read(target)
+        program.apb([write(target, rng.getrandbits(32), delay=settle), write(neighbour, rng.getrandbits(32)), cut,
+                     read(neighbour, delay=settle), check])
+        if kind == "r":
+            program.effect(cut, check)
+
+
+def reset_transfers():
+    program = Program("reset_transfers", 10)
+    rng = program.rng
+    program.stall(8)
+
+    # Transfers that start while rst_n is held end with pslverr and have no
+    # effect, which the reads after the reset show
+    program.label("during")
+    kept = memory_address(230, 5)
+    program.apb([write(kept, rng.getrandbits(32)), write(EVENT_COUNT_ADDRESS, 3), write(REFUSED_ADDRESS, 0)])
+    inside = [write(kept, rng.getrandbits(32)), read(kept), write(memory_address(231, 29), 0, strobe=0x3),
+              write(EVENT_COUNT_ADDRESS, 5), read(EVENT_COUNT_ADDRESS), write(START_ADDRESS, 1), status_read(),
+              read(EVENT_ADDRESS), refused_read(), write(STATUS_ADDRESS, 0xFFFFFFFF), read(0x9000)]
+    for access in inside:
+        access.reset = "r"
+        access.reset_at = DURING_RESET
+        program.apb([access, read(kept, delay=12), read(EVENT_COUNT_ADDRESS), status_read()])
+
+    # Cut a memory write by rst_n in each clk cycle of the transfer
+    program.label("cut_writes")
+    cut_writes(program, range(0, 600, 10))
+
+    # The same with clk slower than pclk, in steps of half a clk cycle
+    program.label("slow_cut_writes")
+    program.stall(8)
+    program.clock(40.0)
+    cut_writes(program, range(0, 4600, 200))
+
+    # Cut a memory write by presetn in each half clk cycle, so that it meets
+    # the access waiting on the clk side and the one that has reached the
+    # memory, whose answer is dropped
+    program.label("slow_cut_presetn")
+    cut_writes(program, range(0, 4600, 200), settle=0, kind="p")
+    program.stall(8)
+    program.clock(0.0)
+    program.frames(3)
+    return program
+
+
+RUNS = [workload, reset_idle, stalls, apb_access, resets, swaps, reset_lengths, refused, unaligned, reset_transfers]
 
 
 def main():

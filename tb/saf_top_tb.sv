@@ -10,7 +10,7 @@ module saf_top_tb;
   localparam int TRANSFER_LIMIT = 500;
   localparam real WATCHDOG_NS = 1.0e6;
 
-  // Cases of the patched design, read from the project's root
+  // Cases, read from the project's root
   localparam string CASES = "tests/cases/";
 
   // answers expected of a transfer
@@ -18,6 +18,9 @@ module saf_top_tb;
   localparam int ANSWER_ERROR = 1;
   localparam int ANSWER_EITHER = 2;
   localparam int ANSWER_ABANDONED = 3;
+
+  // reset_at of a transfer that starts while rst_n is held
+  localparam int DURING_RESET = -2;
 
   // output expected in a cycle
   localparam int EXPECT_NONE = 0;
@@ -134,6 +137,8 @@ module saf_top_tb;
   int apb_go = 0;
   int apb_done = 0;
   int apb_checked = 0;
+  int agreements_checked = 0;
+  int reset_ready_checked = 0;
   int transfers = 0;
 
   // minimum reset lengths in ns
@@ -445,8 +450,13 @@ module saf_top_tb;
 
 
   realtime presetn_release_time = -1.0;
+  int pulses_running = 0;
   bit trigger_busy = 1'b0;
   logic [31:0] read_data_of [int];
+  logic [31:0] expected_of [int];
+  logic [31:0] other_of [int];
+  logic [31:0] mask_of [int];
+  logic answer_of [int];
 
   // Start the next transfer on a pclk falling edge
   task automatic align_to_pclk();
@@ -480,8 +490,22 @@ module saf_top_tb;
     abandoned = 1'b0;
     reset_started = 1'b0;
 
+    // Start the transfer two pclk cycles into an rst_n pulse, once the port
+    // has seen it
+    if (reset_kind == "r" && reset_at == DURING_RESET) begin
+      pulses_running++;
+      fork
+        begin
+          pulse_reset(reset_kind, reset_phase / 10.0);
+          pulses_running--;
+        end
+      join_none
+      reset_started = 1'b1;
+      repeat (2) @(negedge pclk);
+    end
+
     // A reset before the transfer ends in the cycle before its setup phase
-    if (reset_kind != "n" && reset_at < 0) begin
+    if (reset_kind != "n" && reset_at < 0 && reset_at != DURING_RESET) begin
       pulse_reset(reset_kind, reset_phase / 10.0);
       if (presetn_apb !== 1'b1 || rst_n_apb !== 1'b1) fail("reset pulse did not end");
       align_to_pclk();
@@ -496,10 +520,12 @@ module saf_top_tb;
     pstrb = write ? strobe : 4'($urandom);
     pprot = 3'($urandom);
     if (reset_kind != "n" && reset_at >= 0) begin
+      pulses_running++;
       fork
         begin
           repeat (reset_at) @(posedge pclk);
           pulse_reset(reset_kind, reset_phase / 10.0);
+          pulses_running--;
         end
       join_none
       reset_started = 1'b1;
@@ -549,7 +575,13 @@ module saf_top_tb;
       penable = 1'b0;
     end else begin
       apb_checked++;
-      if (!write && pslverr === 1'b0) read_data_of[transfers] = prdata;
+      answer_of[transfers] = pslverr;
+      if (!write && pslverr === 1'b0) begin
+        read_data_of[transfers] = prdata;
+        expected_of[transfers] = read_data;
+        other_of[transfers] = other;
+        mask_of[transfers] = mask;
+      end
       if (answer == ANSWER_OKAY && pslverr !== 1'b0) begin
         fail($sformatf("transfer %0d %s %04h: pslverr %b, expected 0", transfers, write ? "write" : "read", address, pslverr));
       end else if (answer == ANSWER_ERROR && pslverr !== 1'b1) begin
@@ -572,9 +604,10 @@ module saf_top_tb;
       @(negedge pclk);
     end
 
-    // Let a reset that started in the transfer run to its end
+    // Let a reset of the transfer run to its end, also one that starts
+    // only after the transfer has ended
     if (reset_started) begin
-      wait (rst_n_apb === 1'b1 && presetn_apb === 1'b1);
+      wait (pulses_running == 0);
       align_to_pclk();
     end
     transfers++;
@@ -635,6 +668,7 @@ module saf_top_tb;
         continue;
       end
       if (line[0] == "a") begin
+        agreements_checked++;
         code = $sscanf(line, "a %d %d %d %d", first, first_bit, second, second_bit);
         if (code != 4) begin
           fail($sformatf("unreadable APB line: %s", line));
@@ -644,6 +678,26 @@ module saf_top_tb;
           fail($sformatf("transfer %0d bit %0d is %b and transfer %0d bit %0d is %b, expected equal",
                          first, first_bit, read_data_of[first][first_bit],
                          second, second_bit, read_data_of[second][second_bit]));
+        end
+        continue;
+      end
+      // A write cut by a reset answers without error exactly when it landed,
+      // which a later read of its word shows
+      if (line[0] == "e") begin
+        agreements_checked++;
+        code = $sscanf(line, "e %d %d", first, second);
+        if (code != 2) begin
+          fail($sformatf("unreadable APB line: %s", line));
+        end else if (!answer_of.exists(first) || !read_data_of.exists(second)) begin
+          fail($sformatf("transfers %0d and %0d: no answer or read data to compare", first, second));
+        end else if (answer_of[first] === 1'b0 && ((read_data_of[second] ^ other_of[second]) & mask_of[second]) !== 32'h0) begin
+          fail($sformatf("transfer %0d ended without error, but read %0d gives %08h, not the written %08h",
+                         first, second, read_data_of[second], other_of[second]));
+        end else if (answer_of[first] === 1'b1 && ((read_data_of[second] ^ expected_of[second]) & mask_of[second]) !== 32'h0) begin
+          fail($sformatf("transfer %0d ended with pslverr, but read %0d gives %08h, not the old %08h",
+                         first, second, read_data_of[second], expected_of[second]));
+        end else if (answer_of[first] !== 1'b0 && answer_of[first] !== 1'b1) begin
+          fail($sformatf("transfer %0d: pslverr %b", first, answer_of[first]));
         end
         continue;
       end
@@ -679,6 +733,7 @@ module saf_top_tb;
   end
 
   always @(negedge pclk) begin
+    if (presetn !== 1'b1 && presetn_low_edges >= 2) reset_ready_checked++;
     if (presetn !== 1'b1 && presetn_low_edges >= 2 && pready !== 1'b0) begin
       fail($sformatf("pready is %b while presetn is asserted, %0d pclk edges into the reset, transfer %0d",
                      pready, presetn_low_edges, transfers));
@@ -719,6 +774,9 @@ module saf_top_tb;
     if (outputs_checked == 0) begin
       fail("no output cycle was checked");
     end
+    $display("run %s: %0d checks (%0d output cycles, %0d transfers, %0d agreements, %0d pclk cycles of presetn)",
+             test_name, outputs_checked + apb_checked + agreements_checked + reset_ready_checked,
+             outputs_checked, apb_checked, agreements_checked, reset_ready_checked);
     foreach (case_errors[name]) begin
       $display("run %s: case %s failed %0d checks", test_name, name, case_errors[name]);
     end
