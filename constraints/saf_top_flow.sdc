@@ -13,3 +13,9 @@ set_case_analysis 0 [get_ports test_mode]
 
 source [file join [file dirname [info script]] saf_top.sdc]
 source [file join [file dirname [info script]] saf_top_scan.sdc]
+
+# Keep 50 ps of every slew limit in hand. The sign-off's extraction read
+# the slew at the end of long top nets up to 13% above the flow's: three
+# hold buffers on bcast_out nets at 341 to 363 ps against their 320 ps
+# (run release-3.0-record).
+set_max_transition 270 [current_design]
