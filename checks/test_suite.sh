@@ -37,9 +37,6 @@ report() {
   fi
 }
 
-# Write the bench's cases once, before the benches start side by side
-make --no-print-directory bench-cases || exit 1
-
 # Start the side-by-side targets, each with its share of the cores
 declare -A pids
 if [ "${#parallel[@]}" -gt 0 ]; then
