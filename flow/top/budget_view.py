@@ -11,6 +11,7 @@ parser.add_argument("--budgets", required=True, help="the tile's budget constrai
 parser.add_argument("--sides", nargs="+", required=True, help="GROUP:max or GROUP:min, GROUP a port pattern of the budgets")
 parser.add_argument("--margin", type=float, required=True, help="ps asked of the top beyond each budget")
 parser.add_argument("--clock-slew", type=float, required=True, help="clock slew at the tile's clock pin, ps")
+parser.add_argument("--output-load", type=float, default=5.0, help="the tile's own output load in its sign-off, fF")
 parser.add_argument("--period", type=float, default=1000.0)
 parser.add_argument("--setup-uncertainty", type=float, default=30.0)
 parser.add_argument("--hold-uncertainty", type=float, default=10.0)
@@ -86,6 +87,46 @@ def arc_value(direction, side, budget):
     return "rising_edge", insertion + args.hold_uncertainty - budget - args.margin
 
 
+# Shift each row of an output arc's delay table so that it reads the
+# budget's value at the tile's own output load, and keeps its slope over the
+# load. A flat table would leave the timer no drive resistance, and it would
+# then see no slew on the top's wire from the pin.
+def template_indices(name):
+    template = re.search(r"lu_table_template\(%s\) \{([^}]*)\}" % name, text)
+    if not template:
+        fail(f"no template {name} in {args.lib}")
+    body = template.group(1)
+    variables = re.findall(r"variable_(\d) : (\w+);", body)
+    indices = {number: [float(value) for value in values.split(",")] for number, values in re.findall(r"index_(\d)\(\"([^\"]+)\"\)", body)}
+    return dict(variables), indices
+
+
+def interpolate(points, values, at):
+    if at <= points[0]:
+        return values[0] + (at - points[0]) * (values[1] - values[0]) / (points[1] - points[0])
+    for index in range(len(points) - 1):
+        if at <= points[index + 1]:
+            share = (at - points[index]) / (points[index + 1] - points[index])
+            return values[index] + share * (values[index + 1] - values[index])
+    return values[-1] + (at - points[-1]) * (values[-1] - values[-2]) / (points[-1] - points[-2])
+
+
+def shifted_tables(body, value):
+    def replace(match):
+        variables, indices = template_indices(match.group(2))
+        rows = [[float(item) for item in row.strip().strip("\\").strip().strip("\"").split(",")]
+                for row in match.group(3).split("\",")]
+        if variables.get("2") == "total_output_net_capacitance" and len(rows) == len(indices["1"]):
+            rows = [[item + value - interpolate(indices["2"], row, args.output_load) for item in row] for row in rows]
+        elif variables.get("1") == "total_output_net_capacitance" and len(rows) == 1:
+            rows = [[item + value - interpolate(indices["1"], rows[0], args.output_load) for item in rows[0]]]
+        else:
+            fail(f"table {match.group(2)} of {args.lib} has no output load to shift by")
+        shaped = ["\"" + ",".join(f"{item:.2f}" for item in row) + "\"" for row in rows]
+        return match.group(1) + "values(" + ",\\\n ".join(shaped) + ")"
+    return re.sub(r"(cell_(?:rise|fall)\((\w+)\) \{\s*)values\(([^)]*)\)", replace, body)
+
+
 # Replace every table of the chosen arcs with the constant, keeping its shape
 def constant_tables(block, value):
     def replace(match):
@@ -113,8 +154,7 @@ for match in pin_pattern.finditer(text):
                 continue
             kept = body
             if timing_type == "rising_edge":
-                kept = re.sub(r"(cell_(?:rise|fall)\(\w+\) \{\s*)(values\([^)]*\))",
-                              lambda part: part.group(1) + constant_tables(part.group(2), value), body)
+                kept = shifted_tables(body, value)
             else:
                 kept = constant_tables(body, value)
             rebuilt = rebuilt[:arc.start()] + kept + rebuilt[arc.end():]
