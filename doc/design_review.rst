@@ -441,9 +441,11 @@ it in ``STATUS.UNALIGNED`` (*Dinghy-SAF interface*, Loads and swaps,
 Registers and Where requests meet). It is made as ECO 2, in the metal and via layers of release
 2.0's routed top alone, from its spare cells. Rows U1 to U6 are the cases
 worked through for it. Each is settled in the specification and covered by
-the testbench run ``test=unaligned``, which the ECO's patch adds and which
+the testbench run ``test=unaligned``, which the ECO's patch added and which
 fails on the release 2.0 RTL, and the whole change by the rows' faults and
-the equivalence of the routed change with the patched RTL.
+the equivalence of the routed change with the patched RTL. Release 3.0
+folds the change into the sources, and the faults stand in the top's
+sign-off as patches of the sequencer.
 
 .. list-table::
    :header-rows: 1
@@ -463,8 +465,9 @@ the equivalence of the routed change with the patched RTL.
        refused with ``OVERRUN`` and ``UNALIGNED`` set and ``REFUSED``
        counting one, whether ``READY`` is set or not.
      - ``test=unaligned`` (``ready``, ``not_ready``); faults
-       ``eco2_accept_without_locked`` and ``eco2_refuse_without_locked``
-       in the ECO's sign-off.
+       ``sequencer_accept_without_locked`` and
+       ``sequencer_refuse_without_locked`` in the top's sign-off (in the
+       ECO's until release 3.0).
    * - U2
      - A trigger is decided at the edge that takes alignment.
      - High
@@ -478,7 +481,7 @@ the equivalence of the routed change with the patched RTL.
      - Medium
      - ``UNALIGNED`` stays set, as ``OVERRUN`` does.
      - ``test=unaligned`` (``meeting``, at every offset from 1 to 64
-       cycles); fault ``eco2_unaligned_clear_first``.
+       cycles); fault ``sequencer_unaligned_clear_first``.
    * - U4
      - Software clears ``UNALIGNED``, or writes bit 7 of ``STATUS`` with
        ``pstrb[0]`` low.
@@ -498,4 +501,107 @@ the equivalence of the routed change with the patched RTL.
      - Low
      - It reads ``UNALIGNED``. Release 2.0 and earlier read 0 there.
      - ``test=unaligned`` and ``test=reset_idle``; fault
-       ``eco2_unaligned_unread``.
+       ``sequencer_unaligned_unread``.
+
+Release 3.0 plan
+----------------
+
+Release 3.0 is a new base built from release 2.1's sources: ECO 2 folded
+into the sources, tile budgets taken from the top as built, a bench that
+reads its own cases and catches what its mutants showed it misses, and a
+routed top that takes a later metal change without reworking released
+wires. The plan was reviewed once before work began. Rows B1 to B5 are the
+review's findings, and rows G1 to G4 name the test or run that covers each
+part of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Minimum delays derived from the top as built lie above the tile's
+       hand-typed port bounds in its sign-off configuration, so the
+       sign-off's port check fails on them, in CI's early sign-off too.
+     - High
+     - ``make derive-budgets`` writes the tile's budget constraints and
+       the matching port entries of its sign-off configuration as
+       generated files, with the arrival reports they came from.
+     - Tile early sign-off in CI and the tile's full sign-off; run
+       budgets-1.
+   * - B2
+     - Every spare cell ``dont_touch`` would take the spare flops off the
+       clock tree, since the tree builder stops at such a flop.
+     - High
+     - Release 2.0's rule stands: inputs tied, every spare but the flop
+       ``dont_touch``, the flop on ``clk`` before the tree is built.
+     - Top sign-off's clocks check; spare-cell query of run
+       metal-ready-1.
+   * - B3
+     - The budget margin could not be derived as first stated, and
+       nothing held a new top to the budgets, so a relayout could break a
+       margin while flat hold still passed.
+     - High
+     - Margins fixed from the measured pair of release 1.1's and release
+       2.0's tops at SS and FF, inputs and outputs. One derivation from
+       release 2.1's top. The top is laid out on a budget view of the
+       tile and closed to the committed budgets, and ``make
+       check-tile-budgets`` fails when a routed top's arrival lies outside
+       them.
+     - Run budgets-1; ``make check-tile-budgets`` in ``make signoff``,
+       seen failing in the fault script and on the first rebuild of the
+       top.
+   * - B4
+     - Folding ECO 2 would drop its four faults, the only guards of its
+       logic in the sign-off, while the bench is unlocked.
+     - High
+     - The four faults stand again as patches of the folded sequencer in
+       the top's sign-off configuration.
+     - Top sign-off's faults check (six faults).
+   * - B5
+     - Release 1.1's ``make signoff`` stops at the tile's lock check
+       beside the present lock, since two of its locked files differ.
+     - Low
+     - An older release is rebuilt in a checkout without a later
+       release's locked files, and the README says so.
+     - README; not run.
+   * - G1
+     - ECO 2 folded into ``rtl/``, ``tb/``, ``model/`` and
+       ``tests/cases``, and the bench reads its own cases.
+     - Medium
+     - At the fold's commit the sources equal release 2.1's patched copy,
+       file for file, and the bench differs only in its case folder.
+     - Equivalence of the top's synthesis with its RTL; bench runs of
+       both levels; the comparison in ``runs/release-3.0.rst``.
+   * - G2
+     - The tile's budgets were untrue (``lane_data`` arrived up to 593 ps
+       against a top share of 300 ps), and their minimum delays came from
+       release 1.1's top.
+     - High
+     - Budgets derived per port group from release 2.1's top with the
+       margins above; the tile laid out again to them.
+     - Run budgets-1; tile sign-off; ``make check-tile-budgets``; flat
+       timing over both levels.
+   * - G3
+     - The mutant draws with seeds 2 to 5 left survivors in released
+       logic that no test caught.
+     - Medium
+     - A new bench run (``test=reset_transfers``) catches three of them.
+       The rest have no legal input that shows them, argued in full.
+     - Run mutants-2; mutant draws with the default seed and seeds 2 to
+       5 on release 3.0.
+   * - G4
+     - The finished top kept the broadcast risers' layer rule, so a later
+       detailed route reworked released nets, and the SRAM tree's root
+       moved with the tile's timing.
+     - Medium
+     - The finishing stage drops the rule before the final database is
+       written. The SRAM tree hangs on the event memory's own branch of
+       the register tree.
+     - ``make check-route-rework`` in ``make signoff``, and ``make
+       check-route-rework-rule`` with the rule left in; run
+       metal-ready-1.

@@ -10,13 +10,38 @@ and its APB port runs on an asynchronous ``pclk`` of 100 MHz. The ports,
 registers and cycle behaviour are specified in *Dinghy-SAF interface*, and
 the floorplan and clocking are derived in *Dinghy-SAF plan*.
 
-Both levels are signed off. Release 2.1's top and the tile, with release
-2.0's top beside them, passed the sign-off in run eco2-record (commit
-5ad8c62), and release 2.0 passed its release run (run release-2.0, commit
-8aa0c07).
+Both levels of release 3.0 are signed off: the tile and the top passed the
+sign-off in run release-3.0-record, and their release run is run
+release-3.0 (see the runs table).
 Each figure in these notes names the run that made it. The runs are listed
 in the runs table of the repository, and a later layout can move the
 slack and latency figures.
+
+Release 3.0
+-----------
+
+Release 3.0 is a new base of the tile and the top, laid out again from
+release 2.1's sources, in which the change of ECO 2 is now part of the RTL.
+Its function is release 2.1's, and its ports, pin positions, pin order and
+outline are release 1.1's, as in every release since. What changes for
+you:
+
+- No pin, port or outline changes, and the sign-off's frozen check shows
+  it against the same table of release 1.1's pins.
+- Both levels are laid out again, so the GDS, LEF, Liberty, netlist and
+  SPEF views of the tile and of the top are all new. Take them all from
+  one ``make handoff`` run.
+- The trigger rule of release 2.1 (``STATUS.LOCKED`` before the first
+  trigger, refused triggers reported in ``STATUS[7]`` ``UNALIGNED``) is
+  part of the base. Software written for release 2.1 runs unchanged.
+- The top's scan chains are stitched again: chains 64 and 65 hold 915
+  flops and invert, chain 66 holds 914 and chain 67 94 (see Scan).
+  Regenerate your patterns.
+- Every spare cell is unused again: 260 in the top and 130 in each tile,
+  at release 2.0's places (see Spare cells).
+- The tile's port budgets are now taken from the top as built, and the
+  clock tree of the top is new, so the clock-latency report is new too
+  (see Clocks).
 
 Release 2.1
 -----------
@@ -196,9 +221,9 @@ Clocks
 The block's clock tree runs from the ``clk`` pin through the top's tree to
 each tile's clock pin and on through the tile's own tree, which has one
 clock-gating level. Over every register of both levels the insertion delay
-is 463.0 to 521.5 ps at SS with the 5% late derate, and 286.4 to 330.8 ps
-at FF (run release-2.0-record, flat timing check). The skew over both levels
-is 58.6 ps at SS and 44.4 ps at FF. The limits are 595 ps of insertion delay
+is 449.6 to 535.7 ps at SS with the 5% late derate, and 283.5 to 348.8 ps
+at FF (run release-3.0-record, flat timing check). The skew over both levels
+is 86.1 ps at SS and 65.3 ps at FF. The limits are 595 ps of insertion delay
 and 100 ps of skew.
 
 The receiver and the serializer share ``clk`` with the block and have no
@@ -211,17 +236,17 @@ the ``clk`` pin plus that mean arrival. The block gives its first registers
 no offset of their own: they hang on the same tree as its other registers.
 The clock-latency report in the hand-off views gives the arrival at every
 corner, and ``make handoff`` writes it with the other views. In the routed
-top of release 2.0 the reference is 471.3 ps at SS and 301.3 ps at FF, and
-the 2,763 ``clk`` registers arrive between 481.2 and 521.6 ps at SS (the
-top's final stage, run release-2.0-record). These figures count the
+top of release 3.0 the reference is 467.9 ps at SS and 297.4 ps at FF, and
+the 2,764 ``clk`` registers arrive between 475.9 and 535.7 ps at SS (the
+top's final stage and the flat timing check, run release-3.0-record). These figures count the
 sign-off's driving cell on the clock pins; the clock-latency report of the
 hand-off views counts none and reads about 10 ps less.
 
-The lane and trigger inputs meet hold at FF with at least 25.0 ps against
-that reference and a minimum input delay of 0 (``make report-input-hold``,
-run hold-2), since the flow asks them for 18 ps more than the sign-off
-does: the project's flat check over both levels times them against the
-mean over every ``clk`` register, the tiles' included, which lies earlier.
+The lane and trigger inputs meet hold at FF with at least 23.9 ps against
+that reference and a minimum input delay of 0 (flat timing check, run
+release-3.0-record). The project's flat check takes the same reference as
+the sign-off, and the flow asks these ports for no more hold than the
+sign-off does.
 
 Port budgets
 ------------
@@ -423,13 +448,10 @@ a grid over the core. In the top, eight stand in the south margin, eight
 in the north margin and four in the gaps between the SRAM rows, clear of
 the channels between the tiles and of the SRAM halos. The record of run spares-1 lists the place of every cluster.
 
-Release 2.1 uses eight spare cells of the top, in clusters 8 and 9 between
-the SRAM rows: ``spare_9_nand2_0``, ``spare_9_inv_0``, ``spare_9_inv_1``,
-``spare_9_nor2_1``, ``spare_9_oai22_0``, ``spare_9_ao22_0``,
-``spare_8_ao22_0`` and ``spare_8_flop_0``, which holds ``UNALIGNED`` and is
-stitched into scan chain 65. The top keeps 252 unused spare cells, among
-them 19 flops, and cluster 9 keeps its two buffers, one ``NAND2x1``, one
-``NOR2x1``, its ``AOI22x1`` and its flop. The tiles' spares are all unused.
+In release 3.0 every spare cell is unused, 260 in the top (20 of them
+flops) and 130 in each tile, at release 2.0's places (run metal-ready-1).
+Release 2.1 had used eight of the top's spares for ECO 2, whose logic is
+now synthesized with the rest of the sequencer.
 
 Scan
 ----
@@ -463,9 +485,8 @@ the rising edge of its own clock, and you shift both clocks together at
 number of flops inverts.
 
 The project's scan shift check counted the chains of the routed block of
-release 2.1 in run eco2-record. The spare flop that holds ``UNALIGNED``
-sits in chain 65, after ``u_sequencer.cfg_write[8]`` and before
-``u_core_reset.u_sync.q``, on the same ``clk`` leaf as both.
+release 3.0 in run release-3.0-record. ``UNALIGNED`` is an ordinary
+register of the sequencer in release 3.0 and is stitched like the others.
 
 .. list-table:: Scan chains
    :header-rows: 1
@@ -488,7 +509,7 @@ sits in chain 65, after ``u_sequencer.cfg_write[8]`` and before
      - Yes
    * - 65
      - ``clk``
-     - 915 (914, not inverting, in release 2.0)
+     - 915
      - Yes
    * - 66
      - ``clk``

@@ -488,73 +488,245 @@ Budgets across the boundary
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Every path between the top and a tile is split into a top share and a tile
-share of the 1,000 ps cycle. The tile's constraints hold its inputs and
-outputs to these delays, counted from the mean clock arrival at the tile's
-registers, and the top must deliver within its share.
+share of the 1,000 ps cycle. The tile's constraints hold its ports to these
+budgets, counted from the mean clock arrival at the tile's registers, and
+the top is closed to them. The budgets are taken from a routed top, the
+top of release 2.1, once, and are then fixed.
 
 .. list-table:: Tile port budgets
    :header-rows: 1
 
    * - Tile ports
      - From or to
-     - Top share
+     - Minimum delay
+     - Maximum delay, top share
      - Tile share
    * - ``lane_data``, ``lane_frame``, ``swap``
      - Link stage, south margin
-     - 300 ps
-     - 700 ps
+     - 16 ps
+     - 663 ps
+     - 337 ps
    * - ``advance``, ``rst_n``
      - ``valid_q`` copies and reset copies, south margin
-     - 400 ps
-     - 600 ps
+     - 10 ps
+     - 516 ps
+     - 484 ps
    * - ``bcast_in``
      - Trunk registers
-     - 500 ps
-     - 500 ps
+     - 59 ps
+     - 587 ps
+     - 413 ps
    * - ``bcast_out``
      - Trunk registers
-     - 500 ps
-     - 500 ps
+     - 10 ps
+     - 617 ps
+     - 383 ps
    * - ``cfg_data``, ``cfg_slot``, ``cfg_write``
      - Settings bus driver, east strip
-     - 450 ps
-     - 550 ps
+     - 20 ps
+     - 686 ps
+     - 314 ps
    * - ``sum_data``, ``sum_frame``, ``sum_valid``
      - Sum output stage, north margin
-     - 500 ps
-     - 500 ps
+     - 22 ps
+     - 518 ps
+     - 482 ps
 
-The minimum delays of the budgets come from the top as built. Each is the
-earliest arrival at the group's pins over all sixteen tiles at FF, measured
-flat against each tile's own reference (the tile clock pin's arrival plus
-the tile's mean insertion at FF), less a margin of 10 ps. The margin covers
-the change of those arrivals between one routing of the top and the next,
-and the spread of the tile's insertion over the tiles' clock slews (1.5 ps),
-with room for the top's hold repair, which keeps 6 ps of its own. The
-arrivals are those of ``make report-tile-arrivals`` on a routed top whose
-first registers are balanced to the mean arrival, as every release
-clocks them (run hold-2). The flat hold check at FF over both
-levels proves the budgets, so a change of the top that moves these
-arrivals fails there.
+The tile's share holds its own setup uncertainty of 30 ps. Each budget
+applies to every port of its group. In release 2.1's tile the paths from
+``lane_frame``, ``cfg_data``, ``cfg_slot``, ``cfg_write``, ``lane_data``
+and ``bcast_in`` needed more than the share, by up to 130 ps on
+``lane_frame``. The tile laid out again to these budgets meets them all,
+with 14.0 ps of setup left at SS (run budgets-1), so no group needs the
+top to deliver earlier than release 2.1's top did.
 
-.. list-table:: Minimum delays of the tile's input budgets
+An input's maximum delay is the latest arrival at the group's pins at SS
+over the sixteen tiles, plus the group's margin, and its minimum delay is
+the earliest arrival at FF, less the margin. An output's figure is the
+delay that the top's paths leave outside the tile: at SS the period less
+the earliest setup requirement at the pins, at FF the latest hold
+requirement with its sign changed. Each figure is taken against each
+tile's own reference, the mean of the early and late arrival at the tile's
+clock pin plus the tile's mean insertion at that corner. The top's clock
+uncertainty is left out of the output requirements, because the tile's
+constraints apply their own 30 ps and 10 ps to the same paths. Maximum
+delays are rounded up to whole picoseconds and minimum delays down, and a
+minimum delay stays at 0 or above while its figure does.
+
+.. list-table:: Figures of release 2.1's top (ps)
    :header-rows: 1
 
    * - Tile ports
-     - Earliest arrival, FF
-     - Minimum delay
+     - Earliest at FF
+     - Latest at SS
    * - ``lane_data``, ``lane_frame``, ``swap``
-     - 20.5 ps (``lane_data`` of tile 0)
-     - 10 ps
+     - 34.8 (``lane_data``, tile 0)
+     - 593.2 (``lane_data``, tile 11)
    * - ``advance``, ``rst_n``
-     - 16.9 ps (``rst_n``)
-     - 6 ps
+     - 43.2 (``rst_n``, tile 1)
+     - 446.9 (``advance``, tile 7)
    * - ``bcast_in``
-     - 66.4 ps
-     - 55 ps
+     - 72.9 (tile 11)
+     - 567.1 (tile 3)
+   * - ``bcast_out``
+     - 23.7 (tile 11)
+     - 592.3 (tile 2)
    * - ``cfg_data``, ``cfg_slot``, ``cfg_write``
-     - 32.1 ps
-     - 20 ps
+     - 33.3 (``cfg_write``, tile 15)
+     - 616.3 (``cfg_data``, tile 3)
+   * - ``sum_data``, ``sum_frame``, ``sum_valid``
+     - 40.7 (``sum_data``, tile 14)
+     - 488.4 (``sum_data``, tile 4)
+
+The margins were fixed before the derivation, from what moved between two
+routings of the top: release 1.1's top and release 2.0's, each rebuilt from
+its own commit and measured by the same report. Release 2.0's top is the
+one built at release 2.1's commit from release 2.0's unchanged sources,
+since the metal change of release 2.1 followed it. A port's figure is its
+extreme over the sixteen tiles. A group's budget is broken when any of its
+ports passes it, and a port whose figure lies inside the group's extreme
+has that much room. The margin is therefore the largest, over the group's
+ports, of the port's move less its room in release 2.0, rounded up to the
+next 5 ps with a floor of 10 ps, plus the spread of the tile's insertion
+over the tiles' clock slews. That spread was at most 2.3 ps at FF and
+3.8 ps at SS over the tops measured, and is taken as 3 ps and 4 ps.
+
+.. list-table:: Port figures of release 1.1's and release 2.0's tops (ps)
+   :header-rows: 1
+
+   * - Port
+     - FF, 1.1 to 2.0
+     - Room at FF
+     - SS, 1.1 to 2.0
+     - Room at SS
+   * - ``lane_data``
+     - 20.5 to 34.8
+     - 0
+     - 532.5 to 593.2
+     - 0
+   * - ``lane_frame``
+     - 24.7 to 62.3
+     - 27.5
+     - 399.8 to 419.1
+     - 174.1
+   * - ``swap``
+     - 114.0 to 69.1
+     - 34.3
+     - 587.3 to 487.6
+     - 105.6
+   * - ``advance``
+     - 22.9 to 48.2
+     - 5.0
+     - 381.9 to 446.9
+     - 0
+   * - ``rst_n``
+     - 16.9 to 43.2
+     - 0
+     - 405.7 to 412.7
+     - 34.2
+   * - ``bcast_in``
+     - 66.4 to 72.9
+     - 0
+     - 553.3 to 567.1
+     - 0
+   * - ``bcast_out``
+     - 16.0 to 23.7
+     - 0
+     - 608.5 to 592.3
+     - 0
+   * - ``cfg_data``
+     - 40.0 to 48.7
+     - 15.4
+     - 554.0 to 616.3
+     - 0
+   * - ``cfg_slot``
+     - 42.1 to 47.9
+     - 14.6
+     - 471.9 to 500.1
+     - 116.2
+   * - ``cfg_write``
+     - 32.1 to 33.3
+     - 0
+     - 432.1 to 479.4
+     - 136.9
+   * - ``sum_data``
+     - 30.2 to 40.7
+     - 0
+     - 506.4 to 488.4
+     - 0
+   * - ``sum_frame``
+     - 178.1 to 237.8
+     - 197.1
+     - 436.2 to 474.0
+     - 14.4
+   * - ``sum_valid``
+     - 77.1 to 148.9
+     - 108.2
+     - 448.6 to 422.8
+     - 65.6
+
+.. list-table:: Margins
+   :header-rows: 1
+
+   * - Tile ports
+     - Move less room at FF
+     - Minimum delay's margin
+     - Move less room at SS
+     - Maximum delay's margin
+   * - ``lane_data``, ``lane_frame``, ``swap``
+     - 14.3 (``lane_data``)
+     - 18 ps
+     - 60.7 (``lane_data``)
+     - 69 ps
+   * - ``advance``, ``rst_n``
+     - 26.3 (``rst_n``)
+     - 33 ps
+     - 65.0 (``advance``)
+     - 69 ps
+   * - ``bcast_in``
+     - 6.5
+     - 13 ps
+     - 13.8
+     - 19 ps
+   * - ``bcast_out``
+     - 7.7
+     - 13 ps
+     - 16.2
+     - 24 ps
+   * - ``cfg_data``, ``cfg_slot``, ``cfg_write``
+     - 1.2 (``cfg_write``)
+     - 13 ps
+     - 62.3 (``cfg_data``)
+     - 69 ps
+   * - ``sum_data``, ``sum_frame``, ``sum_valid``
+     - 10.5 (``sum_data``)
+     - 18 ps
+     - 23.4 (``sum_frame``)
+     - 29 ps
+
+The margins stand in ``constraints/budget_margins.tsv``. ``make
+derive-budgets`` reads them with the two arrival reports of
+``make report-tile-arrivals`` and writes the tile's budget constraints
+(``constraints/saf_tile_budgets.sdc``, which ``saf_tile.sdc`` reads) and
+the matching port entries of the tile's sign-off
+(``signoff/saf_tile.ports.toml``), whose bounds equal the constraints.
+Copies of the reports are kept beside the margins
+(``constraints/budgets``), so you can derive the files again without the
+top. Change neither generated file by hand.
+
+The top is closed to these budgets, never the budgets to the top. The
+top is placed, repaired and routed on a budget view of the tile: the
+tile's views with every budgeted arc replaced by the one that the budget
+allows, 5 ps inside for a maximum delay and 3 ps for a minimum, so that
+the top's repair works against the budgets and not against the tile's own
+slack. An output arc keeps its slope over the load and reads the budget at
+the tile's own 5 fF load, so the timer still sees the slew on the top's
+wires. Sign-off and the project's checks read the tile's own views. ``make
+check-tile-budgets`` reads the arrivals of the build's routed top at every
+tile's pin groups at SS and FF, fails when a group's latest figure at SS
+lies above its maximum delay or its earliest at FF below its minimum, and
+prints the margin left on each bound. The flat hold check at FF over both
+levels still proves the minimum delays on the paths themselves.
 
 The scan ports keep a minimum of 0, since in shift mode they are timed at
 the test clock with budgets of a fifth of its period.
@@ -564,10 +736,10 @@ places one delay cell (``HB2xp67`` for a lane, ``HB1xp67`` for a settings
 port), which the port's whole fan-out of 32 registers or more shares; hold
 repair would otherwise put a buffer in front of each register. At the top,
 each lane register has a delay cell (``HB4xp67``) in front of it, placed
-with it, and the flow asks the lane and trigger ports for 18 ps more hold
-than the sign-off does: the project's flat check takes the reference of the
-port budgets from every ``clk`` register, the tiles' among them, and its
-early arrival at FF lay about 15 ps before the sign-off's (run hold-2).
+with it. The project's flat check takes the reference of the top's port
+budgets from the top's own registers, as the sign-off does, so both read
+the same hold on the lane and trigger ports and the flow asks these ports
+for no more hold than the sign-off does.
 
 The estimates below use SS delays of LVT cells from the kit's Liberty
 tables and the platform's layer RC. A repeated M7 wire with a BUFx12f every
@@ -743,10 +915,13 @@ a small tree of their own: a root in the channel left of the middle SRAM
 column, a buffer for each SRAM row, and each SRAM's gate, sized up to
 ICGx4 and placed beside the SRAM's clock pin, because the RTL's smallest
 gate drives the macro's pin too slowly. The gate adds about 70 ps to the
-small tree, so its root hangs one level higher in the register tree than
-before, on the latest net that still reaches it in time within 80 um, or
-within 160 or 240 um where a deeper tree leaves none that near (the root
-of release 2.0 hangs 96 um away). Delay buffers bring each SRAM pin
+small tree. Its root hangs on the event memory's own branch of the register
+tree, the deepest tree net above every register of the event memory, so
+that the SRAMs share the clock path of the registers that read and write
+them, and a change elsewhere (the tile's views, for example) does not move
+it. Where that branch comes too late for the small tree, its parent is
+taken, and the flow stops if the net lies more than 240 um from the root's
+place. Delay buffers bring each SRAM pin
 within 8 ps of the registers' mean arrival, as measured on estimated
 wires, so the read data's capture and the write path keep the timing that
 they had with an ungated clock.

@@ -486,6 +486,78 @@ this table give the cause and fix of the runs that changed the design.
      - no new overflow
      - 0
      - ``runs/release-2.1.rst``
+   * - budgets-1
+     - 912e831
+     - top of releases 1.1, 2.0 and 2.1
+     - tile arrival reports at SS and FF on the three routed tops, margins
+       by group, budgets derived from release 2.1's top
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``runs/budgets-1.rst``
+   * - flat-2
+     - f05cd28
+     - top of release 2.1
+     - flat check with the sign-off's reference of the port budgets, old
+       and new rule side by side
+     - +29.3 flat
+     - 0
+     - +4.8 flat
+     - 
+     - 
+     - ``runs/flat-2.rst``
+   * - metal-ready-1
+     - a1a3cf8 with the flow changes of 63f06b6
+     - tile, top
+     - layout to GDS, detailed route with nothing to do on the finished
+       top, SRAM tree on the event memory's branch
+     - +34.2 flat
+     - 0
+     - +6.9 flat
+     - no new overflow
+     - 0
+     - none of 24,258 nets rerouted; ``runs/metal-ready-1.rst``
+   * - mutants-2
+     - aafa880
+     - tile, top
+     - bench with ``test=reset_transfers``, mutant draws with the default
+       seed and seeds 2 to 5
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3 survivors caught, the rest argued; ``runs/mutants-2.rst``
+   * - release-3.0-record-first
+     - 6db0ad1, with the bench of aafa880
+     - tile, top
+     - sign-off with ``--record`` and own checks: ``SIGNOFF PASS
+       saf_tile``; ``saf_top`` failed electrical on three hold buffers'
+       input slew (341 to 363 ps against 320) at SS, everything else
+       passed; fixed by the next two rows' changes
+     - tile +14.0, top +45.5, flat +45.4
+     - 0
+     - tile +7.6, top +6.1, flat +6.2
+     - no new overflow
+     - 0
+     - top 159.77 mW
+   * - release-3.0-record-second
+     - 9953ed5
+     - top
+     - the top rebuilt with the flow keeping 50 ps of every slew limit,
+       sign-off with ``--record`` and own checks: ``saf_top`` failed
+       electrical on one hold buffer's input slew on a ``bcast_out`` net
+       (333 ps against 320), which the flow read at 204 ps because the
+       budget view's flat output tables left it no drive resistance;
+       fixed in the budget view (ff010b8); stopped before its faults check
+     - top +18.0 flat
+     - 0
+     - +6.1 flat
+     - no new overflow
+     - 0
+     - tile budget check and no-change route passed
 
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.
