@@ -558,6 +558,45 @@ this table give the cause and fix of the runs that changed the design.
      - no new overflow
      - 0
      - tile budget check and no-change route passed
+   * - release-3.0-record
+     - tile at 9953ed5, top at ff010b8
+     - tile, top
+     - ``signoff run signoff/saf_tile.toml --record`` on the tile of
+       release-3.0-record-first, then ``make -j2 -o signoff-tile
+       signoff-top signoff-checks SIGNOFF_FLAGS=--record`` on the rebuilt
+       top: ``SIGNOFF PASS
+       saf_tile`` (27 checks) and ``saf_top`` (31 checks, frozen, 6 goals,
+       6 faults); every own check passed, the tile budget check (9.7 ps
+       left at least) and the no-change route (none of 26,967 nets) among
+       them
+     - tile +14.0, top +43.0, flat +44.5
+     - 0
+     - tile +7.6, top +6.1, flat +6.5
+     - no new overflow
+     - 0
+     - top 160.85 mW; tile 4.02 mW; ``runs/release-3.0.rst``
+   * - checkout-reuse-1
+     - 0c0c876, a clone at another path
+     - tile, top
+     - ``make top-finish tile-final-views`` on the build folder of run
+       release-3.0-record: all 22 stages up to date, none ran
+     - 
+     - 
+     - 
+     - 
+     - 
+     - ``runs/release-3.0.rst``
+   * - release-3.0
+     - 8ad6868, clean clone
+     - tile, top
+     - release sign-off of both levels, own checks, hand-off views of
+       release 3.0 built and read back
+     - tile +14.0, top +43.0, flat +44.5
+     - 0
+     - tile +7.6, top +6.1, flat +6.5
+     - no new overflow
+     - 0
+     - ``runs/release-3.0.rst``
 
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.
