@@ -9,6 +9,36 @@ proc setting {name} {
   return $::env($name)
 }
 
+# Report a clock's late arrival at the tiles' registers and at the top's own
+# (SRAM clock pins among them) apart, for the clock budget's split. These
+# lines inform only; the check's verdict reads the whole spread.
+proc report_latency_split {corner mode clock pins} {
+  set tile {}
+  set top {}
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e9} {
+      continue
+    }
+    if {[string match {g_tile\[*} [get_full_name $pin]]} {
+      lappend tile $arrival
+    } else {
+      lappend top $arrival
+    }
+  }
+  foreach part {tile top} label {"tile registers" "top's own registers"} {
+    set values [set $part]
+    if {![llength $values]} {
+      puts "flat_timing: $corner $mode, clock $clock reaches no $label"
+      continue
+    }
+    set sorted [lsort -real $values]
+    puts [format "flat_timing: %s %s, clock %s at the %s %.1f to %.1f ps (%.1f ps apart) at %d pins" \
+      $corner $mode $clock $label [lindex $sorted 0] [lindex $sorted end] \
+      [expr {[lindex $sorted end] - [lindex $sorted 0]}] [llength $values]]
+  }
+}
+
 # Keep every figure local, because the constraints set global variables of their own
 proc time_flat {} {
   set corner [setting FLAT_CORNER]
@@ -195,6 +225,7 @@ proc time_flat {} {
       lappend arrivals $arrival
     }
     if {[llength $arrivals]} {
+      report_latency_split $corner $mode $name $pins
       set sorted [lsort -real $arrivals]
       puts $results "latency_$name [lindex $sorted 0] [lindex $sorted end] [llength $arrivals] $unclocked"
       puts [format "flat_timing: %s %s, clock %s latency %.1f to %.1f ps at %d pins, %d pins without it" \
