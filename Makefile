@@ -30,6 +30,7 @@ include checks/checks.mk
 -include flow/handoff/handoff.mk
 include flow/eco/eco.mk
 include checks/hold_report.mk
+include checks/crosstalk_report.mk
 include checks/flat_reports.mk
 
 TEST_TARGETS += equiv-tile-placed check-reset-x check-scan-tile checks-test
