@@ -26,7 +26,8 @@ Ports
      - in
      - 1
      - 
-     - Link and core clock, 1.0 GHz in mission mode
+     - Link and core clock, 25 MHz to 1.0 GHz in mission mode; every cycle
+       count on this page holds at any frequency in that range
    * - ``rst_n``
      - in
      - 1
@@ -71,7 +72,9 @@ Ports
      - in
      - 1
      - 
-     - APB clock, 100 MHz, asynchronous to ``clk``
+     - APB clock, 100 MHz, asynchronous to ``clk``. It may stop while
+       neither reset is asserted; a transfer in progress ends after it
+       restarts
    * - ``presetn``
      - in
      - 1
@@ -137,7 +140,9 @@ A frame is 16 valid cycles, slots 0 to 15. Only cycles with ``lane_valid``
 high count. In slot ``x`` of a frame, lane ``l`` carries element ``16l+x``
 of the probe.
 
-After ``rst_n`` the block is unlocked. The first valid cycle with
+After ``rst_n`` the block is unlocked. ``lane_frame`` in the cycles that
+end at the first five ``clk`` edges after ``rst_n`` rises may be ignored.
+The first valid cycle with
 ``lane_frame`` high locks it and is slot 0. From then on the slot count
 runs free over valid cycles. A valid cycle whose ``lane_frame`` does not
 match the count (high at a slot other than 0, or low at slot 0) sets the
@@ -181,9 +186,9 @@ network computes, for every slot ``y`` and select ``s`` of tile ``t``:
 
 Subaperture ``j`` of tile ``t`` (``j`` = 0 to 3) is the exact sum of
 ``e[s][y]`` over the four selects and the slots ``y = 4j`` to ``4j+3``.
-Sixteen members of -512 to 511 fit 14 bits without overflow. A sample
-reaches any subaperture at most once per select, so a subaperture has up
-to four members per select.
+Sixteen members of -512 to 511 fit 14 bits without overflow. Each select
+adds one pick in each of the sum's four slots, so a subaperture has up to
+four members per select; a sample that the settings pick twice adds twice.
 
 Sum lanes
 ~~~~~~~~~
@@ -263,7 +268,9 @@ refused, and a trigger in that cycle or later can be accepted. An
 accepted trigger swaps the first frame
 whose slot 0 is in input cycle ``t+2`` or later. Every slot of that frame,
 and of every later frame until the next swap, is routed by the new event.
-Once the last frame of the old event has left the egress stage, the
+The last frame of the old event has left the egress stage two cycles
+after valid input cycle 40 of the swapped frame (numbered as in Stalls and
+latency): ``SWAPPING`` clears then, and the next load becomes due. The
 sequencer loads the next event into the bank that has just become the
 shadow, and sets ``READY`` when that load ends. Trigger ``k`` after a
 write of ``START = S`` therefore uses event ``(S + k - 1) mod
@@ -283,9 +290,11 @@ Minimum trigger interval
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 From a trigger to ``READY`` takes at most 2 cycles to accept it, 16 valid
-cycles to the next frame start, 40 valid cycles until the old event has
-left the egress stage, and 272 cycles for the load, 330 cycles in all
-without stalls. Each stalled cycle before the load starts adds one. A
+cycles to the next frame start, 40 valid cycles until the swap has passed
+the egress stage (two cycles after valid input cycle 40 of the swapped
+frame, as Loads and swaps states), and 272 cycles for the load, 330 cycles
+in all without stalls. Each stalled cycle from the trigger to valid input
+cycle 40 of the swapped frame adds one. A
 trigger that comes before ``READY`` is set again is refused. Poll
 ``STATUS.READY``, or keep triggers at least 330 cycles plus the stalls
 apart.
@@ -366,7 +375,8 @@ effect. In release 1.0 this includes ``0x8010``.
      - ``[4]`` ``SWAPPING``
      - RO
      - 0
-     - A swap is armed or has not yet passed the egress stage
+     - A swap is armed, or has not yet passed the egress stage; clears two
+       cycles after valid input cycle 40 of the swapped frame
    * - 
      - ``[5]`` ``LOADING``
      - RO
@@ -447,9 +457,12 @@ Where requests meet
    * - Case
      - Outcome
    * - APB access to the event memory while a load runs
-     - The access waits until the load ends. Loads and accesses never
-       interleave, so a load copies each row either wholly before or
+     - The access waits until no load runs or is due, so the load of a
+       pending ``START`` that follows the running one goes first. Loads and
+       accesses never interleave, so a load copies each row either wholly before or
        wholly after any write.
+   * - Register access while a load runs
+     - Served at once.
    * - Load due while an APB access is being served
      - The load starts after the access.
    * - APB write to the rows of the event being loaded
@@ -468,8 +481,11 @@ Where requests meet
        edge can be accepted.
    * - Trigger in a stalled cycle
      - Accepted or refused as in any other cycle.
-   * - Trigger while ``rst_n`` is asserted
-     - Ignored; ``OVERRUN`` stays clear and ``REFUSED`` counts nothing.
+   * - Trigger while ``rst_n`` is asserted, or in the cycles that end at
+       the first five ``clk`` edges after it rises
+     - May be ignored; ``OVERRUN`` stays clear and ``REFUSED`` counts
+       nothing. One that ends at the first four edges is ignored; later
+       ones are decided as in any other cycle.
    * - Refused trigger in the cycle in which a clearing write to
        ``REFUSED`` takes effect (release 1.1)
      - ``REFUSED`` reads 1 afterwards.
@@ -512,7 +528,8 @@ drop a waiting transfer on ``presetn``. In ``test_mode`` the synchronizers are b
 ``rst_n`` alone clears the sequencer, the registers, the frame lock and
 every bank's loaded state, and keeps the event memory. While it is
 asserted, the link is taken as valid, so every stage sees the reset even
-on an idle link. Sums are not valid again until an event has been started,
+on an idle link. Sums under way may still leave, valid, for up to six
+``clk`` cycles after ``rst_n`` falls. Sums are not valid again until an event has been started,
 triggered and has reached the output. An APB transfer while the ``clk``
 domain is in reset, including one that is waiting when ``rst_n`` falls and
 has not yet reached the event memory or a register, ends with ``pslverr``
@@ -650,8 +667,8 @@ at edge ``n`` is visible in cycle ``n``.
 first uses it: the ingress read at edge 18, the select codes used from
 cycle 19, and the egress read and member bits at edge 37. ``cfg_write``
 writes at the next edge whether or not the tile advances, into the bank
-that the egress stage does not use. The top starts a load only once the
-egress stage has flipped. A bank counts as loaded from a write of row 15
+that the egress stage does not use. The top starts a load only after the egress
+stage has flipped, at the point that Loads and swaps states. A bank counts as loaded from a write of row 15
 until a write of any other row. ``sum_valid`` is high while ``sum_data``
 holds a sum whose egress read used a loaded bank. While ``rst_n`` is low,
 ``advance`` is high.

@@ -856,38 +856,47 @@ project's own script. The budget is split between the levels.
 
    * - Item
      - Budget
-     - Routed, SS
+     - Release 3.0, SS (run clock-split-1)
    * - Top tree, ``clk`` pin to each tile's clock pin
      - 290 ps
-     - 262 to 286 ps
+     - 252.0 to 279.0 ps (264.6 to 292.9 ps derated)
    * - Tile tree, clock pin to leaf, with its one gating level
      - 250 ps
-     - 178 ps mean at the registers (tile sign-off)
+     - 170.7 to 197.8 ps at the registers, mean 190.2 ps
    * - Nominal insertion
      - 540 ps
-     - About 416 to 456 ps over both levels (the derated figures over 1.05)
+     - 428.2 to 510.2 ps over both levels (the derated figures over 1.05)
    * - Insertion with the 5% late derate
      - 567 ps, 28 ps under the limit of 595 ps
-     - 437 to 478 ps over every register of both levels (flat-2)
+     - 449.6 to 535.7 ps over every register of both levels
    * - Skew inside a tile
      - 40 ps
-     - 8.9 ps (tile sign-off)
+     - 27.1 ps (28.5 ps derated)
    * - Skew between tiles
      - 30 ps
-     - 22 ps spread at the tile clock pins
+     - 28.3 ps spread at the tile clock pins, derated
    * - Skew between the top's registers and the tiles
      - 20 ps
-     - Within the whole spread of 41 ps
+     - Not met: the top's own registers (SRAM clock pins among them) lie
+       at 475.9 to 535.7 ps and the tiles' at 449.6 to 509.9 ps. The top's
+       earliest comes 26.3 ps after the tiles' earliest and its latest
+       25.8 ps after theirs, and the top's own spread 59.8 ps
    * - Margin
      - 10 ps, for 100 ps in all
-     - 41.4 ps in all at SS, 40.1 ps at FF (flat-2)
+     - 86.1 ps in all at SS, 13.9 ps under the limit; 65.3 ps at FF
+       (283.5 to 348.8 ps)
 
-The tile leaves are the top tree's arrival at each tile pin plus the routed
-tile's own latency. The whole spread over both levels, SRAM clock pins
-included, is 41.4 ps derated at SS, well inside the limit of 100 ps,
-although the top's own registers spread over 41 ps, more than their share
-of 20 ps. The registers that face the ports lie within 23 ps of their mean
-(the sign-off's port skew).
+Release 3.0 does not keep the split. The whole spread is within the limit
+of 100 ps, but the top's share is taken by its own registers: the link
+stage's registers, which face the lane ports, lie at 475.9 to 499.1 ps and
+the sum stage's, which face the sum ports, at 523.6 to 535.7 ps, against a
+mean of 467.9 ps that the port budgets count from. The tiles' part (inside
+a tile and between tiles) is within its budgets. The tile leaves are the
+top tree's arrival at each tile pin plus the routed tile's own latency.
+Every figure is a late arrival at SS: the tile tree's from ``make
+check-clock-latency`` without derate, the tile pins' from the top's
+finishing stage, and the register ranges from ``make check-flat-timing``,
+which prints the tiles' and the top's own registers apart.
 
 The top's own registers are balanced against the tiles' latency from their
 timing views. The views are written from the routed tile, one corner per

@@ -497,7 +497,7 @@ this table give the cause and fix of the runs that changed the design.
      - 
      - 
      - ``runs/budgets-1.rst``
-   * - flat-2
+   * - flat-4
      - f05cd28
      - top of release 2.1
      - flat check with the sign-off's reference of the port budgets, old
@@ -507,7 +507,7 @@ this table give the cause and fix of the runs that changed the design.
      - +4.8 flat
      - 
      - 
-     - ``runs/flat-2.rst``
+     - ``runs/flat-4.rst``
    * - metal-ready-1
      - a1a3cf8 with the flow changes of 63f06b6
      - tile, top
@@ -597,6 +597,23 @@ this table give the cause and fix of the runs that changed the design.
      - no new overflow
      - 0
      - ``runs/release-3.0.rst``
+   * - clock-split-1
+     - 38ba62d (layout of 8f536ae, on a machine with an empty build
+       folder)
+     - tile, top
+     - layout of both levels rebuilt to the finished top, then ``make
+       check-flat-timing check-clock-latency``: clock arrivals at SS by
+       level, for the plan's clock budget. Flat figures equal those of
+       run release-3.0-record; DEF SHA-256 tile fea62ce6..., top
+       b270fe19...
+     - flat +44.5
+     - 0
+     - flat +6.5 (FF), +23.2 (SS)
+     - 
+     - 
+     - tile registers 449.6 to 509.9 ps, top's own 475.9 to 535.7 ps,
+       tile pins 264.6 to 292.9 ps, inside a tile 170.7 to 197.8 ps
+       without derate; *Dinghy-SAF plan*, Clock
 
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.

@@ -1,4 +1,4 @@
-One reference for the port budgets (run flat-2)
+One reference for the port budgets (run flat-4)
 ===============================================
 
 The port budgets of the top count from ``at_mean_arrival clk``: the mean
