@@ -200,13 +200,18 @@ crosstalk_couplings {} $out_dir/couplings_design.rpt
 proc xt_cell_count {} {
   return [llength [[ord::get_db_block] getInsts]]
 }
+# The fill is taken out first, within the trial, so that the repair sees the
+# rows' free sites as the routing stages do.
+set before [xt_cell_count]
 crosstalk_trial_begin
+remove_fillers
+set unfilled [xt_cell_count]
+puts "crosstalk_report: trial: [expr {$before - $unfilled}] fill cells taken out"
 crosstalk_aim 2
 crosstalk_cures 1
-set before [xt_cell_count]
 repair_design
 set after [xt_cell_count]
-puts "crosstalk_report: cures with the coupled aim: repair_design adds [expr {$after - $before}] cells (trial, taken back; its table is in the log)"
+puts "crosstalk_report: cures with the coupled aim: repair_design adds [expr {$after - $unfilled}] cells (trial, taken back; its table is in the log)"
 crosstalk_trial_undo
 if {[xt_cell_count] != $before} {
   puts "crosstalk_report: FAIL, the trial was not taken back"
