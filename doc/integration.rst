@@ -582,5 +582,16 @@ What sign-off did not check
 - The top's sign-off times each tile by its Liberty view. Timing across
   both levels, with the insertion delay and skew over both, comes from the
   project's own flat timing check (run release-1.0).
+- Crosstalk. The sign-off times both levels on extracted parasitics
+  without crosstalk, and the top was laid out and repaired without it
+  (the router's aim with switching neighbours left out, and without the
+  cures of nets that neighbours throw), while the tile was laid out with
+  the router's coupling-aware aim. Timed with neighbours counted on the
+  router's own extraction (run crosstalk-1), the finished top misses setup
+  by up to 301.5 ps and hold by up to 31.9 ps, on its long nets over the
+  tiles, the broadcast risers and the lanes among them, and the tile
+  misses setup by 18.1 ps. No glitch or noise analysis ran at either
+  level. The chip's own analysis should take the top's nets into and over
+  the tiles, the tile resets and ``advance`` first.
 - The drop is static. Glitch power is left out of the power figures, and
   current density is not judged, because the kit states no current limit.

@@ -614,6 +614,32 @@ this table give the cause and fix of the runs that changed the design.
      - tile registers 449.6 to 509.9 ps, top's own 475.9 to 535.7 ps,
        tile pins 264.6 to 292.9 ps, inside a tile 170.7 to 197.8 ps
        without derate; *Dinghy-SAF plan*, Clock
+   * - crosstalk-1
+     - 0dbc4df (layout of 8f536ae, the build of clock-split-1)
+     - tile, top
+     - ``make report-crosstalk`` on both finished levels: plain, the
+       router's aim without and with switching neighbours, and a trial of
+       the cures, taken back
+     - top -301.5 with neighbours (1,155 ends), -187.2 with the wire
+       terms alone; tile -18.1 and +4.4
+     - top -58.7 with neighbours
+     - top -31.9 (SS), -31.5 (FF) with neighbours
+     - 
+     - 
+     - cures would add 12,583 buffers at the top, 0 in the tile;
+       ``runs/crosstalk-1.rst``
+   * - crosstalk-2
+     - 0dbc4df, the top's aim with neighbours and its cures restored, in a
+       scratch build folder
+     - top
+     - global route, stopped
+     - -419.5
+     - -1,113.7
+     - -19.4
+     - 3 tracks
+     - 
+     - 49,377 cells (24,235 with release 3.0's settings);
+       ``runs/crosstalk-1.rst``
 
 ``signoff.csv`` holds the recorded figures of the last passing sign-off run
 of each level, which the sign-off's record check compares against.

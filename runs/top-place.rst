@@ -43,5 +43,7 @@ and inverters, and gives each broadcast riser a net name apart from its
 repeater's instance name, which the sign-off netlist reader had refused.
 The remaining SLVT cells come from synthesis.
 
-Not checked here: the sign-off timing of the routed top, which is the only
-check of whether the broadcast loses slack to coupling.
+Not checked here: whether the broadcast loses slack to coupling. The
+sign-off's timing of the routed top reads extracted parasitics without
+crosstalk, so it does not check that either. Run crosstalk-1 timed the
+finished top of release 3.0 with coupling counted, and it misses there.
