@@ -148,7 +148,13 @@ own timing, under that aim, on the tile's budget view:
 It was stopped at global routing: twice the cells, and setup 420 ps short
 with a total of over a microsecond, where release 3.0's settings reach the
 detailed route 36 ps short and close there. Its clock tree also read 565 to
-630 ps at the top's registers under the aim, over the insertion limit.
+630 ps at the top's registers under the aim, over the insertion limit. The
+router's report of failing paths on that database puts the worst ends on
+the lane, broadcast and settings paths into the tiles and on the sum lanes:
+on the worst (``lane_q[263]`` to tile 6's ``lane_data[23]``), 757 ps of
+buffer delay over 491 um of wire, 1,754 ps/mm against the 327 ps/mm that it
+gives the best wire, and 293 ps of skew lost between the top's register and
+the tile's pin.
 
 What this decides
 -----------------
